@@ -1,0 +1,41 @@
+// ============================================================================
+// fakeregfile_128x64.sv : simulation model of the 1R1W 128x64 macro
+// ============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  // random start state
+  initial begin
+    for (int i = 0; i < 128; i++) begin
+      mem[i] = {$urandom, $urandom};
+    end
+    rdata_out = {$urandom, $urandom};
+  end
+
+  // write port
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read port, old contents on a same-edge write
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+// oqa_sync.sv : two-flop synchronizer for a level signal
+// ============================================================================
+
+module oqa_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out    <= first_stage;
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+# Botein-OQA slice partition: limits from the specification
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is 50,000 cells; the ceiling is twice that
+cells = 100000
+
+[timing]
+max_delay_ns = 0.7407
+
+# Core clock, 1.35 GHz
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.022]
+
+# Share of the 2% static drop per rail
+[limits]
+ir_drop_pct = 0.3
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+# Every bank at full rate
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
