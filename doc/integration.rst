@@ -1,0 +1,107 @@
+===============================
+Botein-OQA Integration Notes
+===============================
+
+1  Instances
+============
+
+The GPU carries six instances of ``oqa_top``, one per raster engine. Each is
+one hardened block in ASAP7 that contains four instances of the hardened
+slice ``oqa_slice`` and one of the hardened merge ``oqa_merge``. The top
+module is instantiated with no parameter override (LANES = 8).
+
+2  Clocks and resets
+====================
+
+The chip must provide the clocks and resets below. Their periods and
+latencies are given in the Specification, sections 8 and 11.
+
+=========  ===========================================================
+Pin        Source
+=========  ===========================================================
+clk        core clock
+pclk       APB clock, asynchronous to clk
+rst_n      core reset, active low, asserted asynchronously
+presetn    APB reset, active low, asserted asynchronously
+test_mode  0 in the functional mode, 1 in scan shift
+scan_en    0 in the functional mode, 1 in scan shift
+=========  ===========================================================
+
+The insertion delay from the clk pin to every flop and SRAM clock pin is
+budgeted to match the neighbouring blocks (the Specification, section 8.3).
+Both resets are synchronized inside the block, and the block needs no reset
+sequencing between them.
+
+rst_n must be asserted only together with the resets of the AXI4
+interconnect on the block's write path and of the 32 pixel pipes, all
+overlapping for at least the minimum length of rst_n. AXI4 write data carries
+no ID, so a subordinate that kept an accepted write address across a reset of
+this block alone would pair every later result with the address before its
+own. presetn can be asserted alone at any time.
+
+3  Pins, layers and power
+=========================
+
+Pipes 0 to 15 enter on the north edge and 16 to 31 on the south edge, in
+pipe order from west to east. The command port, APB, clocks, resets and test
+pins are on the west edge and the AXI4 write master on the east edge (the
+Interface specification, section 2). North and south pins use M5 and M7, and
+west and east pins M4 and M6. The block routes signals up to M7. M8 and M9
+carry power only.
+
+The block expects VDD and VSS bumps, each on a 40 um square grid and offset
+from each other by half a pitch. Each bump must connect to the block's M9
+straps over its whole pad footprint. The static IR drop of the block is
+budgeted for this feed (the Specification, section 9).
+
+4  Timing budgets
+=================
+
+The external delays at the top ports are those of the Interface
+specification, section 2, measured from the mean clock arrival at the port
+registers. Inside the block, each partition port has a budget of 0.45 ns
+outside the partition, each way, on the same reference. Every top output is
+driven by a flop except scan_out.
+
+5  Test
+=======
+
+The block has 24 scan chains on scan_in[23:0] and scan_out[23:0], assigned
+as the Interface specification, section 3.1 gives. Chains run on one clock
+each and invert, because the scan flop has QN only. Shift runs at 100 MHz on
+both clock pins. In test_mode the reset pins bypass their synchronizers.
+
+6  Hand-off views
+=================
+
+The Makefile builds the views below for every level (``oqa_top``,
+``oqa_slice`` and ``oqa_merge``).
+
+===============  ===================================================
+View             Content
+===============  ===================================================
+GDS              layout of each level, the top merged with its
+                 partitions and macros
+LEF              abstract of each level
+Liberty          timing model of each level, one file per corner (SS
+                 and FF)
+netlist          final Verilog netlist of each level
+SPEF             extracted parasitics of each level, one file per
+                 corner
+SDC              constraints of each level, one file per mode (func and
+                 shift)
+===============  ===================================================
+
+The H-tree script and the flat timing reports at both corners go with the
+views. Flat timing across the three levels, with each level's netlist and
+SPEF, is the reference for the block's timing, because the Liberty view of
+the top treats its partitions as given.
+
+7  Status
+=========
+
+The block is not yet signed off. No level has passed sign-off, and the flat
+timing, tap spread and boundary hold targets have not been measured. The
+figures in these notes and in the Specification are design budgets and a
+first-cut floorplan, and they will be replaced by measured figures from the
+run records as the flow completes.

@@ -1,0 +1,674 @@
+==========================
+Botein-OQA Specification
+==========================
+
+1  Design
+=========
+
+Botein-OQA accumulates occlusion and sample-count query results for one
+raster engine of a desktop GPU, which carries six instances. Thirty-two pixel
+pipes finish their work out of order and send quad coverage reports, each with
+a 7-bit query slot, a 64-bit sample coverage mask (a 2x2 quad at up to 16
+samples) and a 2-bit begin/end marker. The block counts the set bits of every
+mask into a partial count per pipe and slot. A slice closes a slot once all
+eight of its pipes have delivered their end marker, the merge partition sums
+the four slice partials, and one 64-bit result per query is written over an
+AXI4 write port, in the order in which the queries were begun on the command
+port.
+
+The block is built in ASAP7 for a core clock of 1.35 GHz, from about 260,000
+cells and 34 SRAM macros at the planned size. Timing targets hold at the SS
+corner (0.63 V, 100 C) with 5% OCV, and hold is also checked at FF. Ports,
+registers and the outcome of every meeting of requests are given in the
+Interface specification.
+
+2  Levels, units and memories
+=============================
+
+2.1  Levels
+-----------
+
+The design has three levels. The slice is hardened once and placed four
+times. The cell limit of each level is twice its estimate, because synthesis
+settings alone move the count by half.
+
+=========  ====================  ==========================================  ======  =======
+Level      Instances             Units                                       Cells   Limit
+=========  ====================  ==========================================  ======  =======
+oqa_top    1                     stations, command input, APB bridge and     30,000  60,000
+                                 register file, reset synchronizers, clock
+                                 root and H-tree
+oqa_slice  u_slice0 to u_slice3  LANES lanes, marker tracker, close engine   50,000  100,000
+oqa_merge  u_merge               partial arbiter, merge accumulator,         30,000  60,000
+                                 command unit, begin-order queue, AXI4
+                                 write master
+=========  ====================  ==========================================  ======  =======
+
+The sizing parameter LANES (3 to 8, planned 8) sets the lanes of each slice.
+With fewer than eight lanes, pipe p uses lane p mod LANES through a
+round-robin arbiter, and the lane's bank holds the sum over its pipes. The
+other sizes are fixed: 4 slices of 8 pipes, 128 slots, 48-bit result
+addresses.
+
+2.2  Memories
+-------------
+
+The SRAM macros are listed below, 4 x LANES + 2 in all (34 at the planned
+size). Each sits behind a wrapper that ties its clock pins to the level's
+clock and its write mask to all ones.
+
+====================  ====================  ==============  =======  ======================
+Wrapper               Macro                 Size (um)       Count    Use
+====================  ====================  ==============  =======  ======================
+oqa_ram_1r1w_128x64   fakeregfile_128x64    8.36 x 33.6     4 x      lane banks
+                                                            LANES
+oqa_ram_1r1w_128x64   fakeregfile_128x64    8.36 x 33.6     1        merged-count store
+oqa_ram_1p_128x64     fakeram7_128x64       16.72 x 21.6    1        address table
+====================  ====================  ==============  =======  ======================
+
+A read of the 1R1W macro returns its data 218 ps after the clock at SS and
+holds it until the next read. A read and a write of one address at one edge
+return the old contents. The kit ships no usable behavioural model of either
+macro, so the project has its own with the LEF's pin names, starting from
+random contents. Other kit cells sit behind wrappers as well: oqa_clock_gate
+(ICGx1, test enable on test_mode), oqa_sync (two plain flops) and
+oqa_reset_sync (two flops with asynchronous reset and a test_mode bypass).
+
+2.3  Slot state in flops
+------------------------
+
+Slot state that reset must clear is kept in flops, so that no SRAM needs
+initialization. The state is listed below.
+
+=================  ==========  ===============  ===================================
+State              Level       Flops            Meaning
+=================  ==========  ===============  ===================================
+live               slice       128 x LANES      lane entry written in this use
+open               slice       128 x 8          pipe's use begun and not ended
+ended              slice       128 x 8          pipe's end recorded
+pending            slice       128              slot waits for its close
+slice mask         merge       128 x 4          slice partial admitted
+sum-valid          merge       128              stored sum belongs to this use
+early set          merge       128 x 4          partial of the next use dropped
+early loaded       merge       128              use began with early slices
+failed             merge       128              slot failed until rst_n
+in flight          merge       128              BEGIN accepted, not read out
+=================  ==========  ===============  ===================================
+
+3  Slice
+========
+
+3.1  Lane pipeline
+------------------
+
+Each lane is a four-stage pipeline that accepts one report per cycle. Its
+stages are listed below.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+S0     two-entry skid buffer per pipe with a registered ready (pipe_ready),
+       then the reuse wait and, below eight lanes, the lane arbiter
+S1     popcount of the mask (0 to 64), slot and marker registered
+S2     bank read at the slot, slot compare with S3
+S3     base select, base plus count written to the bank and kept as the
+       forward value, end marker passed to the tracker
+=====  ======================================================================
+
+3.2  Live bits and forward
+--------------------------
+
+Each lane keeps a live bit per slot. Reset and the slot's close read clear
+it, and the lane's first write to the slot in a use sets it. Where the close
+read and a write of the slot fall in one cycle, the clear wins. S3 takes as
+its base 0 while the live bit is clear, else the previous S3 result when the
+slot matches, else the read data. The bank is therefore never read before it
+has been written in the current use, and pipes that share a lane add into one
+entry without erasing each other.
+
+The forward covers a read issued in the same cycle as the previous write to
+that slot, which the macro answers with the old contents. A read one or more
+cycles after a write sees the new contents.
+
+3.3  Reuse wait
+---------------
+
+A report with a begin marker waits at its pipe's skid buffer output, ahead of
+the lane arbiter, while any of the following holds: the pipe's ended bit for
+the slot is set, the slot is pending, or an end marker of the same pipe and
+slot is in S1, S2, S3 or the tracker update. The next use of a slot therefore
+never adds to a lane entry that has not been read by its close. The wait sits
+ahead of the arbiter so that another pipe of the same lane can still deliver
+the end marker that the close needs.
+
+3.4  Marker tracker and protocol checks
+---------------------------------------
+
+The tracker updates the open and ended bits of the reporting pipe in
+pipeline order, after the report's bank write is done. A begin sets open, and
+an end sets ended and clears open. A report with both markers is a begin
+followed by an end. The checks of the Interface specification, section 4
+raise one-cycle pulses on err_valid with the slot and local pipe, the lowest
+local pipe where several pipes raise one kind in a cycle. Counting never
+depends on them.
+
+The update that sets the last ended bit of a slot's row sets the slot's
+pending bit, so any number of slots can become pending in one cycle, and each
+does so once per use.
+
+3.5  Close engine
+-----------------
+
+The close engine picks one pending slot at a time in round-robin order and
+takes one read cycle from every bank of the slice, in which each lane holds
+its S2 read. It registers the results beside their banks, adds them in a
+three-level adder tree, one level per cycle, and sends the slot with its
+51-bit partial on the part link. The slot's ended bits, pending bit and live
+bits clear when its close read issues.
+
+4  Merge and top
+================
+
+4.1  Merge accumulator
+----------------------
+
+Partials from the four slices reach the merge through one top station each.
+A round-robin arbiter admits one partial per cycle into a read-modify-write of
+the slot's 53-bit sum in the merged-count store, with the same one-cycle
+forward as the lane. Admission sets the slice's bit in the slot's mask and
+the slot's sum-valid bit. While sum-valid is clear the stored sum is taken as
+0, at readout too. A slot is complete when its mask is full.
+
+4.2  Early set and failed bits
+------------------------------
+
+The GPU reuses a slot only after its result has been written. A use that
+breaks this rule must neither hang the block nor mix two uses. The merge
+handles a partial by the state of its slot as follows, and the first row that
+matches applies.
+
+=========================================  ====================================
+Slot state at arrival                      Action
+=========================================  ====================================
+failed, after its last normal readout      dropped, error kind 3
+slice bit clear                            admitted
+slice bit set, early bit clear             dropped, early bit set, error kind 2
+slice bit set, early bit set               dropped, slot failed, error kind 3
+=========================================  ====================================
+
+At readout the early set is loaded into the mask and then cleared, and
+sum-valid is cleared. The next use therefore completes without the early
+slices, and its result is the sum of the partials admitted for it. A use that
+completes with early bits loaded raises kind 2 again at its readout.
+
+A failed slot stays failed until rst_n. The use that was accumulating when it
+failed still completes and is read out normally. After that readout every
+BEGIN to the slot is read out in its turn without waiting, with the word 0 and
+kind 3.
+
+4.3  Command unit, address table and begin-order queue
+------------------------------------------------------
+
+A BEGIN_COUNT or BEGIN_PREDICATE command writes its address and query kind
+into the address table and then pushes its slot onto the begin-order queue.
+The queue has 128 entries and never fills, because a BEGIN to a slot in flight
+waits. Reserved ops and unaligned addresses are handled as the Interface
+specification, section 5 gives.
+
+When the slot at the head of the queue is complete (or failed after its last
+normal readout), the merge reads its sum from the store and its address from
+the table, loads the mask from the early set, clears sum-valid and in flight,
+and passes the result word to the AXI4 write master. A slot that completes
+while at the head takes its sum from the accumulator output. The readout's
+store read has priority over admission for that cycle. The address table is
+single-port, so the readout's read also goes ahead of a BEGIN's write, which
+waits one cycle.
+
+4.4  AXI4 write master
+----------------------
+
+The master registers every AXI4 output in the merge, counts writes
+outstanding up to its limit and tracks the slot of each outstanding write for
+the error report. Its rules are given in the Interface specification,
+section 6.
+
+4.5  Register file and APB bridge
+---------------------------------
+
+The register file is in the clk domain at the top. The APB bridge passes each
+access into it by a request and acknowledge handshake through oqa_sync, and
+apb_pready stays low until the core side has answered. A synchronized copy of
+the core's reset state in the pclk domain ends an access at once with
+apb_pslverr while the core is in reset. The read data register has no reset,
+and each side of the handshake re-arms only after it has seen the other side
+idle following its own reset. The registers are given in the Interface
+specification, section 7.
+
+4.6  Stations
+-------------
+
+Every link between partitions, and between a partition and the register
+file, passes one top station. A valid/ready link uses oqa_station, a
+two-entry register whose outputs both come from flops. The error and status
+pulse buses use a plain register stage. Every partition port is a flop inside
+its partition, so no combinational path crosses a partition edge. The pipe
+links run from the pins to the slice skid buffers directly.
+
+5  Latency and throughput
+=========================
+
+The latency runs from the cycle in which the last end marker is accepted to
+axi_awvalid high, with no other query closing and the AXI4 port ready. The
+limit is 26 cycles, and the pipeline takes 21, as derived below.
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+lane S0 to S3                                  4
+tracker update and pending pick                1
+close read and capture                         2
+adder tree and part port register              4
+top station                                    1
+merge arbiter, store read, add, mask update    3
+three further slices of the same slot          3
+queue head, address read, AXI output register  3
+total                                          21
+=============================================  ======
+
+Throughput is one report per lane per cycle, 4 x LANES over the four slices
+(32 at LANES = 8). A close costs every lane of its slice one cycle, and the
+two-entry skid buffer loses exactly that cycle. Queries of 2,000 reports per
+pipe between closes therefore lose at most 1 cycle in 2,001 (0.05%). The goal
+is at least 3.96 reports per cycle for each lane of one slice, 99% of the
+rate.
+
+6  Sizes and margins
+====================
+
+6.1  Count widths
+-----------------
+
+The count widths follow from 64 samples per report and one report per cycle,
+as given below.
+
+==================  =====  =========================================
+Count               Bits   Reason
+==================  =====  =========================================
+lane partial        48     wraps after 2^48 / (64 x 1.35 GHz), 54
+                           minutes at full rate on one pipe
+slice partial       51     sum of 8 lane partials
+merged sum          53     sum of 4 slice partials
+==================  =====  =========================================
+
+All three are kept in 64-bit words. The merged sum cannot overflow unless a
+lane partial has wrapped.
+
+6.2  S3 loop
+------------
+
+The lane's read-modify-write closes in S3 within one cycle behind the SRAM
+read. Its budget at SS is derived below.
+
+=================================================  =========
+Item                                               ps
+=================================================  =========
+clock period                                       740.7
+setup uncertainty                                  -22
+bank read, 218 ps with 5% OCV                      -228.9
+bank write setup                                   -50
+left for base select and 48-bit add                about 440
+=================================================  =========
+
+The read path starts and ends at the same bank clock pin. The forward and
+count branches start at lane flops, whose clock arrives 0 to 20 ps after the
+bank's (section 8), so they lose up to 20 ps against a clock-to-output far
+shorter than the read. Hold at the write pins is repaired on those branches,
+never at the SRAM pins. The merge accumulator has the same loop with a 53-bit
+add.
+
+6.3  Port budgets across levels
+-------------------------------
+
+Each partition port has 0.45 ns outside the partition each way, which leaves
+740.7 - 450 - 22 = 268.7 ps inside for the path to or from its port flop.
+The top-level budgets then leave the top's own route the margins below.
+
+==========================  ==========  ============  ===================
+Path                        Outside     Partition     Left for the top
+                            the die     outside
+==========================  ==========  ============  ===================
+pipe pin to slice           300 ps      450 ps        150 ps
+merge to AXI4 pin           370 ps      450 ps        80 ps
+station to partition        none        450 ps        450 ps, including
+                                                      the station flop
+command pin to station      330 ps      none          388.7 ps
+==========================  ==========  ============  ===================
+
+6.4  Pins
+---------
+
+Each pipe has 75 pins (valid, ready, 7 slot, 64 mask and 2 marker bits). The
+pin counts per edge are given below.
+
+=======  =====  ==================================================  =======
+Edge     Pins   Contents                                            Layers
+=======  =====  ==================================================  =======
+north    1,200  pipes 0 to 15                                       M5, M7
+south    1,200  pipes 16 to 31                                      M5, M7
+west     193    clocks and resets 4, command 59, APB 80, test 50    M4, M6
+east     162    AXI4 write (AW 79, W 75, B 8)                       M4, M6
+=======  =====  ==================================================  =======
+
+Over the 242 um of slice width in the first cut (section 7), the north edge
+places one pin per 0.4 um on each of M5 and M7, against track pitches of
+0.048 um and 0.064 um.
+
+7  Floorplan
+============
+
+The outline is a 3:2 landscape rectangle at 62% starting utilization. The
+figures below are a first cut from about 38,000 um2 of cells and macros, not
+from any run, and the outline is resized after the first synthesis.
+
+================================  ==============================================
+Item                              First cut
+================================  ==============================================
+cells and macros                  38,000 um2, of which macros 9,630 um2
+core at 62%                       61,300 um2, 303 x 202 um
+die                               309 x 206 um, with 3 um margins west and east
+                                  and 2 um north and south
+slice at 70%                      7,700 um2 of cells and banks, 11,000 um2,
+                                  about 121 x 91 um
+merge at 70%                      3,900 um2 of cells and macros, 5,600 um2,
+                                  about 30 x 186 um
+band                              about 20 um between the slice rows
+west column and channels          the remaining 31 um of core width
+================================  ==============================================
+
+The plan view is shown below.
+
+::
+
+   north edge: pipes 0-7 over slice 0, pipes 8-15 over slice 1
+  +------+-------------+-------------+---------+
+  | cmd  |  u_slice0   |  u_slice1   |         |
+  | APB  |     R0      |     R0      | u_merge |
+  | rst  +-------------+-------------+  AXI -> |
+  | clk  |  band: stations, H-tree, links      |
+  |      +-------------+-------------+         |
+  |      |  u_slice2   |  u_slice3   |         |
+  |      |     MX      |     MX      |         |
+  +------+-------------+-------------+---------+
+   south edge: pipes 16-23 under slice 2, pipes 24-31 under slice 3
+
+The slices form a 2 x 2 block west of the merge. The southern two are
+mirrored about the x axis, so that every slice has its pipe pins on the die
+edge and its clock and part pins on the central band. The band holds the
+stations, the H-tree trunk, the slice to merge links and the command link. It
+is a placement region, not a plain channel. The west column holds the command
+input, the APB bridge, the register file and the reset synchronizers beside
+their pins. The merge is the east column, centered on the band, with its AXI4
+pins on the die's east edge. Plain channels between partitions are at most
+12 um wide. Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9
+carry power.
+
+Inside a slice the pipe pins lie on the outer edge in pipe order, and the
+lanes stand in columns below their pins. The banks stand upright in one row
+across the slice, 8 x 8.36 = 67 um of its width. A bank's signal pins are on
+M4 along its west long side in R0. The banks alternate R0 and MY, so they
+stand back to back in pairs, each with its pin edge facing its own lane's S2
+and S3 logic. The tracker and close engine sit between the banks and the
+inner edge. Inside the merge the part inputs enter on the west edge at the
+band, and the store and address table sit beside the AXI4 output logic.
+
+8  Clocking
+===========
+
+8.1  Clocks and modes
+---------------------
+
+The block has two clocks and two modes, as listed below. The clocks are
+asynchronous. In mode func scan_en and test_mode are 0, and in mode shift
+both are 1.
+
+=======  ===========  ============  ====================================
+Clock    func period  shift period  Contents
+=======  ===========  ============  ====================================
+clk      0.7407 ns    10 ns         all logic but the APB bridge's pclk
+                                    side
+pclk     5.0 ns       10 ns         pclk side of the APB bridge
+=======  ===========  ============  ====================================
+
+Setup uncertainty is 22 ps and hold uncertainty 8 ps. The only paths
+between clk and pclk are the bridge's request and acknowledge, which pass
+oqa_sync, the data that the handshake holds stable, and the core-reset state.
+
+8.2  H-tree
+-----------
+
+The H-tree is built by script on M6 and M7. Its root buffer sits at the clk
+pin, its trunk runs east along the band, and it ends in one tap buffer per
+partition, placed in the band beside that partition's clock pin, plus top
+taps for the station groups and the west column. Tap arrivals agree within
+15 ps at SS and at FF. pclk has a small local tree in the west column.
+
+Each partition builds its own tree from its clock pin. Both partition types
+are built to one latency window at SS, 270 to 320 ps from the clock pin to
+every flop and SRAM clock pin, and the merge pads its root to reach it. The
+top's local trees under its taps are built to the same window from the
+routed partition views, so that station flops and partition port flops see
+the same arrival. Port registers of each level arrive within 25 ps of their
+mean. Each bank's clock pins arrive 0 to 20 ps ahead of its lane's S2 and S3
+flops (section 6.2).
+
+8.3  Budgets
+------------
+
+Insertion delay is limited to 640 ps from the clock pin to every flop and
+SRAM clock pin, to match the neighbouring blocks, and skew to 120 ps across
+both levels. They are budgeted at SS as follows.
+
+=====================================  =========  ======================  ========
+Insertion delay                        ps         Skew                    ps
+=====================================  =========  ======================  ========
+clk pin to tap, H-tree                 280        partition window        50
+partition clock pin to any clock pin   320        between taps            15
+margin                                 40         top local trees         45
+total, limit 640                       640        total, limit 120        110
+=====================================  =========  ======================  ========
+
+9  Power grid
+=============
+
+Each partition has M1 and M2 followpins and M5 vertical straps at a pitch of
+at most 4 um over its whole outline, banks included. The banks' power pins
+are M4 stripes across the macro, so the M5 straps cross them. A partition's
+supply pins are its M5 straps. The top has the same rails and straps in its
+own rows, and an M8 horizontal and M9 vertical mesh over the whole die,
+stacked down to the M5 straps of both levels.
+
+The block is fed from the chip's bumps, with VDD and VSS each on a 40 um
+square grid, offset by half a pitch. Each bump feeds the M9 straps over its
+whole pad footprint, not at one point. Each SRAM is counted at 3 mW at full
+rate, 102 mW for the 34 macros, or about 1.7 W/mm2 over the first-cut core.
+Logic power comes from the activity of the workload run (section 12.2).
+
+The static drop of at most 2% per rail is shared between the levels, since
+their drops add, as given below. The top's grid is checked for drop as soon as
+it exists, before placement goes on.
+
+==============  =================
+Level           Static IR drop
+==============  =================
+top             1.7%
+partition       0.3%
+==============  =================
+
+10  Scan
+========
+
+Flops become mux-D scan flops (SDFHx1). The cell has QN only, so every flop
+inverts and a bit arrives at scan_out inverted when its chain has an odd
+number of flops behind it. Chains are stitched by location after global
+placement. Each slice and the merge have four chains, and the top has three
+on clk and one on pclk, 24 in all (the Interface specification, section 3.1).
+No chain mixes clocks, so none needs a lockup latch. Synchronizer flops stay
+out of the chains. Scan ports are declared in the RTL at every level, clock
+gates take test_mode on their test enable, and scan_en is buffered as a tree.
+Shift runs at 100 MHz. At the planned size the chains are estimated at about
+1,200 flops each, about 12 us per load.
+
+11  Resets
+==========
+
+11.1  Structure
+---------------
+
+rst_n resets the clk domain and presetn the pclk side of the APB bridge. Both
+are active low and asynchronous at the pins. The clk domain reset is built as
+follows.
+
+1. oqa_reset_sync at the top asserts asynchronously from rst_n and releases
+   after two clk edges. In test_mode the pin bypasses it.
+2. Two plain flops follow, rst_q1 and rst_q2. They keep the asynchronous
+   assertion out of the synchronous resets, which would otherwise sample it
+   as data. rst_q2 is the top's level reset input.
+3. The top passes rst_q2 to each partition through one station flop.
+4. Each level registers its level reset input r twice (d1, d2). Its logic is
+   reset while d1 is low. Its port ready flops are reset while r or d2 is
+   low, one cycle ahead of the logic at assertion and one cycle after it at
+   release.
+
+Every flop outside the synchronizers has a synchronous reset or none, since
+the kit's scan flop has no asynchronous reset. The pclk domain has its own
+oqa_reset_sync and two plain flops, and the bridge's pclk side resets on the
+second.
+
+11.2  Latency and minimum length
+--------------------------------
+
+The latencies from the pins are given below. Edge n is the n-th rising edge
+after the pin changes. A pin change within the setup window of the first edge
+may be seen one edge later, at assertion and at release.
+
+================================  =============================  ==============================
+Signal                            Reset pin asserted             Reset pin released
+================================  =============================  ==============================
+cmd_ready                         0 from clk edge 3              rises at clk edge 7
+top logic                         reset at clk edge 4            runs from clk edge 6
+pipe_ready, axi_bready            0 from clk edge 4              rises at clk edge 8
+slice and merge logic             reset at clk edge 5            runs from clk edge 7
+apb_pready (presetn)              0 from pclk edge 3             bridge runs from pclk edge 5
+================================  =============================  ==============================
+
+Every clk-domain flop with a reset has seen it by the 5th edge. The minimum
+lengths are:
+
+* rst_n: 16 clk cycles and 4 pclk cycles, whichever is longer (20 ns at the
+  nominal clocks), so that the pclk side sees the core reset.
+* presetn: 4 pclk cycles.
+
+rst_n may be asserted only together with the resets of the AXI4 write path
+and of the pipes, as the Interface specification, section 6 requires.
+
+11.3  Each reset alone
+----------------------
+
+rst_n alone clears every clk-domain flop: queues, masks, slot state, the
+register file and the AXI4 master. An AXI4 transfer in flight is abandoned.
+An APB access during the core reset ends at once with apb_pslverr 1 and
+apb_prdata 0, and a write that ended so may or may not have taken effect
+before the reset cleared it. Afterwards every register holds its reset value.
+
+presetn alone clears the pclk side of the bridge. The core keeps running and
+keeps its registers. The APB side abandons an access in flight, the core side
+finishes any access it has started exactly once, and the pclk side re-arms
+only after it has seen the core side idle.
+
+Both together act as each alone.
+
+12  Verification
+================
+
+12.1  Reference model
+---------------------
+
+The specification and a transaction-level reference model in SystemVerilog
+come before the RTL. The model takes accepted reports, commands and AXI4
+responses and gives the expected result words, their order and the error
+flags, with the rules of section 4.2 and the Interface specification,
+section 9. Where that section leaves the order free, the model accepts
+either outcome.
+
+12.2  Bench runs
+----------------
+
+The self-checking top-level testbench is written from the two
+specifications, independently of the RTL, and checks the design against the
+reference model. Memory models start from random contents, and the bench
+learns LANES from the ID register. Every run has a watchdog and ends in
+BENCH PASS or BENCH FAIL. The runs are listed below.
+
+=====================  ==========================================================
+Run                    Content
+=====================  ==========================================================
+workload               every pipe offers every cycle, queries of at least 2,000
+                       reports per pipe between closes, AXI4 ready. Prints
+                       FIGURE reports_per_cycle and FIGURE lanes, and gives the
+                       activity for power
+latency                all 32 end markers of one query in one cycle, AXI4
+                       ready. Prints FIGURE end_to_write_cycles
+reset_core             rst_n alone in mid-traffic at minimum length from a random
+                       start, with an access in the first cycle after release,
+                       and an assertion that no handshake completes into logic
+                       in reset
+reset_apb              presetn alone in each pclk cycle of an APB handshake, at
+                       minimum length, with an access right after
+reset_both             both resets together, and rst_n asserted in each clk
+                       cycle of an APB handshake
+reuse                  early partial, failed slot, reuse after reset, BEGIN to a
+                       slot in flight
+markers                end then begin at gaps of 0 to 3 cycles, double begin,
+                       end without begin, double end
+axi                    back-pressure on AW, W and B, error responses, 8 writes
+                       outstanding, readout against admission
+directed               shared lanes, two slots completing in one cycle, reserved
+                       op, unaligned address, BEGIN against readout on the
+                       address table, counterexamples of the protocol models
+random                 random traffic against the reference model, by seed
+=====================  ==========================================================
+
+Reset runs apply rst_n together with the resets of the AXI4 subordinate and
+the pipe drivers, as section 11.2 requires. The LANES test (make test-lanes)
+builds the whole design at LANES = 4 and at LANES = 3 and runs directed,
+markers (including the shared-lane reuse wait) and random on a short subset.
+
+12.3  Protocol models
+---------------------
+
+The slot protocol is model-checked in Murphi before the RTL of its units is
+written. One message model holds the markers, the close, the merge mask,
+sum-valid, early set and failed bits, the begin order, slot reuse and the
+resets, at two slots and two slices of two pipes, with the store starting in
+an arbitrary state. A message that a state does not expect is an error. One
+cycle model holds a lane and its tracker with two pipes on one lane, the
+forward, the live bits, the reuse wait, the pending vector with two slots
+completing in one cycle, and the close read. Both check ownership, data,
+order and deadlock, and make model runs them outside CI. Their results, the
+choices made in writing them and what they leave out are given in the
+Protocol models document. Each counterexample becomes a directed test.
+
+12.4  Mutants, coverage and own checks
+--------------------------------------
+
+Mutants run from the first landing whose testbench passes, and coverage from
+RTL freeze, against the bars of the sign-off command. A surviving mutant gets
+a better test, and the design is never changed to remove one. The project's
+own scripts add a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, a
+flat timing script across the levels at SS and FF (insertion delay, skew, tap
+spread and cross-partition hold), checks after each tree of the latency
+window and port register spread, and checks of the floorplan, of hold
+buffers (under 7% of cell area) and of the SLVT share (at most 28% of
+cells). None of these runs has taken place yet, and their results
+will be kept in the run records.
