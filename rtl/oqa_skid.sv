@@ -1,0 +1,129 @@
+// ============================================================================
+// oqa_skid.sv : two-entry report buffer with registered ready
+// ============================================================================
+
+module oqa_skid
+  import oqa_pkg::SLOT_W, oqa_pkg::MASK_W, oqa_pkg::MARKER_W;
+#(
+  parameter int TALLY_W = 7
+) (
+  input  logic                clk,
+  input  logic                logic_reset,
+  input  logic                port_reset,
+  input  logic                test_mode,
+
+  // port side
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [SLOT_W-1:0]   in_slot,
+  input  logic [MASK_W-1:0]   in_mask,
+  input  logic [MARKER_W-1:0] in_marker,
+
+  // head
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [SLOT_W-1:0]   out_slot,
+  output logic [MARKER_W-1:0] out_marker,
+  output logic [TALLY_W-1:0]  out_count
+);
+
+  localparam int REPORT_W = MARKER_W + SLOT_W + MASK_W;
+
+  logic [1:0][REPORT_W-1:0] entry;
+  logic [1:0][TALLY_W-1:0]  entry_count;
+  logic [1:0]               entry_valid;
+  logic [1:0]               entry_valid_next;
+  logic [1:0]               entry_select;
+  logic [1:0]               entry_clk;
+  logic                     write_pointer;
+  logic                     read_pointer;
+  logic                     take;
+  logic                     give;
+
+  assign take = in_valid && in_ready;
+  assign give = out_valid && out_ready;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // The gates open on the port valid alone, to keep logic off the port path.
+  // The entry that is not written holds through its data select, which comes
+  // from flops.
+  assign entry_select[0] = in_ready && !write_pointer;
+  assign entry_select[1] = in_ready && write_pointer;
+
+  // One popcount per entry keeps the head select off the count path. The
+  // counts are kept as nets so that synthesis does not share one popcount
+  // behind the select.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic [REPORT_W-1:0] data;
+    (* keep *)
+    logic [TALLY_W-1:0]  count;
+
+    oqa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (entry_select[index]) begin
+        data <= {in_marker, in_slot, in_mask};
+      end
+    end
+
+    oqa_popcount u_popcount (
+      .mask  (data[MASK_W-1:0]),
+      .count (count)
+    );
+
+    assign entry[index]       = data;
+    assign entry_count[index] = count;
+  end
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (give) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (take) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      entry_valid   <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      entry_valid   <= entry_valid_next;
+      write_pointer <= write_pointer ^ take;
+      read_pointer  <= read_pointer ^ give;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !(&entry_valid_next);
+    end
+  end
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+
+  assign out_valid  = |entry_valid;
+  assign out_slot   = entry[read_pointer][MASK_W +: SLOT_W];
+  assign out_marker = entry[read_pointer][MASK_W + SLOT_W +: MARKER_W];
+  assign out_count  = entry_count[read_pointer];
+
+endmodule

@@ -1,0 +1,164 @@
+// ============================================================================
+// oqa_tracker.sv : end markers, protocol checks and close pick
+// ============================================================================
+
+module oqa_tracker
+  import oqa_pkg::PIPES_PER_SLICE, oqa_pkg::SLOTS, oqa_pkg::SLOT_W, oqa_pkg::MARKER_W;
+  import oqa_pkg::MARK_BEGIN, oqa_pkg::MARK_END;
+(
+  input  logic                                     clk,
+  input  logic                                     logic_reset,
+
+  // updates at the bank write, one per pipe
+  input  logic [PIPES_PER_SLICE-1:0]               update_valid,
+  input  logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]   update_slot,
+  input  logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0] update_marker,
+
+  // slot state for the reuse wait
+  output logic [PIPES_PER_SLICE-1:0][SLOTS-1:0]    ended,
+  output logic [SLOTS-1:0]                         pending,
+
+  // close pick
+  input  logic                                     close_credit,
+  output logic                                     close_issue,
+  output logic [SLOT_W-1:0]                        close_slot,
+  output logic                                     close_read,
+  output logic [SLOT_W-1:0]                        close_read_slot,
+
+  // protocol errors
+  output logic [PIPES_PER_SLICE-1:0]               double_begin,
+  output logic [PIPES_PER_SLICE-1:0]               end_without_begin,
+  output logic [PIPES_PER_SLICE-1:0]               double_end
+);
+
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] open;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] begin_set;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] end_set;
+  logic [SLOTS-1:0]                      close_clear;
+
+  assign close_clear = close_read ? (SLOTS'(1) << close_read_slot) : '0;
+
+  // ==========================================================================
+  // Open and ended bits per pipe
+  // ==========================================================================
+
+  // A report with both markers counts as a begin followed by an end.
+  for (genvar pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin : g_pipe
+    logic             begin_marker;
+    logic             end_marker;
+    logic             was_open;
+    logic             was_ended;
+    logic [SLOTS-1:0] slot_select;
+
+    assign begin_marker = update_valid[pipe] && update_marker[pipe][MARK_BEGIN];
+    assign end_marker   = update_valid[pipe] && update_marker[pipe][MARK_END];
+    assign was_open     = open[pipe][update_slot[pipe]];
+    assign was_ended    = ended[pipe][update_slot[pipe]];
+    assign slot_select  = SLOTS'(1) << update_slot[pipe];
+
+    assign double_begin[pipe]      = begin_marker && was_open;
+    assign end_without_begin[pipe] = end_marker && !begin_marker && !was_open;
+    assign double_end[pipe]        = end_marker && was_ended;
+
+    assign begin_set[pipe] = begin_marker ? slot_select : '0;
+    assign end_set[pipe]   = end_marker ? slot_select : '0;
+
+    always_ff @(posedge clk) begin
+      if (logic_reset) begin
+        open[pipe] <= '0;
+      end else begin
+        open[pipe] <= (open[pipe] | begin_set[pipe]) & ~end_set[pipe];
+      end
+    end
+
+    // The close read clears the row, also against an end marker at the same
+    // edge, which can only be a double end.
+    always_ff @(posedge clk) begin
+      if (logic_reset) begin
+        ended[pipe] <= '0;
+      end else begin
+        ended[pipe] <= (ended[pipe] | end_set[pipe]) & ~close_clear;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Close-pending vector
+  // ==========================================================================
+
+  logic [SLOTS-1:0] row_full;
+  logic [SLOTS-1:0] row_full_next;
+  logic [SLOTS-1:0] row_fill;
+  logic [SLOTS-1:0] waiting;
+
+  // only the update that completes a row sets its pending bit
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      row_full[slot]      = 1'b1;
+      row_full_next[slot] = 1'b1;
+      for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
+        row_full[slot]      = row_full[slot] && ended[pipe][slot];
+        row_full_next[slot] = row_full_next[slot] && (ended[pipe][slot] || end_set[pipe][slot]);
+      end
+    end
+  end
+
+  assign row_fill = row_full_next & ~row_full;
+  assign waiting  = pending & ~close_clear;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      pending <= '0;
+    end else begin
+      pending <= waiting | row_fill;
+    end
+  end
+
+  // ==========================================================================
+  // Round-robin pick
+  // ==========================================================================
+
+  logic [SLOTS-1:0] after_last;
+  logic [SLOTS-1:0] after_pick;
+  logic             pick_found;
+  logic [SLOT_W:0]  pick_index;
+
+  // The slot whose close read is under way stays pending until that read, so
+  // it is masked here. Slots after the last pick fill the lower half of the
+  // search, so they win.
+  oqa_find_first #(
+    .WIDTH (2 * SLOTS)
+  ) u_pick (
+    .bits  ({waiting, waiting & after_last}),
+    .found (pick_found),
+    .index (pick_index)
+  );
+
+  assign close_issue = pick_found && close_credit;
+  assign close_slot  = pick_index[SLOT_W-1:0];
+
+  // The mask of later slots is stored decoded, which keeps the compare off
+  // the path through the pick.
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      after_pick[slot] = SLOT_W'(slot) > close_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      close_read <= 1'b0;
+      after_last <= '0;
+    end else begin
+      close_read <= close_issue;
+      if (close_issue) begin
+        after_last <= after_pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_read_slot <= close_slot;
+  end
+
+endmodule
