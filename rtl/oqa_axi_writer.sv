@@ -1,0 +1,192 @@
+// ============================================================================
+// oqa_axi_writer.sv : AXI4 write master for query results
+// ============================================================================
+
+module oqa_axi_writer
+  import oqa_pkg::*;
+(
+  input  logic                clk,
+  input  logic                logic_reset,
+  input  logic                port_reset,
+
+  input  logic                issue,
+  input  logic [SLOT_W-1:0]   issue_slot,
+  output logic                issue_allowed,
+
+  input  logic                result_valid,
+  input  logic [ADDR_W-1:0]   result_address,
+  input  logic [WORD_W-1:0]   result_data,
+
+  input  logic [AXI_ID_W-1:0] cfg_awid,
+  input  logic [3:0]          cfg_awcache,
+  input  logic [2:0]          cfg_awprot,
+  input  logic [3:0]          cfg_awqos,
+
+  output logic                axi_awvalid,
+  input  logic                axi_awready,
+  output logic [ADDR_W-1:0]   axi_awaddr,
+  output logic [AXI_ID_W-1:0] axi_awid,
+  output logic [3:0]          axi_awcache,
+  output logic [2:0]          axi_awprot,
+  output logic [3:0]          axi_awqos,
+  output logic                axi_wvalid,
+  input  logic                axi_wready,
+  output logic [WORD_W-1:0]   axi_wdata,
+  input  logic                axi_bvalid,
+  output logic                axi_bready,
+  input  logic [1:0]          axi_bresp,
+
+  output logic                result_sent,
+  output logic                response_error,
+  output logic [SLOT_W-1:0]   response_slot,
+  output logic [3:0]          outstanding
+);
+
+  localparam int QUEUE_W = 3;
+
+  logic [AXI_ID_W-1:0] config_id;
+  logic [3:0]          config_cache;
+  logic [2:0]          config_prot;
+  logic [3:0]          config_qos;
+
+  logic                output_free;
+  logic                output_busy_before;
+  logic                output_release;
+  logic                output_load;
+  logic                hold_valid;
+  logic [ADDR_W-1:0]   hold_address;
+  logic [WORD_W-1:0]   hold_data;
+  logic [1:0]          pending;
+  logic [3:0]          issued;
+
+  logic                response_valid;
+  logic                response_bad;
+  logic [SLOT_W-1:0]   response_queue [MAX_OUTSTANDING];
+  logic [QUEUE_W-1:0]  queue_write;
+  logic [QUEUE_W-1:0]  queue_read;
+
+  // configuration inputs
+  always_ff @(posedge clk) begin
+    config_id    <= cfg_awid;
+    config_cache <= cfg_awcache;
+    config_prot  <= cfg_awprot;
+    config_qos   <= cfg_awqos;
+  end
+
+  // issue credit
+  // Two results may sit between the readout and the AXI ports (hold and
+  // output registers), and eight writes may wait for their response.
+  assign output_free    = !axi_awvalid && !axi_wvalid;
+  assign output_release = output_busy_before && output_free;
+  assign issue_allowed  = (pending != 2'd2) && (issued != 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      output_busy_before <= 1'b0;
+      pending            <= '0;
+      issued             <= '0;
+    end else begin
+      output_busy_before <= !output_free;
+      pending            <= pending + 2'(issue) - 2'(output_release);
+      issued             <= issued + 4'(issue) - 4'(response_valid);
+    end
+  end
+
+  // hold register
+  assign output_load = output_free && (hold_valid || result_valid);
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      hold_valid <= 1'b0;
+    end else if (output_load) begin
+      hold_valid <= hold_valid && result_valid;
+    end else if (result_valid) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid && (hold_valid || !output_free)) begin
+      hold_address <= result_address;
+      hold_data    <= result_data;
+    end
+  end
+
+  // address and data channels
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid  <= 1'b0;
+    end else if (output_load) begin
+      axi_awvalid <= 1'b1;
+      axi_wvalid  <= 1'b1;
+    end else begin
+      axi_awvalid <= axi_awvalid && !axi_awready;
+      axi_wvalid  <= axi_wvalid && !axi_wready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      axi_awaddr  <= hold_valid ? hold_address : result_address;
+      axi_wdata   <= hold_valid ? hold_data : result_data;
+      axi_awid    <= config_id;
+      axi_awcache <= config_cache;
+      axi_awprot  <= config_prot;
+      axi_awqos   <= config_qos;
+    end
+  end
+
+  // response channel
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      axi_bready <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_bad <= axi_bresp != 2'b00;
+  end
+
+  // slots of the writes awaiting a response
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      queue_write <= queue_write + QUEUE_W'(issue);
+      queue_read  <= queue_read + QUEUE_W'(response_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      response_queue[queue_write] <= issue_slot;
+    end
+  end
+
+  assign response_error = response_valid && response_bad;
+  assign response_slot  = response_queue[queue_read];
+
+  // status
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      result_sent <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      result_sent <= axi_awvalid && axi_awready;
+      outstanding <= outstanding + 4'(result_sent) - 4'(response_valid);
+    end
+  end
+
+endmodule
