@@ -2,13 +2,15 @@
 // oqa_station.sv : two-entry valid/ready register between partitions
 // ============================================================================
 
-// Both outputs come straight from flops: out_valid from the head entry and
-// in_ready from the occupancy, so a station cuts every path through it.
+// Both outputs come straight from flops. in_ready is a flop of its own so
+// that the level's port reset can hold it low one cycle before the entries
+// are cleared and one cycle after they are released.
 module oqa_station #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
-  input  logic             reset,
+  input  logic             logic_reset,
+  input  logic             port_reset,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -19,44 +21,61 @@ module oqa_station #(
 
   logic [WIDTH-1:0] spare_data;
   logic             spare_valid;
+  logic             spare_valid_next;
   logic             take;
   logic             give;
+  logic             head_free;
 
-  assign take = in_valid && in_ready;
-  assign give = out_valid && out_ready;
+  assign take      = in_valid && in_ready;
+  assign give      = out_valid && out_ready;
+  assign head_free = give || !out_valid;
 
   // head entry
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (logic_reset) begin
       out_valid <= 1'b0;
-    end else if (give || !out_valid) begin
+    end else if (head_free) begin
       out_valid <= spare_valid || take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (give || !out_valid) begin
+    if (head_free) begin
       out_data <= spare_valid ? spare_data : in_data;
     end
   end
 
   // spare entry
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      spare_valid <= 1'b0;
-    end else if (give || !out_valid) begin
-      spare_valid <= 1'b0;
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (head_free) begin
+      spare_valid_next = 1'b0;
     end else if (take) begin
-      spare_valid <= 1'b1;
+      spare_valid_next = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take && out_valid && !give) begin
+    if (logic_reset) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !head_free) begin
       spare_data <= in_data;
     end
   end
 
-  assign in_ready = !spare_valid;
+  // input ready
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !spare_valid_next;
+    end
+  end
 
 endmodule
