@@ -63,8 +63,10 @@ module oqa_station #(
     end
   end
 
+  // The spare follows the input while it is empty, so in_valid drives no
+  // data enable and an input port fans out only to the valid logic.
   always_ff @(posedge clk) begin
-    if (take && !head_free) begin
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
   end

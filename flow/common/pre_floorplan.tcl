@@ -1,0 +1,6 @@
+# ==============================================================================
+# pre_floorplan.tcl : scan swap, then the outline
+# ==============================================================================
+
+source $::env(COMMON_DIR)/scan_swap.tcl
+source $::env(COMMON_DIR)/outline.tcl

@@ -1,0 +1,246 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains by location and the scan_en tree
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Procedures
+# ------------------------------------------------------------------------------
+
+# Port that clocks a net, through clock gates, buffers and inverters.
+proc clock_source { net } {
+  for { set step 0 } { $step < 64 } { incr step } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc item_center { inst } {
+  set box [$inst getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+# Splits {x y object} items into groups of at most size, halving the longer side.
+proc split_by_location { items size } {
+  if { [llength $items] <= $size } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set x_span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set y_span [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set axis [expr { $x_span >= $y_span ? 0 : 1 }]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr { [llength $sorted] / 2 }]
+  concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+         [split_by_location [lrange $sorted $half end] $size]
+}
+
+# Orders flops of one strip in a serpentine of horizontal bands.
+proc serpentine { items band_height upward } {
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set band [expr { $y / $band_height }]
+    if { !$upward } {
+      set band [expr { -$band }]
+    }
+    set key_x [expr { ($band % 2) ? -$x : $x }]
+    lappend keyed [list $band $key_x $item]
+  }
+  set ordered [lsort -integer -index 1 $keyed]
+  set ordered [lsort -integer -index 0 $ordered]
+  lmap entry $ordered { lindex $entry 2 }
+}
+
+proc port_net { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 811 "Scan stitch: port $name is missing."
+  }
+  list $bterm [$bterm getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by clock
+# ------------------------------------------------------------------------------
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  dict lappend flops_by_clock $clock [concat [item_center $inst] [list $inst]]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+set dbu          [$block getDbUnitsPerMicron]
+set band_height  [expr { 10 * 270 * $dbu / 1000 }]
+set core         [$block getCoreArea]
+set core_middle  [expr { ([$core yMin] + [$core yMax]) / 2 }]
+
+set chains_by_clock [dict create]
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] index clock
+  dict lappend chains_by_clock $clock $index
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+
+dict for {clock indexes} $chains_by_clock {
+  if { ![dict exists $flops_by_clock $clock] } {
+    utl::error FLW 812 "Scan stitch: no scan flop is clocked from $clock."
+  }
+  set flops [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
+  dict unset flops_by_clock $clock
+
+  # Vertical strips of equal flop count, one a chain.
+  set count [llength $flops]
+  set strips [llength $indexes]
+  for { set strip 0 } { $strip < $strips } { incr strip } {
+    set first [expr { $strip * $count / $strips }]
+    set last  [expr { ($strip + 1) * $count / $strips - 1 }]
+    set index [lindex $indexes $strip]
+
+    lassign [port_net $block "scan_in\[$index\]"] in_port in_net
+    lassign [port_net $block "scan_out\[$index\]"] out_port old_out_net
+    set in_box [$in_port getBBox]
+    set upward [expr { [$in_box yMin] < $core_middle }]
+    set chain [serpentine [lrange $flops $first $last] $band_height $upward]
+
+    if { $in_net == "NULL" } {
+      set in_net [odb::dbNet_create $block "scan_in_${index}_net"]
+      $in_port connect $in_net
+    }
+    set previous $in_net
+    foreach item $chain {
+      set inst [lindex $item 2]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "[$inst getName]__qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # The RTL ties scan_out low; the tie cell goes once the port is moved.
+    $out_port disconnect
+    $out_port connect $previous
+    if { $old_out_net != "NULL" && [llength [$old_out_net getBTerms]] == 0 } {
+      set loads 0
+      set ties {}
+      foreach iterm [$old_out_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        } elseif { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+          lappend ties [$iterm getInst]
+        }
+      }
+      if { $loads == 0 } {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $old_out_net
+      }
+    }
+
+    puts $report "chain $index clock $clock length [llength $chain]"
+    foreach item $chain {
+      puts $report "  [[lindex $item 2] getName]"
+    }
+    utl::info FLW 813 "Scan chain $index on $clock: [llength $chain] flops."
+  }
+}
+close $report
+
+dict for {clock flops} $flops_by_clock {
+  utl::error FLW 814 "Scan stitch: [llength $flops] scan flops on $clock belong to no chain."
+}
+
+# ------------------------------------------------------------------------------
+# scan_en tree
+# ------------------------------------------------------------------------------
+# Timing-driven placement may already have buffered scan_en. Every net of the
+# tree below the port, buffers and inverters included, is held to at most
+# tree_fanout loads, and a net with more gets a level of buffers, each at the
+# centre of the loads that it takes.
+set tree_cell   BUFx4f_ASAP7_75t_R
+set tree_fanout 24
+set added       0
+set tree_nets   0
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set pending [list [[$block findBTerm scan_en] getNet]]
+while { [llength $pending] > 0 } {
+  set pending [lassign $pending net]
+  incr tree_nets
+
+  while { [llength [net_loads $net]] > $tree_fanout } {
+    set items {}
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      lappend items [concat [item_center $inst] [list "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    }
+    foreach group [split_by_location $items $tree_fanout] {
+      set x 0
+      set y 0
+      set pins {}
+      foreach item $group {
+        set x [expr { $x + [lindex $item 0] }]
+        set y [expr { $y + [lindex $item 1] }]
+        lappend pins [sta::find_pin [lindex $item 2]]
+      }
+      set x [expr { double($x) / [llength $group] / $dbu }]
+      set y [expr { double($y) / [llength $group] / $dbu }]
+      insert_buffer -buffer_cell $tree_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name scan_en_tree -net_name scan_en_tree
+      incr added
+    }
+  }
+
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 815 "scan_en tree: $tree_nets nets, $added buffers added, at most $tree_fanout loads a net."

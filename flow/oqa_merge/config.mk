@@ -1,0 +1,39 @@
+# ==============================================================================
+# config.mk : flow settings of the merge partition
+# ==============================================================================
+
+export DESIGN_NAME = oqa_merge
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+LEVEL_DIR := $(PROJECT_ROOT)/flow/oqa_merge
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+export ADDITIONAL_LEFS = $(REGFILE_LEF) $(RAM_LEF)
+export ADDITIONAL_LIBS = $(REGFILE_LIB) $(RAM_LIB)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# A column twice as tall as wide stands east of the slices, centred on the band.
+export OUTLINE_UTILIZATION  = 70
+export OUTLINE_ASPECT_RATIO = 2.0
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY = 0.72

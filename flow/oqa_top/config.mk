@@ -1,0 +1,57 @@
+# ==============================================================================
+# config.mk : flow settings of the top level
+# ==============================================================================
+
+export DESIGN_NAME = oqa_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+LEVEL_DIR := $(PROJECT_ROOT)/flow/oqa_top
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+partition_results = $(PROJECT_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
+
+export ADDITIONAL_LEFS = $(call partition_results,oqa_slice)/oqa_slice.lef \
+                         $(call partition_results,oqa_merge)/oqa_merge.lef
+export ADDITIONAL_LIBS = $(call partition_results,oqa_slice)/oqa_slice_slow.lib \
+                         $(call partition_results,oqa_merge)/oqa_merge_slow.lib
+SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+FAST_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_fast.lib \
+                  $(call partition_results,oqa_merge)/oqa_merge_fast.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# A 3:2 landscape die; the partitions count at their full outline.
+export OUTLINE_UTILIZATION  = 62
+export OUTLINE_ASPECT_RATIO = 0.666667
+
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL       = $(LEVEL_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Reset synchronizers and clock-crossing synchronizers stay out of the chains.
+export SCAN_CHAINS  = 20:clk 21:clk 22:clk 23:pclk
+export SCAN_EXCLUDE = *_sync.*
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+
+# Pipe and AXI pins stand 2 um from their partition pins across a margin
+# without rows, so a port buffer lands in the band and the net detours
+# through it. The partitions register every port, so no port gets a buffer.
+export DONT_BUFFER_PORTS = 1
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
