@@ -1,0 +1,108 @@
+# ==============================================================================
+# pnr.mk : ORFS stages of each level run by laypnr
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+LAYPNR    ?= /usr/local/bin/laypnr
+OPENROAD  ?= /usr/local/bin/openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+PNR_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_MAKE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
+
+pnr_results = $(PNR_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
+pnr_config  = $(PNR_ROOT)/flow/$(1)/config.mk
+pnr_sdc     = $(PNR_ROOT)/constraints/$(1).sdc
+
+# The netlist comes from synthesis, so ORFS must never rebuild its own copy.
+pnr_level = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
+	-o $(call pnr_results,$(1))/1_2_yosys.v -o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+PNR_LEVELS = oqa_slice oqa_merge oqa_top
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints into the results folder
+# ------------------------------------------------------------------------------
+.PHONY: $(addprefix pnr-netlist-,$(PNR_LEVELS))
+$(addprefix pnr-netlist-,$(PNR_LEVELS)): pnr-netlist-%:
+	mkdir -p $(call pnr_results,$*)
+	cp -p $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v
+	cp -p $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+# Each stage resumes from the saved database of the stage before it, and
+# leaves a DEF of its own database for the pictures and the floorplan check.
+PNR_STAGES       = floorplan place cts route finish
+pnr_db.floorplan = 2_floorplan.odb
+pnr_db.place     = 3_place.odb
+pnr_db.cts       = 4_cts.odb
+pnr_db.route     = 5_route.odb
+pnr_db.finish    = 6_final.odb
+
+define pnr_stage_rule
+.PHONY: pnr-$(1)-$(2)
+pnr-$(1)-$(2):
+	$$(call pnr_level,$(1)) $(2)
+	$$(call pnr_level,$(1)) $$(pnr_db.$(2)).def
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
+
+# Restart a stage whose scripts changed, leaving earlier databases as they are.
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
+	$(eval .PHONY: pnr-$(level)-clean-$(stage))\
+	$(eval pnr-$(level)-clean-$(stage): ; $$(call pnr_level,$(level)) clean_$(stage))))
+
+# ------------------------------------------------------------------------------
+# Abstracts, one corner a session
+# ------------------------------------------------------------------------------
+# ABSTRACT_STAGE picks the database, 6_final once a partition is routed. A view
+# from placement only serves the top's floorplan and is an estimate.
+ABSTRACT_STAGE ?= 6_final
+
+pnr_abstract = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) CORNERS=$(2) \
+	RUN_SCRIPT=$(PNR_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(2) \
+	ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_SDC=$(call pnr_sdc,$(1)) run
+
+.PHONY: $(addprefix pnr-abstract-,oqa_slice oqa_merge)
+$(addprefix pnr-abstract-,oqa_slice oqa_merge): pnr-abstract-%:
+	$(call pnr_abstract,$*,slow)
+	$(call pnr_abstract,$*,fast)
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# openroad draws them, from the DEF that each stage leaves.
+pnr_image = QT_QPA_PLATFORM=offscreen $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
+	OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image_$(2) \
+	IMAGE_DEF=$(call pnr_results,$(1))/$(pnr_db.$(2)).def \
+	IMAGE_FILE=$(PNR_ROOT)/build/$(1)/flow/$(1)_$(2).png IMAGE_RESOLUTION=0.1 run
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
+	$(eval .PHONY: pnr-$(level)-image-$(stage))\
+	$(eval pnr-$(level)-image-$(stage): ; $$(call pnr_image,$(level),$(stage)))))
+
+# ------------------------------------------------------------------------------
+# Timing and congestion of a saved stage
+# ------------------------------------------------------------------------------
+pnr_report = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
+	RUN_SCRIPT=$(PNR_ROOT)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(2) \
+	REPORT_STAGE=$(basename $(pnr_db.$(2))) run
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
+	$(eval .PHONY: pnr-$(level)-report-$(stage))\
+	$(eval pnr-$(level)-report-$(stage): ; $$(call pnr_report,$(level),$(stage)))))
+
+# ------------------------------------------------------------------------------
+# Landing checks of a saved stage
+# ------------------------------------------------------------------------------
+pnr_check = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
+	RUN_SCRIPT=$(PNR_ROOT)/flow/common/check_stage.tcl RUN_LOG_NAME_STEM=check_$(2) \
+	CHECK_STAGE=$(basename $(pnr_db.$(2))) run
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
+	$(eval .PHONY: pnr-$(level)-check-$(stage))\
+	$(eval pnr-$(level)-check-$(stage): ; $$(call pnr_check,$(level),$(stage)))))

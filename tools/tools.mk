@@ -1,0 +1,90 @@
+# ==============================================================================
+# tools.mk : synthesis and equivalence rules for every level
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+LANES          ?=
+SYNTH_LEVELS   := oqa_slice oqa_merge oqa_top
+SYNTH_THREADS  := 8
+
+ASAP7_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB_DIR  := build/synth_scratch/liberty
+SYNTH_VTS      := LVT RVT
+
+# ------------------------------------------------------------------------------
+# Liberty copies
+# ------------------------------------------------------------------------------
+
+# Uncompressed SS views, standard cells first and macros last, because the
+# first file read sets the units.
+SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS), \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := \
+  $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib \
+  $(SYNTH_LIB_DIR)/fakeram7_128x64.lib
+SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.tmp && mv $@.tmp $@
+
+$(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: synth-libs
+synth-libs: $(SYNTH_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_RTL := $(wildcard rtl/*.sv)
+
+# build/LEVEL/synth holds synth.v, synth.sdc (the flow's constraints), the log,
+# the reports and the stages that guide the equivalence check.
+define synth_level
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/synth.v
+
+build/$(1)/synth/synth.v: tools/synth.tcl constraints/$(1).sdc $(SYNTH_RTL) $(SYNTH_LIBS)
+	@mkdir -p build/$(1)/synth
+	rm -rf build/$(1)/synth/stages
+	gatesyn tools/synth.tcl $(1) build/$(1)/synth $(or $(LANES),-) $(SYNTH_LIBS) \
+	  > build/$(1)/synth/synth.log 2>&1 \
+	  || { rm -f $$@; tail -40 build/$(1)/synth/synth.log; exit 1; }
+	cp constraints/$(1).sdc build/$(1)/synth/synth.sdc
+	@cat build/$(1)/synth/cell_counts.txt
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+.PHONY: synth
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the synthesized netlists
+# ------------------------------------------------------------------------------
+
+define equiv_level
+.PHONY: equiv-$(1)
+equiv-$(1): build/$(1)/synth/synth.v
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) build/$(1)/synth/synth.v build/$(1)/synth/equiv \
+	  build/$(1)/synth/stages
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
+
+.PHONY: equiv
+equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
+
+# ------------------------------------------------------------------------------
+# Layout rules
+# ------------------------------------------------------------------------------
+
+-include tools/pnr.mk
