@@ -238,7 +238,7 @@ The master follows these rules.
 * ``axi_awvalid`` and ``axi_wvalid`` rise together, and each stays high until
   its own handshake. The next write is raised only after both handshakes of the
   previous one.
-* Writes are issued in result order with one ID, so responses return in that
+* Writes are sent in result order with one ID, so responses return in that
   order.
 * At most 8 writes are outstanding. A write is outstanding from its AW
   handshake to its B handshake.

@@ -126,7 +126,7 @@ slot matches, else the read data. The bank is therefore never read before it
 has been written in the current use, and pipes that share a lane add into one
 entry without erasing each other.
 
-The forward covers a read issued in the same cycle as the previous write to
+The forward covers a read made in the same cycle as the previous write to
 that slot, which the macro answers with the old contents. A read one or more
 cycles after a write sees the new contents.
 
@@ -164,7 +164,7 @@ takes one read cycle from every bank of the slice, in which each lane holds
 its S2 read. It registers the results beside their banks, adds them in a
 three-level adder tree, one level per cycle, and sends the slot with its
 51-bit partial on the part link. The slot's ended bits, pending bit and live
-bits clear when its close read issues.
+bits clear when its close read starts.
 
 4  Merge and top
 ================

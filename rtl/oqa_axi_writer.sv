@@ -9,9 +9,9 @@ module oqa_axi_writer
   input  logic                logic_reset,
   input  logic                port_reset,
 
-  input  logic                issue,
-  input  logic [SLOT_W-1:0]   issue_slot,
-  output logic                issue_allowed,
+  input  logic                launch,
+  input  logic [SLOT_W-1:0]   launch_slot,
+  output logic                launch_allowed,
 
   input  logic                result_valid,
   input  logic [ADDR_W-1:0]   result_address,
@@ -57,7 +57,7 @@ module oqa_axi_writer
   logic [ADDR_W-1:0]   hold_address;
   logic [WORD_W-1:0]   hold_data;
   logic [1:0]          pending;
-  logic [3:0]          issued;
+  logic [3:0]          in_flight;
 
   logic                response_valid;
   logic                response_bad;
@@ -73,22 +73,22 @@ module oqa_axi_writer
     config_qos   <= cfg_awqos;
   end
 
-  // issue credit
+  // launch credit
   // Two results may sit between the readout and the AXI ports (hold and
   // output registers), and eight writes may wait for their response.
   assign output_free    = !axi_awvalid && !axi_wvalid;
   assign output_release = output_busy_before && output_free;
-  assign issue_allowed  = (pending != 2'd2) && (issued != 4'd8);
+  assign launch_allowed  = (pending != 2'd2) && (in_flight != 4'd8);
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       output_busy_before <= 1'b0;
       pending            <= '0;
-      issued             <= '0;
+      in_flight             <= '0;
     end else begin
       output_busy_before <= !output_free;
-      pending            <= pending + 2'(issue) - 2'(output_release);
-      issued             <= issued + 4'(issue) - 4'(response_valid);
+      pending            <= pending + 2'(launch) - 2'(output_release);
+      in_flight             <= in_flight + 4'(launch) - 4'(response_valid);
     end
   end
 
@@ -164,14 +164,14 @@ module oqa_axi_writer
       queue_write <= '0;
       queue_read  <= '0;
     end else begin
-      queue_write <= queue_write + QUEUE_W'(issue);
+      queue_write <= queue_write + QUEUE_W'(launch);
       queue_read  <= queue_read + QUEUE_W'(response_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      response_queue[queue_write] <= issue_slot;
+    if (launch) begin
+      response_queue[queue_write] <= launch_slot;
     end
   end
 

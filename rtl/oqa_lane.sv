@@ -21,7 +21,7 @@ module oqa_lane
   output logic                   in_accept,
 
   // close read
-  input  logic                   close_issue,
+  input  logic                   close_start,
   input  logic [SLOT_W-1:0]      close_slot,
   output logic [COUNT_W-1:0]     capture_count,
 
@@ -51,7 +51,7 @@ module oqa_lane
     if (logic_reset) begin
       close_read <= 1'b0;
     end else begin
-      close_read <= close_issue;
+      close_read <= close_start;
     end
   end
 

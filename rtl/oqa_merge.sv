@@ -80,8 +80,8 @@ module oqa_merge
   logic                     head_early_loaded;
   logic                     head_failed_loaded;
 
-  logic                     issue;
-  logic                     issue_allowed;
+  logic                     launch;
+  logic                     launch_allowed;
   logic                     read_active;
   logic [SLOT_W-1:0]        read_slot;
   logic [SUM_W-1:0]         stored_sum;
@@ -184,7 +184,7 @@ module oqa_merge
     .test_mode   (test_mode),
     .push        (push),
     .push_slot   (push_slot),
-    .pop         (issue),
+    .pop         (launch),
     .head_valid  (head_valid),
     .head_slot   (head_slot)
   );
@@ -202,8 +202,8 @@ module oqa_merge
     .head_sum_valid     (head_sum_valid),
     .head_early_loaded  (head_early_loaded),
     .head_failed_loaded (head_failed_loaded),
-    .issue_allowed      (issue_allowed),
-    .issue              (issue),
+    .launch_allowed      (launch_allowed),
+    .launch              (launch),
     .read_active        (read_active),
     .read_slot          (read_slot),
     .stored_sum         (stored_sum),
@@ -220,9 +220,9 @@ module oqa_merge
     .clk            (clk),
     .logic_reset    (logic_reset),
     .port_reset     (port_reset),
-    .issue          (issue),
-    .issue_slot     (head_slot),
-    .issue_allowed  (issue_allowed),
+    .launch          (launch),
+    .launch_slot     (head_slot),
+    .launch_allowed  (launch_allowed),
     .result_valid   (result_valid),
     .result_address (result_address),
     .result_data    (result_data),

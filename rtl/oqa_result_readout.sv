@@ -14,8 +14,8 @@ module oqa_result_readout
   input  logic              head_sum_valid,
   input  logic              head_early_loaded,
   input  logic              head_failed_loaded,
-  input  logic              issue_allowed,
-  output logic              issue,
+  input  logic              launch_allowed,
+  output logic              launch,
 
   output logic              read_active,
   output logic [SLOT_W-1:0] read_slot,
@@ -40,21 +40,21 @@ module oqa_result_readout
   logic             sum_nonzero;
 
   // start a readout
-  assign issue       = head_valid && head_complete && issue_allowed;
-  assign early_flag  = issue && head_early_loaded;
-  assign failed_flag = issue && head_failed_loaded;
+  assign launch       = head_valid && head_complete && launch_allowed;
+  assign early_flag  = launch && head_early_loaded;
+  assign failed_flag = launch && head_failed_loaded;
 
   // store and table read
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       read_active <= 1'b0;
     end else begin
-      read_active <= issue;
+      read_active <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (launch) begin
       read_slot      <= head_slot;
       read_sum_valid <= head_sum_valid;
     end

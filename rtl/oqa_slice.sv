@@ -114,7 +114,7 @@ module oqa_slice
   // Lanes
   // ==========================================================================
 
-  logic                           close_issue;
+  logic                           close_start;
   logic [SLOT_W-1:0]              close_slot;
   logic                           close_read;
   logic [SLOT_W-1:0]              close_read_slot;
@@ -173,7 +173,7 @@ module oqa_slice
       .in_marker     (chosen[TALLY_W + SLOT_W +: MARKER_W]),
       .in_pipe       (chosen[TALLY_W + SLOT_W + MARKER_W +: PIPE_W]),
       .in_accept     (accept),
-      .close_issue   (close_issue),
+      .close_start   (close_start),
       .close_slot    (close_slot),
       .capture_count (capture_count[lane]),
       .stage_end     (stage_end[lane]),
@@ -215,7 +215,7 @@ module oqa_slice
     .ended             (ended),
     .pending           (pending),
     .close_credit      (close_credit),
-    .close_issue       (close_issue),
+    .close_start       (close_start),
     .close_slot        (close_slot),
     .close_read        (close_read),
     .close_read_slot   (close_read_slot),

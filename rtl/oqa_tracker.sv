@@ -20,7 +20,7 @@ module oqa_tracker
 
   // close pick
   input  logic                                     close_credit,
-  output logic                                     close_issue,
+  output logic                                     close_start,
   output logic [SLOT_W-1:0]                        close_slot,
   output logic                                     close_read,
   output logic [SLOT_W-1:0]                        close_read_slot,
@@ -134,7 +134,7 @@ module oqa_tracker
     .index (pick_index)
   );
 
-  assign close_issue = pick_found && close_credit;
+  assign close_start = pick_found && close_credit;
   assign close_slot  = pick_index[SLOT_W-1:0];
 
   // The mask of later slots is stored decoded, which keeps the compare off
@@ -150,8 +150,8 @@ module oqa_tracker
       close_read <= 1'b0;
       after_last <= '0;
     end else begin
-      close_read <= close_issue;
-      if (close_issue) begin
+      close_read <= close_start;
+      if (close_start) begin
         after_last <= after_pick;
       end
     end

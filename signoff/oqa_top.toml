@@ -1,0 +1,42 @@
+# ============================================================================
+# oqa_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/oqa_top.limits.toml"
+design  = "designs/oqa_top.json"
+
+[files]
+synth = "build/oqa_top/synth/synth.v"
+def   = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.odb.def"
+gds   = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/oqa_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oqa_top.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# Partitions, from their own flows
+[[macro]]
+name = "oqa_slice"
+lef  = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice.lef"
+gds  = "build/oqa_slice/flow/results/asap7/oqa_slice/base/6_final.gds"
+lib  = { slow = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_slow.lib", fast = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_fast.lib" }
+
+[[macro]]
+name = "oqa_merge"
+lef  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge.lef"
+gds  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/6_final.gds"
+lib  = { slow = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_slow.lib", fast = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_fast.lib" }
