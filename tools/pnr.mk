@@ -25,11 +25,18 @@ PNR_LEVELS = oqa_slice oqa_merge oqa_top
 # ------------------------------------------------------------------------------
 # Netlist and constraints into the results folder
 # ------------------------------------------------------------------------------
+# ORFS takes the copied netlist as old (-o), so its stages never notice a new
+# one. When the netlist or the constraints differ in content, every saved stage
+# is removed and the flow starts again from the netlist.
 .PHONY: $(addprefix pnr-netlist-,$(PNR_LEVELS))
 $(addprefix pnr-netlist-,$(PNR_LEVELS)): pnr-netlist-%:
 	mkdir -p $(call pnr_results,$*)
-	cp -p $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v
-	cp -p $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc
+	if ! cmp -s $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v \
+	   || ! cmp -s $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc; then \
+	  rm -f $(call pnr_results,$*)/[1-6]_*; \
+	  cp $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v; \
+	  cp $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Stages

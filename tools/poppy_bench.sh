@@ -3,12 +3,10 @@
 # poppy_bench.sh : four-state testbench runs in Poppy
 # ============================================================================
 #
-# tools/poppy_bench.sh [-l LANES] [RUN ...]
+# usage: tools/poppy_bench.sh [-l LANES] ["+test=NAME +seed=N" ...]
 #
-# Every run goes twice: once with all design state unknown at the start, so
-# that no control output may stay unknown after reset, and once from a random
-# two-state start of oqa_top. A run passes when Poppy exits 0 and the last
-# line of the bench is BENCH PASS.
+# Each run goes twice, once from unknown state and once from a random
+# two-state start of oqa_top.
 
 set -euo pipefail
 

@@ -83,6 +83,17 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
 .PHONY: equiv
 equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
+# The placed netlist carries the scan chains, so scan_out is taken off both
+# sides and scan_en is held at 0.
+define equiv_place_level
+.PHONY: equiv-place-$(1)
+equiv-place-$(1):
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
+	  build/$(1)/flow/results/asap7/$(1)/base/3_place.v build/$(1)/equiv_place \
+	  build/$(1)/synth/stages --scan
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_place_level,$(level))))
+
 # ------------------------------------------------------------------------------
 # Layout rules
 # ------------------------------------------------------------------------------
