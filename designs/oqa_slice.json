@@ -48,6 +48,9 @@
       "rtl/oqa_regfile.sv",
       "rtl/oqa_top.sv",
       "model/oqa_ref_model.sv",
+      "tb/oqa_tb_pkg.sv",
+      "tb/oqa_tb_axi.sv",
+      "tb/oqa_tb_apb.sv",
       "tb/oqa_tb.sv"
     ],
     "inc": [],

@@ -53,6 +53,9 @@
     "top": "oqa_tb",
     "files": [
       "model/oqa_ref_model.sv",
+      "tb/oqa_tb_pkg.sv",
+      "tb/oqa_tb_axi.sv",
+      "tb/oqa_tb_apb.sv",
       "tb/oqa_tb.sv"
     ],
     "inc": [],
@@ -79,7 +82,9 @@
   "model": "model/oqa_ref_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "oqa_slice",
+    "oqa_merge"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,398 @@
+// ============================================================================
+// oqa_ref_model.sv : transaction-level reference model of Botein-OQA
+// ============================================================================
+
+package oqa_ref_model_pkg;
+
+  import oqa_pkg::*;
+
+  // ==========================================================================
+  // Transactions
+  // ==========================================================================
+
+  typedef struct {
+    int          pipe;
+    int          slot;
+    bit [63:0]   mask;
+    bit [1:0]    marker;
+  } report_t;
+
+  typedef struct {
+    int          slot;
+    bit [47:0]   addr;
+    bit [63:0]   data;
+  } write_t;
+
+  typedef struct {
+    int          slot;
+    bit          predicate;
+    bit [47:0]   addr;
+  } query_t;
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class oqa_ref_model;
+
+    int lanes;
+
+    // lanes and marker tracker, per slice
+    bit [47:0]   partial   [SLICES][PIPES_PER_SLICE][SLOTS];
+    bit          ended     [SLICES][PIPES_PER_SLICE][SLOTS];
+    bit          open_use  [SLICES][PIPES_PER_SLICE][SLOTS];
+    report_t     held      [PIPES][$];
+    bit [SLICES-1:0] rescan;
+
+    // merge
+    bit [SLICES-1:0] slice_mask   [SLOTS];
+    bit [SLICES-1:0] early        [SLOTS];
+    bit              sum_valid    [SLOTS];
+    bit [52:0]       sum          [SLOTS];
+    bit              failed       [SLOTS];
+    bit              failed_done  [SLOTS];
+    bit              early_loaded [SLOTS];
+    bit              in_flight    [SLOTS];
+    query_t          order[$];
+
+    // predicted writes, by channel
+    write_t      expect_aw[$];
+    write_t      expect_w[$];
+    int          expect_b[$];
+
+    // register file
+    bit [31:0]   config_reg;
+    bit [7:0]    err_flags;
+    bit [6:0]    err_slot [ERR_KINDS];
+    bit [4:0]    err_pipe [ERR_KINDS];
+    bit [31:0]   results;
+    int          outstanding;
+
+    // statistics
+    longint      reports;
+    int          closes [SLICES];
+    int          partials_admitted;
+    int          partials_dropped;
+    int          readouts;
+
+    function new(int lanes_in);
+      lanes = lanes_in;
+      reset_core();
+    endfunction
+
+    // ========================================================================
+    // Core reset
+    // ========================================================================
+
+    function void reset_core();
+      foreach (partial[s, l, t]) begin
+        partial[s][l][t]  = '0;
+        ended[s][l][t]    = 1'b0;
+        open_use[s][l][t] = 1'b0;
+      end
+      foreach (held[p]) held[p].delete();
+      rescan = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        slice_mask[t]   = '0;
+        early[t]        = '0;
+        sum_valid[t]    = 1'b0;
+        sum[t]          = '0;
+        failed[t]       = 1'b0;
+        failed_done[t]  = 1'b0;
+        early_loaded[t] = 1'b0;
+        in_flight[t]    = 1'b0;
+      end
+      order.delete();
+      expect_aw.delete();
+      expect_w.delete();
+      expect_b.delete();
+      config_reg  = 32'h0000_0030;
+      err_flags   = '0;
+      foreach (err_slot[k]) begin
+        err_slot[k] = '0;
+        err_pipe[k] = '0;
+      end
+      results     = '0;
+      outstanding = 0;
+    endfunction
+
+    // ========================================================================
+    // Error flags
+    // ========================================================================
+
+    function void flag(int kind, int slot, int pipe = 0);
+      if (!err_flags[kind]) begin
+        err_flags[kind] = 1'b1;
+        err_slot[kind]  = 7'(slot);
+        err_pipe[kind]  = 5'(pipe);
+      end
+    endfunction
+
+    // ========================================================================
+    // Pipe reports
+    // ========================================================================
+
+    // A report with a begin marker waits at its pipe while that pipe's end
+    // marker for the slot has not yet been taken by a close. The wait keeps
+    // every later report of the pipe behind it.
+    function bit waits(report_t r);
+      return r.marker[MARK_BEGIN] && ended[r.pipe / PIPES_PER_SLICE][r.pipe % PIPES_PER_SLICE][r.slot];
+    endfunction
+
+    function void pipe_report(int pipe, int slot, bit [63:0] mask, bit [1:0] marker);
+      report_t r;
+      r.pipe   = pipe;
+      r.slot   = slot;
+      r.mask   = mask;
+      r.marker = marker;
+      held[pipe].push_back(r);
+      drain_pipe(pipe);
+      while (rescan != '0) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (rescan[s]) begin
+            rescan[s] = 1'b0;
+            for (int l = 0; l < PIPES_PER_SLICE; l++) drain_pipe(s * PIPES_PER_SLICE + l);
+          end
+        end
+      end
+    endfunction
+
+    function void drain_pipe(int pipe);
+      while (held[pipe].size() > 0 && !waits(held[pipe][0])) begin
+        accumulate(held[pipe].pop_front());
+      end
+    endfunction
+
+    function int waiting_reports();
+      int n = 0;
+      foreach (held[p]) n += held[p].size();
+      return n;
+    endfunction
+
+    function void accumulate(report_t r);
+      int slice = r.pipe / PIPES_PER_SLICE;
+      int local_pipe = r.pipe % PIPES_PER_SLICE;
+      int lane = local_pipe % lanes;
+      bit row_full;
+
+      reports++;
+      partial[slice][lane][r.slot] = partial[slice][lane][r.slot] + 48'($countones(r.mask));
+
+      // begin is taken ahead of end when both are set
+      if (r.marker[MARK_BEGIN]) begin
+        if (open_use[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_BEGIN, r.slot, r.pipe);
+        open_use[slice][local_pipe][r.slot] = 1'b1;
+      end
+
+      if (r.marker[MARK_END]) begin
+        if (!open_use[slice][local_pipe][r.slot]) flag(ERR_END_NO_BEGIN, r.slot, r.pipe);
+        if (ended[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_END, r.slot, r.pipe);
+        ended[slice][local_pipe][r.slot]    = 1'b1;
+        open_use[slice][local_pipe][r.slot] = 1'b0;
+
+        row_full = 1'b1;
+        for (int l = 0; l < PIPES_PER_SLICE; l++) row_full &= ended[slice][l][r.slot];
+        if (row_full) close(slice, r.slot);
+      end
+    endfunction
+
+    // ========================================================================
+    // Slice close
+    // ========================================================================
+
+    function void close(int slice, int slot);
+      bit [50:0] total = '0;
+      for (int l = 0; l < lanes; l++) begin
+        total += 51'(partial[slice][l][slot]);
+        partial[slice][l][slot] = '0;
+      end
+      for (int l = 0; l < PIPES_PER_SLICE; l++) ended[slice][l][slot] = 1'b0;
+      closes[slice]++;
+      rescan[slice] = 1'b1;
+      merge_partial(slice, slot, total);
+    endfunction
+
+    // ========================================================================
+    // Merge
+    // ========================================================================
+
+    // The first matching row applies: a slot failed and already read out
+    // drops everything, a clear slice bit admits, a set one drops the
+    // partial into the early set, and a second early partial fails the slot.
+    function void merge_partial(int slice, int slot, bit [50:0] count);
+      if (failed_done[slot]) begin
+        partials_dropped++;
+        flag(ERR_FAILED_SLOT, slot);
+      end else if (!slice_mask[slot][slice]) begin
+        partials_admitted++;
+        slice_mask[slot][slice] = 1'b1;
+        sum[slot]       = (sum_valid[slot] ? sum[slot] : 53'd0) + 53'(count);
+        sum_valid[slot] = 1'b1;
+      end else if (!early[slot][slice]) begin
+        partials_dropped++;
+        early[slot][slice] = 1'b1;
+        flag(ERR_EARLY_PARTIAL, slot);
+      end else begin
+        partials_dropped++;
+        failed[slot] = 1'b1;
+        flag(ERR_FAILED_SLOT, slot);
+      end
+      readout();
+    endfunction
+
+    // ========================================================================
+    // Commands
+    // ========================================================================
+
+    function void command(bit [1:0] op, int slot, bit [47:0] addr);
+      query_t q;
+      if (op > OP_BEGIN_PREDICATE) begin
+        flag(ERR_RESERVED_OP, slot);
+        return;
+      end
+      if (addr[2:0] != 3'b000) flag(ERR_UNALIGNED, slot);
+      q.slot            = slot;
+      q.predicate       = (op == OP_BEGIN_PREDICATE);
+      q.addr            = {addr[47:3], 3'b000};
+      order.push_back(q);
+      in_flight[slot] = 1'b1;
+      readout();
+    endfunction
+
+    // ========================================================================
+    // Result readout in begin order
+    // ========================================================================
+
+    function bit head_complete();
+      query_t q;
+      if (order.size() == 0) return 1'b0;
+      q = order[0];
+      return failed_done[q.slot] || (slice_mask[q.slot] == '1);
+    endfunction
+
+    function void readout();
+      while (head_complete()) begin
+        query_t    q = order.pop_front();
+        write_t    w;
+        bit [52:0] value = sum_valid[q.slot] ? sum[q.slot] : 53'd0;
+
+        // After the normal readout of a failed slot every BEGIN completes at
+        // once with the word 0. Whether such a readout also repeats kind 2
+        // for early bits left loaded is not specified, and the tests never
+        // clear kind 2 between the two readouts.
+        if (failed_done[q.slot]) begin
+          value = '0;
+          flag(ERR_FAILED_SLOT, q.slot);
+        end else if (early_loaded[q.slot]) begin
+          flag(ERR_EARLY_PARTIAL, q.slot);
+        end
+        if (failed[q.slot]) failed_done[q.slot] = 1'b1;
+
+        w.slot = q.slot;
+        w.addr = q.addr;
+        w.data = q.predicate ? 64'(value != 0) : 64'(value);
+        expect_aw.push_back(w);
+        expect_w.push_back(w);
+        expect_b.push_back(q.slot);
+
+        early_loaded[q.slot] = (early[q.slot] != '0);
+        slice_mask[q.slot]   = early[q.slot];
+        early[q.slot]        = '0;
+        sum_valid[q.slot]    = 1'b0;
+        in_flight[q.slot]    = 1'b0;
+        readouts++;
+      end
+    endfunction
+
+    // ========================================================================
+    // AXI write port
+    // ========================================================================
+
+    function bit take_aw(output write_t w);
+      if (expect_aw.size() == 0) return 1'b0;
+      w = expect_aw.pop_front();
+      results++;
+      outstanding++;
+      return 1'b1;
+    endfunction
+
+    function bit take_w(output write_t w);
+      if (expect_w.size() == 0) return 1'b0;
+      w = expect_w.pop_front();
+      return 1'b1;
+    endfunction
+
+    function bit take_b(bit [1:0] resp, output int slot);
+      if (expect_b.size() == 0) return 1'b0;
+      slot = expect_b.pop_front();
+      outstanding--;
+      if (resp != 2'b00) flag(ERR_AXI_RESPONSE, slot);
+      return 1'b1;
+    endfunction
+
+    function int writes_pending();
+      return expect_aw.size() + expect_w.size();
+    endfunction
+
+    function string describe();
+      string text;
+      text = $sformatf("model: %0d slots in flight, %0d writes due, %0d reports held", order.size(), expect_aw.size(), waiting_reports());
+      if (order.size() > 0)
+        text = {text, $sformatf(", head slot %0d mask %b early %b failed %b", order[0].slot, slice_mask[order[0].slot],
+                                early[order[0].slot], failed[order[0].slot])};
+      return text;
+    endfunction
+
+    function int slots_in_flight();
+      return order.size();
+    endfunction
+
+    // ========================================================================
+    // Register file
+    // ========================================================================
+
+    function bit [31:0] reg_read(bit [11:0] addr);
+      int kind;
+      case (addr)
+        12'h000: return {16'h4F51, 8'(SLICES), 8'(lanes)};
+        12'h004: return config_reg;
+        12'h008: return {24'h0, err_flags};
+        12'h00C: return results;
+        12'h010: return {20'h0, 4'(outstanding), 8'(order.size())};
+        default: begin
+          if (addr >= 12'h040 && addr < 12'h060 && addr[1:0] == 2'b00) begin
+            kind = (addr - 12'h040) / 4;
+            return {err_flags[kind], 18'h0, err_pipe[kind], 1'b0, err_slot[kind]};
+          end
+          return 32'h0;
+        end
+      endcase
+    endfunction
+
+    function void reg_write(bit [11:0] addr, bit [31:0] data);
+      case (addr)
+        12'h004: config_reg = data & 32'h0000_F7FF;
+        12'h008: err_flags  = err_flags & ~data[7:0];
+        default: ;
+      endcase
+    endfunction
+
+    function bit [3:0] awid();
+      return config_reg[3:0];
+    endfunction
+
+    function bit [3:0] awcache();
+      return config_reg[7:4];
+    endfunction
+
+    function bit [2:0] awprot();
+      return config_reg[10:8];
+    endfunction
+
+    function bit [3:0] awqos();
+      return config_reg[15:12];
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1845 @@
+// ============================================================================
+// oqa_tb.sv : self-checking top-level testbench of Botein-OQA
+// ============================================================================
+
+module oqa_tb;
+
+  import oqa_pkg::*;
+  import oqa_ref_model_pkg::*;
+  import oqa_tb_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string  test_name      = "directed";
+  int     seed           = 1;
+  real    period_ns      = 0.7407;
+  real    pclk_period_ns = 5.0;
+  real    pclk_phase_ns  = 1.613;
+  longint cycle_limit    = 400000;
+
+  // reset lengths: 16 clk cycles and 4 pclk cycles for rst_n, 4 pclk cycles for presetn
+  real    core_reset_ns;
+  real    apb_reset_ns;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_reset_ns = 16.0 * period_ns;
+    if (core_reset_ns < 4.0 * pclk_period_ns) core_reset_ns = 4.0 * pclk_period_ns;
+    apb_reset_ns = 4.0 * pclk_period_ns;
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic   clk   = 1'b0;
+  logic   pclk  = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    #(0.001 * 1ns);
+    forever #(period_ns / 2.0 * 1ns) clk = ~clk;
+  end
+
+  // pclk starts at an offset that no multiple of the core period meets
+  initial begin
+    #(pclk_phase_ns * 1ns);
+    forever #(pclk_period_ns / 2.0 * 1ns) pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                        rst_n   = 1'b1;
+  logic                        presetn = 1'b1;
+
+  logic [PIPES-1:0]            pipe_valid  = '0;
+  logic [PIPES-1:0]            pipe_ready;
+  logic [PIPES*SLOT_W-1:0]     pipe_slot   = '0;
+  logic [PIPES*MASK_W-1:0]     pipe_mask   = '0;
+  logic [PIPES*MARKER_W-1:0]   pipe_marker = '0;
+
+  logic                        cmd_valid = 1'b0;
+  logic                        cmd_ready;
+  logic [1:0]                  cmd_op    = '0;
+  logic [SLOT_W-1:0]           cmd_slot  = '0;
+  logic [ADDR_W-1:0]           cmd_addr  = '0;
+
+  logic                        axi_awvalid;
+  logic                        axi_awready;
+  logic [47:0]                 axi_awaddr;
+  logic [3:0]                  axi_awid;
+  logic [7:0]                  axi_awlen;
+  logic [2:0]                  axi_awsize;
+  logic [1:0]                  axi_awburst;
+  logic                        axi_awlock;
+  logic [3:0]                  axi_awcache;
+  logic [2:0]                  axi_awprot;
+  logic [3:0]                  axi_awqos;
+  logic                        axi_wvalid;
+  logic                        axi_wready;
+  logic [63:0]                 axi_wdata;
+  logic [7:0]                  axi_wstrb;
+  logic                        axi_wlast;
+  logic                        axi_bvalid;
+  logic                        axi_bready;
+  logic [3:0]                  axi_bid;
+  logic [1:0]                  axi_bresp;
+
+  logic                        apb_psel;
+  logic                        apb_penable;
+  logic                        apb_pwrite;
+  logic [11:0]                 apb_paddr;
+  logic [31:0]                 apb_pwdata;
+  logic [31:0]                 apb_prdata;
+  logic                        apb_pready;
+  logic                        apb_pslverr;
+
+  logic [23:0]                 scan_out;
+
+  oqa_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .pipe_valid  (pipe_valid),
+    .pipe_ready  (pipe_ready),
+    .pipe_slot   (pipe_slot),
+    .pipe_mask   (pipe_mask),
+    .pipe_marker (pipe_marker),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_op      (cmd_op),
+    .cmd_slot    (cmd_slot),
+    .cmd_addr    (cmd_addr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awid    (axi_awid),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awlock  (axi_awlock),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_awqos   (axi_awqos),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (24'h0),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Reference model and error reporting
+  // ==========================================================================
+
+  oqa_ref_model model;
+  int           lanes  = 0;
+  int           errors = 0;
+
+  localparam bit [11:0] REG_ID         = 12'h000;
+  localparam bit [11:0] REG_CONFIG     = 12'h004;
+  localparam bit [11:0] REG_ERR_STATUS = 12'h008;
+  localparam bit [11:0] REG_RESULTS    = 12'h00C;
+  localparam bit [11:0] REG_ACTIVITY   = 12'h010;
+  localparam bit [11:0] REG_ERR_SLOT   = 12'h040;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime / 1ns, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE  %0.3f ns cycle %0d: %s", $realtime / 1ns, cycle, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = errors + axi.errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (model != null) begin
+      $display("NOTE  reports %0d, closes %0d %0d %0d %0d, partials admitted %0d dropped %0d, results %0d",
+               model.reports, model.closes[0], model.closes[1], model.closes[2], model.closes[3],
+               model.partials_admitted, model.partials_dropped, model.readouts);
+    end
+    if (total == 0) $display("BENCH PASS");
+    else begin
+      $display("NOTE  %0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // run-time limit
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    if (errors + axi.errors > 200) begin
+      $display("NOTE  too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Reset monitors
+  // ==========================================================================
+
+  // Counts are of rising edges since the pin changed. A value sampled at an
+  // edge is the one left by the edge before, so "low after the 3rd edge" is
+  // checked where three edges have already passed.
+  int       core_low_edges  = 0;
+  int       core_high_edges = 1000;
+  bit       core_reset_long = 1'b0;
+  bit       cmd_up          = 1'b0;
+  logic [PIPES-1:0] pipes_up = '0;
+  bit       checks_on       = 1'b0;
+  int       core_epoch      = 0;
+  realtime  core_fall_time  = 0;
+  realtime  core_ready_time = 0;
+  realtime  core_rise_time  = 0;
+  int       apb_low_edges   = 0;
+  int       apb_high_edges  = 1000;
+  bit       apb_checks_on   = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_low_edges >= 3 && cmd_ready !== 1'b0)
+        fail($sformatf("cmd_ready %b %0d edges into rst_n", cmd_ready, core_low_edges));
+      if (core_low_edges >= 4 && pipe_ready !== '0)
+        fail($sformatf("pipe_ready %h %0d edges into rst_n", pipe_ready, core_low_edges));
+      if (core_low_edges >= 4 && axi_bready !== 1'b0)
+        fail($sformatf("axi_bready high %0d edges into rst_n", core_low_edges));
+      if (core_low_edges >= 5 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+        fail($sformatf("AXI valid high %0d edges into rst_n", core_low_edges));
+      if (core_low_edges == 0) core_reset_long <= 1'b0;
+      if (core_low_edges >= 15) core_reset_long <= 1'b1;
+      if (core_low_edges >= 5) checks_on <= 1'b1;
+      core_low_edges  <= core_low_edges + 1;
+      core_high_edges <= 0;
+      cmd_up          <= 1'b0;
+      pipes_up        <= '0;
+    end else begin
+      if (core_reset_long) begin
+        if (core_high_edges <= 6 && cmd_ready !== 1'b0)
+          fail($sformatf("cmd_ready high %0d edges after rst_n release", core_high_edges));
+        if (core_high_edges <= 7 && pipe_ready !== '0)
+          fail($sformatf("pipe_ready %h %0d edges after rst_n release", pipe_ready, core_high_edges));
+        if (core_high_edges <= 7 && axi_bready !== 1'b0)
+          fail($sformatf("axi_bready high %0d edges after rst_n release", core_high_edges));
+        if ((core_high_edges == 7 || core_high_edges == 8) && cmd_ready === 1'b1) begin
+          if (!cmd_up) core_ready_time = $realtime;
+          cmd_up <= 1'b1;
+        end
+        if (core_high_edges == 8 || core_high_edges == 9) pipes_up <= pipes_up | pipe_ready;
+        if (core_high_edges == 9 && !cmd_up)
+          fail("cmd_ready not raised after the 7th or 8th edge from rst_n release");
+        if (core_high_edges == 10 && pipes_up !== '1)
+          fail($sformatf("pipe_ready %h not raised after the 8th or 9th edge from rst_n release", pipes_up));
+      end
+      if (core_high_edges < 1000) core_high_edges <= core_high_edges + 1;
+      core_low_edges <= 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_low_edges >= 3 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready high %0d pclk edges into presetn", apb_low_edges));
+      if (apb_low_edges >= 3) apb_checks_on <= 1'b1;
+      apb_low_edges  <= apb_low_edges + 1;
+      apb_high_edges <= 0;
+    end else begin
+      if (apb_high_edges <= 4 && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready high %0d pclk edges after presetn release", apb_high_edges));
+      if (apb_checks_on && $isunknown({apb_pready, apb_pslverr}))
+        fail("unknown APB response");
+      if (apb_high_edges < 1000) apb_high_edges <= apb_high_edges + 1;
+      apb_low_edges <= 0;
+    end
+  end
+
+  // no unknown control output once the reset has acted
+  always @(posedge clk) begin
+    if (checks_on && $isunknown({pipe_ready, cmd_ready, axi_awvalid, axi_wvalid, axi_bready}))
+      fail("unknown control output after reset");
+  end
+
+  // ==========================================================================
+  // Slot bookkeeping for the tests
+  // ==========================================================================
+
+  oqa_tb_traffic traffic = new();
+  bit [63:0]     written_data  [SLOTS];
+  int            written_count [SLOTS];
+
+  // the model and the test bookkeeping follow the core reset pin
+  always @(posedge rst_n) core_rise_time = $realtime;
+
+  always @(negedge rst_n) begin
+    core_epoch++;
+    core_fall_time = $realtime;
+    if (model != null) model.reset_core();
+    traffic.clear_bookkeeping();
+  end
+
+  // ==========================================================================
+  // Pipe drivers
+  // ==========================================================================
+
+  report_item_t pipe_item     [PIPES];
+  int           pipe_idle     [PIPES];
+  report_item_t reset_item    [PIPES];
+  bit           reset_item_on [PIPES];
+  longint       tag_cycle     [PIPES];
+
+  longint       accepted_reports   = 0;
+  longint       first_accept_cycle = -1;
+  longint       last_accept_cycle  = -1;
+
+  initial begin
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_idle[p]     = 0;
+      reset_item_on[p] = 1'b0;
+      tag_cycle[p]     = -1;
+    end
+    for (int t = 0; t < SLOTS; t++) begin
+      written_data[t]  = '0;
+      written_count[t] = 0;
+    end
+  end
+
+  function automatic void report_accepted(int p, report_item_t item);
+    if (!rst_n) begin
+      if (core_low_edges >= 4) fail($sformatf("pipe %0d handshake while its slice is in reset", p));
+      return;
+    end
+    if (core_reset_long && core_high_edges <= 7) fail($sformatf("pipe %0d handshake before its slice left reset", p));
+    if (model != null) model.pipe_report(p, item.slot, item.mask, item.marker);
+    accepted_reports++;
+    if (first_accept_cycle < 0) first_accept_cycle = cycle;
+    last_accept_cycle = cycle;
+    if (item.tag != 0) tag_cycle[p] = cycle;
+  endfunction
+
+  function automatic void present_report(int p, report_item_t item);
+    pipe_item[p] = item;
+    pipe_valid[p]                    <= 1'b1;
+    pipe_slot[p*SLOT_W +: SLOT_W]    <= item.slot;
+    pipe_mask[p*MASK_W +: MASK_W]    <= item.mask;
+    pipe_marker[p*MARKER_W +: MARKER_W] <= item.marker;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      if (pipe_valid[p] && pipe_ready[p]) report_accepted(p, pipe_item[p]);
+    end
+
+    // Five edges into rst_n the pipes drop their queues and offer their first
+    // report of the next use, held through the rest of the reset.
+    if (!rst_n && core_low_edges == 4) begin
+      for (int p = 0; p < PIPES; p++) begin
+        traffic.pipe_queue[p].delete();
+        pipe_idle[p] = 0;
+        if (reset_item_on[p]) present_report(p, reset_item[p]);
+        else pipe_valid[p] <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < PIPES; p++) begin
+        if (!pipe_valid[p] || pipe_ready[p]) begin
+          if (traffic.pipe_queue[p].size() > 0 && pipe_idle[p] >= traffic.pipe_queue[p][0].gap) begin
+            present_report(p, traffic.pipe_queue[p].pop_front());
+            pipe_idle[p] = 0;
+          end else begin
+            pipe_valid[p] <= 1'b0;
+            if (traffic.pipe_queue[p].size() > 0) pipe_idle[p]++;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Command driver
+  // ==========================================================================
+
+  command_item_t command_item;
+  int            command_idle         = 0;
+  command_item_t command_reset_item;
+  bit            command_reset_item_on = 1'b0;
+
+  function automatic void command_accepted(command_item_t item);
+    if (!rst_n) begin
+      if (core_low_edges >= 3) fail("command handshake while the top is in reset");
+      return;
+    end
+    if (core_reset_long && core_high_edges <= 6) fail("command handshake before the top left reset");
+    if (model != null) begin
+      if (item.op <= OP_BEGIN_PREDICATE && model.in_flight[item.slot])
+        fail($sformatf("BEGIN to slot %0d accepted while the slot is in flight", item.slot));
+      model.command(item.op, item.slot, item.addr);
+    end
+  endfunction
+
+  function automatic void present_command(command_item_t item);
+    command_item = item;
+    cmd_valid <= 1'b1;
+    cmd_op    <= item.op;
+    cmd_slot  <= item.slot;
+    cmd_addr  <= item.addr;
+  endfunction
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) command_accepted(command_item);
+
+    if (!rst_n && core_low_edges == 4) begin
+      traffic.command_queue.delete();
+      command_idle = 0;
+      if (command_reset_item_on) present_command(command_reset_item);
+      else cmd_valid <= 1'b0;
+    end else if (!cmd_valid || cmd_ready) begin
+      if (traffic.command_queue.size() > 0 && command_idle >= traffic.command_queue[0].gap) begin
+        present_command(traffic.command_queue.pop_front());
+        command_idle = 0;
+      end else begin
+        cmd_valid <= 1'b0;
+        if (traffic.command_queue.size() > 0) command_idle++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AXI subordinate and scoreboard
+  // ==========================================================================
+
+  bit     config_stable    = 1'b1;
+  bit     latency_watch    = 1'b0;
+  longint latency_from     = 0;
+  longint latency_aw_cycle = -1;
+
+  oqa_tb_axi axi (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .check_enable (checks_on),
+    .core_active  (rst_n && core_high_edges >= 10),
+    .awvalid      (axi_awvalid),
+    .awready      (axi_awready),
+    .awaddr       (axi_awaddr),
+    .awid         (axi_awid),
+    .awlen        (axi_awlen),
+    .awsize       (axi_awsize),
+    .awburst      (axi_awburst),
+    .awlock       (axi_awlock),
+    .awcache      (axi_awcache),
+    .awprot       (axi_awprot),
+    .awqos        (axi_awqos),
+    .wvalid       (axi_wvalid),
+    .wready       (axi_wready),
+    .wdata        (axi_wdata),
+    .wstrb        (axi_wstrb),
+    .wlast        (axi_wlast),
+    .bvalid       (axi_bvalid),
+    .bready       (axi_bready),
+    .bid          (axi_bid),
+    .bresp        (axi_bresp)
+  );
+
+  always @(posedge clk) begin
+    write_t w;
+    int     slot;
+
+    if (rst_n && model != null) begin
+      if (axi_awvalid && axi_awready) begin
+        if (!model.take_aw(w)) begin
+          fail($sformatf("AW to %h with no result due", axi_awaddr));
+        end else begin
+          if (axi_awaddr !== w.addr)
+            fail($sformatf("result of slot %0d written to %h, expected %h", w.slot, axi_awaddr, w.addr));
+          if (config_stable && {axi_awid, axi_awcache, axi_awprot, axi_awqos} !==
+                               {model.awid(), model.awcache(), model.awprot(), model.awqos()})
+            fail($sformatf("AW attributes id %h cache %h prot %h qos %h against CONFIG %h",
+                           axi_awid, axi_awcache, axi_awprot, axi_awqos, model.config_reg));
+        end
+      end
+
+      if (axi_wvalid && axi_wready) begin
+        if (!model.take_w(w)) begin
+          fail($sformatf("W of %h with no result due", axi_wdata));
+        end else begin
+          if (axi_wdata !== w.data)
+            fail($sformatf("result of slot %0d is %0d (%h), expected %0d (%h)", w.slot, axi_wdata, axi_wdata, w.data, w.data));
+          written_data[w.slot] = axi_wdata;
+          written_count[w.slot]++;
+        end
+      end
+
+      // the GPU may begin the next use of a slot once the write has its response
+      if (axi_bvalid && axi_bready) begin
+        if (!model.take_b(axi_bresp, slot)) fail("write response with no write outstanding");
+        else traffic.slot_busy[slot] = 1'b0;
+      end
+    end
+
+    if (latency_watch && axi_awvalid === 1'b1 && cycle > latency_from) begin
+      latency_aw_cycle = cycle;
+      latency_watch    = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // APB master and register access
+  // ==========================================================================
+
+  oqa_tb_apb apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // The outcome of an access depends on where it meets a core reset. One that
+  // starts well inside the reset must end in pslverr, one that starts well
+  // after cmd_ready has risen and meets no reset must end normally and within
+  // 8 pclk cycles of its setup, and one near either edge may end either way.
+  // A write changes the model only when it ended normally and no core reset
+  // came during it, since such a reset clears the register anyway.
+  bit        access_lock      = 1'b0;
+  bit        access_request   = 1'b0;
+  bit        access_write     = 1'b0;
+  bit [11:0] access_addr      = '0;
+  bit [31:0] access_wdata     = '0;
+  bit [31:0] access_rdata     = '0;
+  bit        access_slverr    = 1'b0;
+  bit        access_completed = 1'b0;
+  int        access_cycles    = 0;
+
+  // one process makes every checked access, so the checks are built once
+  initial begin
+    bit      timed_out;
+    bit      apb_settled;
+    bit      in_reset;
+    int      cycles;
+    int      epoch;
+    realtime margin;
+    realtime start;
+    string   what;
+
+    forever begin
+      wait (access_request);
+      what        = $sformatf("APB %s of %h", access_write ? "write" : "read", access_addr);
+      margin      = 3.0 * pclk_period_ns * 1ns;
+      epoch       = core_epoch;
+      apb_settled = presetn && apb_high_edges >= 12;
+      apb.transfer(access_write, access_addr, access_wdata, access_rdata, access_slverr, access_completed, timed_out, cycles);
+      access_cycles = cycles + 1;
+      start = apb.setup_time;
+      if (timed_out) fail($sformatf("%s: no pready in %0d cycles", what, cycles));
+
+      if (access_completed) begin
+        if ((access_slverr || access_write) && access_rdata !== 32'h0)
+          fail($sformatf("%s: prdata %h with pslverr %b", what, access_rdata, access_slverr));
+
+        in_reset = core_fall_time <= start && (core_rise_time < core_fall_time || core_rise_time > start);
+        if (in_reset && core_fall_time + margin < start && (core_rise_time < core_fall_time || core_rise_time > start + margin)) begin
+          if (!access_slverr) fail($sformatf("%s started in a core reset and ended without pslverr", what));
+        end else if (!in_reset && epoch == core_epoch && cmd_up && core_ready_time + margin < start) begin
+          if (access_slverr) fail($sformatf("%s ended in pslverr with the core running", what));
+          if (apb_settled && cycles + 1 > 8) fail($sformatf("%s took %0d pclk cycles", what, cycles + 1));
+        end
+
+        if (access_write && !access_slverr && epoch == core_epoch && rst_n && model != null)
+          model.reg_write(access_addr, access_wdata);
+      end
+      access_request = 1'b0;
+    end
+  end
+
+  task automatic apb_access(
+    input  bit        write,
+    input  bit [11:0] addr,
+    input  bit [31:0] wdata,
+    output bit [31:0] rdata,
+    output bit        slverr,
+    output bit        completed
+  );
+    while (access_lock) @(posedge pclk);
+    access_lock    = 1'b1;
+    access_write   = write;
+    access_addr    = addr;
+    access_wdata   = wdata;
+    access_request = 1'b1;
+    wait (!access_request);
+    rdata          = access_rdata;
+    slverr         = access_slverr;
+    completed      = access_completed;
+    access_lock    = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, addr, 32'h0, data, slverr, completed);
+    if (!completed) fail($sformatf("APB read of %h cut short", addr));
+    else if (slverr) fail($sformatf("APB read of %h ended with pslverr", addr));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        completed;
+    apb_access(1'b1, addr, data, rdata, slverr, completed);
+    if (!completed) fail($sformatf("APB write of %h cut short", addr));
+    else if (slverr) fail($sformatf("APB write of %h ended with pslverr", addr));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input bit [31:0] care, input string name);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & care) !== (expected & care))
+      fail($sformatf("%s reads %h, expected %h (bits %h)", name, data, expected, care));
+  endtask
+
+  // ID, CONFIG, ERR_STATUS, RESULTS and ACTIVITY, then ERR_SLOT_0 to 7, whose
+  // slot and pipe fields count only while their flag is set
+  task automatic check_registers();
+    bit [11:0] addr;
+    bit [31:0] care;
+    for (int i = 0; i < 5 + ERR_KINDS; i++) begin
+      if (i < 5) begin
+        addr = 12'(4 * i);
+        care = '1;
+      end else begin
+        addr = REG_ERR_SLOT + 12'(4 * (i - 5));
+        care = model.err_flags[i - 5] ? 32'hFFFF_FFFF : 32'h8000_0000;
+      end
+      reg_expect(addr, model.reg_read(addr), care, $sformatf("register %h", addr));
+    end
+  endtask
+
+  task automatic clear_errors();
+    reg_write(REG_ERR_STATUS, 32'hFF);
+    reg_expect(REG_ERR_STATUS, 32'h0, '1, "ERR_STATUS after clear");
+  endtask
+
+  // checks the model against a directed expectation before the design is
+  // compared with the model
+  function automatic void expect_flag(int kind, int slot, int pipe = 0);
+    if (!model.err_flags[kind] || model.err_slot[kind] != 7'(slot) || model.err_pipe[kind] != 5'(pipe))
+      fail($sformatf("reference model: error kind %0d flag %b slot %0d pipe %0d, expected slot %0d pipe %0d",
+                     kind, model.err_flags[kind], model.err_slot[kind], model.err_pipe[kind], slot, pipe));
+  endfunction
+
+  function automatic void expect_no_flags(bit [7:0] allowed = 8'h00);
+    if ((model.err_flags & ~allowed) != 8'h00)
+      fail($sformatf("reference model: unexpected error flags %b", model.err_flags));
+  endfunction
+
+  function automatic void expect_written(int slot, bit [63:0] value, int count = -1);
+    if (written_data[slot] !== value)
+      fail($sformatf("slot %0d: last result %0d, expected %0d", slot, written_data[slot], value));
+    if (count >= 0 && written_count[slot] != count)
+      fail($sformatf("slot %0d: %0d results written, expected %0d", slot, written_count[slot], count));
+  endfunction
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  function automatic bit pipes_idle();
+    return traffic.queues_empty() && pipe_valid == '0;
+  endfunction
+
+  function automatic bit traffic_idle();
+    if (!pipes_idle()) return 1'b0;
+    if (traffic.command_queue.size() > 0 || cmd_valid) return 1'b0;
+    if (model.writes_pending() != 0) return 1'b0;
+    if (axi.outstanding != 0 && !axi.b_hold) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_pipes(int limit = 50000);
+    int waited = 0;
+    while (!pipes_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("pipes still busy after %0d cycles", limit));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no quiet state after %0d cycles", limit));
+        dump_state();
+        return;
+      end
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic void dump_state();
+    note(traffic.describe(pipe_valid));
+    note($sformatf("commands queued %0d, cmd_valid %b slot %0d, AXI outstanding %0d",
+                   traffic.command_queue.size(), cmd_valid, cmd_slot, axi.outstanding));
+    note(model.describe());
+  endfunction
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+
+  // every pipe offers a one-report use of the slot and the command port its
+  // BEGIN, from five edges into the reset until they are taken after release
+  function automatic void arm_reset_items(int slot);
+    for (int p = 0; p < PIPES; p++) begin
+      reset_item[p].slot   = 7'(slot);
+      reset_item[p].mask   = traffic.random_mask();
+      reset_item[p].marker = 2'b11;
+      reset_item[p].gap    = 0;
+      reset_item[p].tag    = 0;
+      reset_item_on[p]     = 1'b1;
+    end
+    command_reset_item.op   = OP_BEGIN_COUNT;
+    command_reset_item.slot = 7'(slot);
+    command_reset_item.addr = traffic.next_address();
+    command_reset_item.gap  = 0;
+    command_reset_item_on   = 1'b1;
+  endfunction
+
+  function automatic void disarm_reset_items();
+    for (int p = 0; p < PIPES; p++) reset_item_on[p] = 1'b0;
+    command_reset_item_on = 1'b0;
+  endfunction
+
+  task automatic pulse_core_reset(real length_ns, real phase = 0.3);
+    @(posedge clk);
+    #(phase * period_ns * 1ns);
+    rst_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets(real length_ns, real phase = 0.3);
+    @(posedge clk);
+    #(phase * period_ns * 1ns);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(length_ns * 1ns);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real length_ns, real phase_ns = 1.3);
+    @(posedge pclk);
+    #(phase_ns * 1ns);
+    presetn = 1'b0;
+    #(length_ns * 1ns);
+    presetn = 1'b1;
+  endtask
+
+  // reads right after a core reset may still see the core in reset
+  task automatic read_after_core_reset(input bit [11:0] addr, input bit [31:0] expected, input string name);
+    bit [31:0] data;
+    bit        slverr;
+    bit        completed;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      apb_access(1'b0, addr, 32'h0, data, slverr, completed);
+      if (!completed) begin
+        fail($sformatf("%s read after reset cut short", name));
+        return;
+      end
+      if (!slverr) begin
+        if (data !== expected) fail($sformatf("%s reads %h after reset, expected %h", name, data, expected));
+        return;
+      end
+    end
+    fail($sformatf("%s read after reset still ends in pslverr", name));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int     reports_per_pipe = 2000;
+    int     queries          = 4;
+    longint window;
+    real    rate;
+    real    start_ns;
+    real    end_ns;
+
+    void'($value$plusargs("reports=%d", reports_per_pipe));
+    void'($value$plusargs("queries=%d", queries));
+
+    for (int q = 0; q < queries; q++) traffic.push_begin(40 + q, q == queries - 1);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int q = 0; q < queries; q++) traffic.push_use(p, 40 + q, reports_per_pipe);
+    end
+
+    accepted_reports   = 0;
+    first_accept_cycle = -1;
+    last_accept_cycle  = -1;
+    start_ns = $realtime / 1ns;
+    wait_pipes(reports_per_pipe * queries * 4 + 1000);
+    end_ns = $realtime / 1ns;
+    wait_quiet();
+
+    window = last_accept_cycle - first_accept_cycle + 1;
+    rate   = real'(accepted_reports) / real'(window);
+    $display("FIGURE reports_per_cycle %0.3f", rate);
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    note($sformatf("%0d reports in %0d cycles, %0.4f per cycle per lane", accepted_reports, window, rate / lanes));
+    if (accepted_reports != longint'(PIPES) * reports_per_pipe * queries)
+      fail($sformatf("%0d reports accepted, expected %0d", accepted_reports, PIPES * reports_per_pipe * queries));
+    if (rate / lanes < 3.96)
+      fail($sformatf("throughput %0.3f reports per cycle is below 3.96 per lane", rate));
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    int     worst = 0;
+    int     measured;
+    longint accept;
+    int     slot;
+
+    for (int round = 0; round < 3; round++) begin
+      slot = 50 + round;
+      traffic.push_begin(slot);
+      for (int p = 0; p < PIPES; p++) begin
+        traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+        traffic.push_report(p, slot, 2'b00, traffic.random_mask());
+      end
+      wait_pipes();
+      wait_cycles(40);
+
+      for (int p = 0; p < PIPES; p++) tag_cycle[p] = -1;
+      latency_from     = 64'h7FFF_FFFF_FFFF_FFFF;
+      latency_aw_cycle = -1;
+      latency_watch    = 1'b1;
+      for (int p = 0; p < PIPES; p++) traffic.push_report(p, slot, 2'b10, traffic.random_mask(), 0, 1);
+      wait_pipes();
+      accept = tag_cycle[0];
+      for (int p = 0; p < PIPES; p++) begin
+        if (tag_cycle[p] != accept) fail($sformatf("end marker of pipe %0d taken at cycle %0d, pipe 0 at %0d", p, tag_cycle[p], accept));
+      end
+      latency_from = accept;
+      wait_quiet();
+      if (latency_aw_cycle < 0) begin
+        fail("no axi_awvalid after the end markers");
+      end else begin
+        measured = int'(latency_aw_cycle - accept - 1);
+        note($sformatf("slot %0d: last end marker at cycle %0d, axi_awvalid high after %0d cycles", slot, accept, measured));
+        if (measured > worst) worst = measured;
+      end
+    end
+
+    $display("FIGURE end_to_write_cycles %0d", worst);
+    if (worst > 26) fail($sformatf("end marker to axi_awvalid takes %0d cycles, limit 26", worst));
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_core
+  // --------------------------------------------------------------------------
+
+  bit apb_poll_stop = 1'b0;
+  int apb_poll_errors_seen = 0;
+
+  // ID reads all through the traffic: an error response carries zero data,
+  // any other carries the ID
+  task automatic poll_id();
+    bit [31:0] data;
+    bit        slverr;
+    bit        completed;
+    while (!apb_poll_stop) begin
+      apb_access(1'b0, REG_ID, 32'h0, data, slverr, completed);
+      if (completed && !slverr && data !== {16'h4F51, 8'd4, 8'(lanes)}) fail($sformatf("ID reads %h during traffic", data));
+      if (completed && slverr) apb_poll_errors_seen++;
+      repeat (traffic.rand_range(0, 3)) @(posedge pclk);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int post_slot;
+
+    apb_poll_stop = 1'b0;
+    fork
+      poll_id();
+    join_none
+
+    for (int round = 0; round < 4; round++) begin
+      axi.aw_ready_percent = 70;
+      axi.w_ready_percent  = 70;
+      axi.b_delay_max      = 6;
+      traffic.random_slot_low  = 0;
+      traffic.random_slot_high = 31;
+      traffic.push_random_batch(8, 30, 3, 0);
+      wait_cycles(traffic.rand_range(40, 160));
+
+      // a write whose address is taken but whose data is not, cut by the reset
+      if (round == 1) begin
+        axi.w_ready_percent = 0;
+        for (int i = 0; i < 400 && axi.aw_count <= axi.w_count; i++) @(posedge clk);
+        if (axi.aw_count <= axi.w_count) note("no write was left with its data pending");
+      end
+
+      post_slot = 120 + round;
+      arm_reset_items(post_slot);
+      note($sformatf("rst_n alone, %0.1f ns, traffic in flight", core_reset_ns));
+      pulse_core_reset(core_reset_ns, 0.1 + 0.2 * round);
+      axi.w_ready_percent = 70;
+      wait_cycles(16);
+      disarm_reset_items();
+      wait_quiet();
+      if (written_count[post_slot] == 0) fail($sformatf("no result for the BEGIN held through the reset (slot %0d)", post_slot));
+      check_registers();
+    end
+
+    apb_poll_stop = 1'b1;
+    wait_cycles(200);
+    note($sformatf("ID reads ended in pslverr %0d times", apb_poll_errors_seen));
+
+    // plain traffic after the last reset
+    axi.aw_ready_percent = 100;
+    axi.w_ready_percent  = 100;
+    traffic.push_random_batch(6, 12, 2, 0);
+    wait_quiet();
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_apb
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_apb();
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] data;
+    bit [31:0] result_data;
+    bit        result_slverr;
+    bit        result_completed;
+    bit        result_done;
+    bit        write;
+    int        access_cycles;
+    int        started;
+
+    // the core keeps running through every presetn
+    traffic.push_query(60, 300, 1'b0, 2);
+    traffic.push_query(61, 200, 1'b1, 3);
+    traffic.push_query(62, 250, 1'b0, 1);
+
+    reg_read(REG_CONFIG, data);
+    access_cycles = 0;
+    begin
+      bit slverr, completed, timed_out;
+      apb.transfer(1'b0, REG_ID, 32'h0, data, slverr, completed, timed_out, access_cycles);
+    end
+    note($sformatf("an APB read takes %0d access cycles", access_cycles));
+
+    config_stable = 1'b0;
+    old_value = model.config_reg;
+    for (int k = 0; k <= access_cycles + 2; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write     = (kind == 0);
+        new_value = (32'h0000_1000 * (k % 15 + 1)) | 32'h0000_0200 | 32'(k % 16);
+        result_done = 1'b0;
+        started     = apb.started;
+        fork
+          begin
+            apb_access(write, write ? REG_CONFIG : REG_ID, new_value, result_data, result_slverr, result_completed);
+            result_done = 1'b1;
+          end
+        join_none
+        wait (apb.started != started);
+
+        // presetn in the k-th pclk cycle of the transfer, the setup cycle first
+        repeat (k) @(posedge pclk);
+        #(1.3 * 1ns);
+        presetn = 1'b0;
+        #(apb_reset_ns * 1ns);
+        presetn = 1'b1;
+        while (!result_done) @(posedge pclk);
+
+        if (result_completed && result_slverr) fail("pslverr on an access while the core was running");
+        if (!write && result_completed && result_data !== {16'h4F51, 8'd4, 8'(lanes)})
+          fail($sformatf("ID reads %h when presetn came in cycle %0d", result_data, k));
+
+        // first access after release
+        reg_read(REG_CONFIG, data);
+        if (write) begin
+          if (result_completed && data !== (new_value & 32'h0000_F7FF))
+            fail($sformatf("CONFIG %h after a completed write of %h", data, new_value));
+          if (!result_completed && data !== old_value && data !== (new_value & 32'h0000_F7FF))
+            fail($sformatf("CONFIG %h after a write of %h cut by presetn, old %h", data, new_value, old_value));
+          model.config_reg = data;
+        end else if (data !== old_value) begin
+          fail($sformatf("CONFIG %h after presetn, expected %h", data, old_value));
+        end
+
+        // a later write must not be undone by a replay of the cut one
+        new_value = 32'h0000_0030 ^ 32'(k);
+        reg_write(REG_CONFIG, new_value);
+        reg_expect(REG_CONFIG, new_value & 32'h0000_F7FF, '1, "CONFIG after presetn and rewrite");
+        old_value = model.config_reg;
+      end
+    end
+
+    // the writes in flight may carry attributes from any of the values above
+    reg_write(REG_CONFIG, 32'h0000_0030);
+    wait_quiet();
+    config_stable = 1'b1;
+    expect_no_flags();
+    check_registers();
+
+    // plain traffic with the final attributes
+    traffic.push_query(63, 20);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_both
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] result_data;
+    bit        result_slverr;
+    bit        result_completed;
+    bit        result_done;
+    bit        write;
+    int        access_clk;
+    int        started;
+    longint    start_cycle;
+    int        post_slot;
+
+    // both together in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      axi.aw_ready_percent = 80;
+      axi.w_ready_percent  = 60;
+      traffic.random_slot_low  = 0;
+      traffic.random_slot_high = 31;
+      traffic.push_random_batch(6, 20, 2, 0);
+      wait_cycles(traffic.rand_range(30, 120));
+      post_slot = 110 + round;
+      arm_reset_items(post_slot);
+      note("rst_n and presetn together in mid-traffic");
+      pulse_both_resets(core_reset_ns, 0.45);
+      read_after_core_reset(REG_ID, {16'h4F51, 8'd4, 8'(lanes)}, "ID");
+      wait_cycles(16);
+      disarm_reset_items();
+      wait_quiet();
+      if (written_count[post_slot] == 0) fail($sformatf("no result for the BEGIN held through the reset (slot %0d)", post_slot));
+      check_registers();
+    end
+    axi.aw_ready_percent = 100;
+    axi.w_ready_percent  = 100;
+
+    // length of one APB access in clk cycles
+    start_cycle = cycle;
+    reg_read(REG_ID, data);
+    access_clk = int'(cycle - start_cycle) + 2;
+    note($sformatf("an APB read spans about %0d clk cycles", access_clk));
+
+    // rst_n alone in each clk cycle of an APB transfer
+    for (int k = 0; k <= access_clk; k++) begin
+      write = (k % 2 == 1);
+      value = 32'h0000_0100 | 32'((k % 14) + 1) << 12 | 32'h0000_0005;
+      reg_write(REG_CONFIG, value);
+      reg_expect(REG_CONFIG, value & 32'h0000_F7FF, '1, "CONFIG before rst_n");
+      result_done = 1'b0;
+      started     = apb.started;
+      fork
+        begin
+          apb_access(write, REG_CONFIG, value ^ 32'h0000_3000, result_data, result_slverr, result_completed);
+          result_done = 1'b1;
+        end
+      join_none
+      wait (apb.started != started);
+      repeat (k) @(posedge clk);
+      #(0.3 * period_ns * 1ns);
+      rst_n = 1'b0;
+      #(core_reset_ns * 1ns);
+      rst_n = 1'b1;
+      while (!result_done) @(posedge clk);
+
+      if (!result_completed) fail($sformatf("APB access cut short by rst_n in cycle %0d", k));
+      if (access_cycles > 8) fail($sformatf("APB access met rst_n in cycle %0d and took %0d pclk cycles", k, access_cycles));
+      if (!write && result_completed && !result_slverr && result_data !== (value & 32'h0000_F7FF))
+        fail($sformatf("CONFIG reads %h with rst_n in cycle %0d, expected %h", result_data, k, value));
+
+      // access in the first cycle after release, then the reset value
+      read_after_core_reset(REG_CONFIG, 32'h0000_0030, "CONFIG");
+    end
+
+    // a long core reset must not hold the APB bus
+    fork
+      begin
+        rst_n = 1'b0;
+        #(10000.0 * 1ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (6) @(posedge pclk);
+    for (int i = 0; i < 5; i++) begin
+      bit slverr, completed, timed_out;
+      int cycles;
+      apb.transfer(i % 2 == 1, REG_CONFIG, 32'h1234, data, slverr, completed, timed_out, cycles);
+      if (!completed || !slverr || data !== 32'h0 || cycles > 8)
+        fail($sformatf("APB access during a long rst_n: completed %b pslverr %b data %h in %0d cycles", completed, slverr, data, cycles));
+    end
+    while (!rst_n) @(posedge clk);
+    read_after_core_reset(REG_CONFIG, 32'h0000_0030, "CONFIG after a long rst_n");
+
+    // both resets in each pclk cycle of an APB transfer
+    for (int k = 0; k <= 5; k++) begin
+      result_done = 1'b0;
+      started     = apb.started;
+      fork
+        begin
+          apb_access(1'b1, REG_CONFIG, 32'h0000_5A00 | 32'(k), result_data, result_slverr, result_completed);
+          result_done = 1'b1;
+        end
+      join_none
+      wait (apb.started != started);
+      repeat (k) @(posedge pclk);
+      #(2.1 * 1ns);
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+      #(core_reset_ns * 1ns);
+      rst_n   = 1'b1;
+      presetn = 1'b1;
+      while (!result_done) @(posedge pclk);
+      read_after_core_reset(REG_CONFIG, 32'h0000_0030, "CONFIG after both resets");
+    end
+
+    traffic.push_query(70, 10, 1'b0, 1);
+    traffic.push_query(71, 5, 1'b1);
+    wait_quiet();
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reuse
+  // --------------------------------------------------------------------------
+
+  task automatic test_reuse();
+    longint expected;
+    int     slot_q;
+
+    // R7 and the next use of its slot B
+    run_case_file("tests/cases/r7_early_partial.txt");
+    check_registers();
+    clear_errors();
+
+    // S1: a use early in every slice completes at once with zero
+    slot_q = 4;
+    traffic.push_begin(slot_q);
+    traffic.push_begin(3);
+    traffic.push_all_open(slot_q, 1);
+    traffic.push_all_use(3, 2);
+    wait_pipes();
+    wait_cycles(60);
+    traffic.push_all_use(3, 2);
+    wait_pipes();
+    wait_cycles(60);
+    expect_flag(ERR_EARLY_PARTIAL, 3);
+    traffic.push_all_end(slot_q);
+    wait_quiet();
+    traffic.push_begin(3);
+    wait_quiet();
+    expect_written(3, 64'd0, 2);
+    check_registers();
+    clear_errors();
+
+    // S1: slice 0 early, slices 1 to 3 give the next use alone
+    slot_q = 8;
+    traffic.push_begin(slot_q);
+    traffic.push_begin(5);
+    traffic.push_all_open(slot_q, 1);
+    traffic.push_all_use(5, 4);
+    wait_pipes();
+    wait_cycles(60);
+    traffic.push_slice_use(0, 5, 3);
+    wait_pipes();
+    wait_cycles(60);
+    expect_flag(ERR_EARLY_PARTIAL, 5);
+    traffic.push_all_end(slot_q);
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++) traffic.pushed_count[5][s] = 0;
+    traffic.push_begin(5);
+    for (int s = 1; s < SLICES; s++) traffic.push_slice_use(s, 5, 3);
+    wait_quiet();
+    expected = traffic.pushed_count[5][1] + traffic.pushed_count[5][2] + traffic.pushed_count[5][3];
+    expect_written(5, 64'(expected), 2);
+    check_registers();
+    clear_errors();
+
+    // S2: uses 2 and 3 behind a waiting use 1 fail the slot
+    slot_q = 7;
+    traffic.push_begin(slot_q);
+    traffic.push_begin(6);
+    traffic.push_all_open(slot_q, 1);
+    traffic.push_all_use(6, 3);
+    wait_pipes();
+    wait_cycles(60);
+    for (int p = 0; p < PIPES; p++) begin
+      traffic.push_use(p, 6, 2);
+      traffic.push_use(p, 6, 2);
+    end
+    wait_pipes();
+    wait_cycles(80);
+    expect_flag(ERR_EARLY_PARTIAL, 6);
+    expect_flag(ERR_FAILED_SLOT, 6);
+    traffic.push_all_end(slot_q);
+    wait_quiet();
+    if (written_count[6] != 1) fail("S2: the use in flight when slot 6 failed was not written");
+    traffic.push_begin(6);
+    traffic.push_begin(6, 1'b1);
+    wait_quiet();
+    expect_written(6, 64'd0, 3);
+    traffic.push_all_use(6, 2);
+    wait_pipes();
+    wait_cycles(60);
+    traffic.push_begin(6);
+    wait_quiet();
+    expect_written(6, 64'd0, 4);
+    check_registers();
+    clear_errors();
+
+    // a BEGIN to a slot in flight waits for its readout
+    traffic.push_begin(9);
+    traffic.push_begin(9);
+    traffic.push_begin(10);
+    wait_cycles(80);
+    if (!(cmd_valid && cmd_slot == 7'd9)) fail("second BEGIN to slot 9 not held at the command port");
+    traffic.push_all_use(9, 2);
+    wait_pipes();
+    wait_quiet(4000);
+    if (written_count[9] != 1) fail("slot 9: first use not written");
+    traffic.push_all_use(9, 2);
+    traffic.push_all_use(10, 2);
+    wait_quiet();
+    expect_written(9, written_data[9], 2);
+    check_registers();
+
+    // R1: rst_n while slots hold one to three slice bits, then reuse of
+    // those slots behind another slot in begin order
+    traffic.push_begin(20);
+    traffic.push_all_open(20, 1);
+    for (int t = 0; t < 3; t++) begin
+      traffic.push_begin(21 + t);
+      for (int s = 0; s <= t; s++) traffic.push_slice_use(s, 21 + t, 3);
+    end
+    traffic.push_slice_use(0, 6, 2);
+    wait_pipes();
+    wait_cycles(60);
+    pulse_core_reset(core_reset_ns, 0.6);
+    wait_cycles(20);
+    traffic.push_begin(24);
+    for (int t = 0; t < 3; t++) traffic.push_begin(21 + t);
+    traffic.push_begin(6);
+    for (int t = 0; t < 3; t++) traffic.push_all_use(21 + t, 2);
+    traffic.push_all_use(6, 2);
+    wait_pipes();
+    wait_cycles(60);
+    if (written_count[21] + written_count[22] + written_count[23] != 0 || written_count[6] != 4)
+      fail("R1: a result was written ahead of slot 24");
+    traffic.push_all_use(24, 2);
+    wait_quiet();
+    for (int t = 21; t <= 24; t++) begin
+      expected = 0;
+      for (int s = 0; s < SLICES; s++) expected += traffic.pushed_count[t][s];
+      expect_written(t, 64'(expected), 1);
+    end
+    expected = 0;
+    for (int s = 0; s < SLICES; s++) expected += traffic.pushed_count[6][s];
+    expect_written(6, 64'(expected), 5);
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // markers
+  // --------------------------------------------------------------------------
+
+  task automatic test_markers();
+    int slot;
+
+    // R6: end then begin on one pipe at gaps 0 to 3, the rest of its slice late
+    for (int gap = 0; gap < 4; gap++) begin
+      slot = 20 + gap;
+      traffic.push_begin(slot);
+      for (int p = 0; p < PIPES; p++) begin
+        if (p / PIPES_PER_SLICE == 0) traffic.push_use(p, slot, 3, 0, 1'b1, 1'b0);
+        else traffic.push_use(p, slot, 3);
+      end
+      traffic.push_report(0, slot, 2'b10, traffic.random_mask());
+      traffic.push_report(0, slot, 2'b01, traffic.random_mask(), gap);
+      traffic.push_report(0, slot, 2'b00, traffic.random_mask());
+      traffic.push_report(0, slot, 2'b10, traffic.random_mask());
+      wait_cycles(40);
+      for (int l = 1; l < PIPES_PER_SLICE; l++) traffic.push_report(l, slot, 2'b10, traffic.random_mask());
+      wait_quiet();
+      if (written_count[slot] != 1) fail($sformatf("R6 gap %0d: use 1 of slot %0d not written", gap, slot));
+      traffic.push_begin(slot);
+      for (int p = 1; p < PIPES; p++) traffic.push_use(p, slot, 2);
+      wait_quiet();
+      if (written_count[slot] != 2) fail($sformatf("R6 gap %0d: use 2 of slot %0d not written", gap, slot));
+    end
+    expect_no_flags();
+    check_registers();
+
+    // S3: pipe 0 ends slot 5 and begins its next use before pipe 4, which
+    // shares lane 0 with it at four lanes, has ended
+    traffic.push_begin(5);
+    for (int p = 0; p < PIPES; p++) traffic.push_use(p, 5, 2, 0, 1'b1, p != 4);
+    traffic.push_use(0, 5, 2);
+    wait_cycles(50);
+    traffic.push_report(4, 5, 2'b10, traffic.random_mask());
+    wait_quiet();
+    if (written_count[5] != 1) fail("S3: slot 5 never closed");
+    traffic.push_begin(5);
+    for (int p = 1; p < PIPES; p++) traffic.push_use(p, 5, 2);
+    wait_quiet();
+    if (written_count[5] != 2) fail("S3: second use of slot 5 not written");
+    expect_no_flags();
+    check_registers();
+
+    // double begin on pipe 9
+    traffic.push_begin(30);
+    for (int p = 0; p < PIPES; p++) begin
+      if (p == 9) begin
+        traffic.push_report(p, 30, 2'b01, traffic.random_mask());
+        traffic.push_report(p, 30, 2'b01, traffic.random_mask());
+        traffic.push_report(p, 30, 2'b10, traffic.random_mask());
+      end else traffic.push_use(p, 30, 2);
+    end
+    wait_quiet();
+    expect_flag(ERR_DOUBLE_BEGIN, 30, 9);
+    check_registers();
+    clear_errors();
+
+    // end without begin on pipe 17
+    traffic.push_begin(31);
+    for (int p = 0; p < PIPES; p++) begin
+      if (p == 17) begin
+        traffic.push_report(p, 31, 2'b00, traffic.random_mask());
+        traffic.push_report(p, 31, 2'b10, traffic.random_mask());
+      end else traffic.push_use(p, 31, 2);
+    end
+    wait_quiet();
+    expect_flag(ERR_END_NO_BEGIN, 31, 17);
+    check_registers();
+    clear_errors();
+
+    // double end on pipe 26, the rest of slice 3 late
+    traffic.push_begin(32);
+    for (int p = 0; p < PIPES; p++) begin
+      if (p == 26) begin
+        traffic.push_report(p, 32, 2'b01, traffic.random_mask());
+        traffic.push_report(p, 32, 2'b10, traffic.random_mask());
+        traffic.push_report(p, 32, 2'b10, traffic.random_mask());
+      end else if (p / PIPES_PER_SLICE == 3) traffic.push_use(p, 32, 2, 0, 1'b1, 1'b0);
+      else traffic.push_use(p, 32, 2);
+    end
+    wait_cycles(60);
+    for (int p = 3 * PIPES_PER_SLICE; p < 4 * PIPES_PER_SLICE; p++) if (p != 26) traffic.push_report(p, 32, 2'b10, traffic.random_mask());
+    wait_quiet();
+    expect_flag(ERR_DOUBLE_END, 32, 26);
+    check_registers();
+    clear_errors();
+
+    // begin and end in one report on every pipe, twice in a row
+    traffic.push_begin(33);
+    traffic.push_all_one(33);
+    wait_quiet();
+    traffic.push_begin(33, 1'b1);
+    traffic.push_all_one(33);
+    wait_quiet();
+    expect_written(33, written_data[33], 2);
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axi
+  // --------------------------------------------------------------------------
+
+  task automatic test_axi();
+    bit [31:0] data;
+    int        sent;
+
+    // back-pressure on each channel and on both
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: begin axi.aw_ready_percent = 20;  axi.w_ready_percent = 100; axi.b_delay_max = 0;  end
+        1: begin axi.aw_ready_percent = 100; axi.w_ready_percent = 15;  axi.b_delay_max = 3;  end
+        2: begin axi.aw_ready_percent = 40;  axi.w_ready_percent = 40;  axi.b_delay_max = 12; end
+        3: begin axi.aw_ready_percent = 100; axi.w_ready_percent = 100; axi.b_delay_min = 5; axi.b_delay_max = 30; end
+      endcase
+      for (int i = 0; i < 6; i++) traffic.push_query(8 * phase + i, traffic.rand_range(1, 3), traffic.chance(30));
+      wait_quiet();
+    end
+    axi.b_delay_min = 0;
+    axi.b_delay_max = 0;
+    expect_no_flags();
+    check_registers();
+
+    // error responses, each kind flagged with its slot
+    axi.forced_resp[axi.b_count + 2] = 2'b10;
+    axi.forced_resp[axi.b_count + 4] = 2'b11;
+    for (int i = 0; i < 6; i++) traffic.push_query(40 + i, 2);
+    wait_quiet();
+    expect_flag(ERR_AXI_RESPONSE, 42);
+    check_registers();
+    clear_errors();
+    axi.forced_resp[axi.b_count + 1] = 2'b11;
+    for (int i = 0; i < 3; i++) traffic.push_query(50 + i, 1);
+    wait_quiet();
+    expect_flag(ERR_AXI_RESPONSE, 51);
+    check_registers();
+    clear_errors();
+
+    // at most eight writes outstanding
+    axi.b_hold = 1'b1;
+    for (int i = 0; i < 12; i++) traffic.push_query(60 + i, 1);
+    wait_pipes();
+    wait_cycles(200);
+    if (axi.outstanding != 8) fail($sformatf("%0d writes outstanding with responses held, expected 8", axi.outstanding));
+    if (axi_awvalid && axi_awready) fail("AW handshake with eight writes outstanding");
+    reg_read(REG_ACTIVITY, data);
+    if (data[11:8] != 4'd8) fail($sformatf("ACTIVITY shows %0d writes outstanding, expected 8", data[11:8]));
+    axi.b_hold = 1'b0;
+    wait_quiet();
+    check_registers();
+
+    // CONFIG attributes on every write
+    reg_write(REG_CONFIG, 32'h0000_93F5);
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++) traffic.push_query(80 + i, 1, i % 2 == 1);
+    wait_quiet();
+    check_registers();
+    reg_write(REG_CONFIG, 32'h0000_0030);
+    wait_cycles(20);
+
+    // R10: partials from all four slices every cycle while results are read
+    // out, then every slot used again as soon as its result is written
+    axi.aw_ready_percent = 70;
+    for (int t = 0; t < SLOTS; t++) traffic.push_begin(t, t % 5 == 0);
+    for (int t = 0; t < SLOTS; t++) begin
+      traffic.slot_busy[t] = 1'b1;
+      traffic.push_all_one(t);
+    end
+    sent = 0;
+    while (sent < SLOTS) begin
+      @(posedge clk);
+      while (sent < SLOTS && !traffic.slot_busy[sent]) begin
+        traffic.slot_busy[sent] = 1'b1;
+        traffic.push_begin(sent);
+        traffic.push_all_one(sent);
+        sent++;
+      end
+    end
+    wait_quiet(40000);
+    for (int t = 0; t < SLOTS; t++) begin
+      if (written_count[t] < 2) fail($sformatf("R10: slot %0d written %0d times", t, written_count[t]));
+    end
+    axi.aw_ready_percent = 100;
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // directed
+  // --------------------------------------------------------------------------
+
+  task automatic test_directed();
+    longint expected;
+
+    // R2: pipes above the lane count begin and end first, the pipes that
+    // share their lanes begin afterwards
+    traffic.push_begin(9);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < PIPES_PER_SLICE; l++) if (l >= lanes || l >= 4) traffic.push_use(s * PIPES_PER_SLICE + l, 9, 4);
+    end
+    wait_pipes();
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < PIPES_PER_SLICE; l++) if (!(l >= lanes || l >= 4)) traffic.push_use(s * PIPES_PER_SLICE + l, 9, 3, 2);
+    end
+    wait_quiet();
+    expected = 0;
+    for (int s = 0; s < SLICES; s++) expected += traffic.pushed_count[9][s];
+    expect_written(9, 64'(expected), 1);
+
+    // R3: two slots fill their rows in one cycle on different lanes of a
+    // slice, then three at once while the close engine is busy
+    for (int t = 0; t < 5; t++) traffic.push_begin(11 + t);
+    for (int p = 0; p < PIPES; p++) begin
+      for (int t = 0; t < 5; t++) traffic.push_use(p, 11 + t, 2, 0, 1'b1, p / PIPES_PER_SLICE != 1);
+    end
+    for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+      if (l != 2) traffic.push_report(8 + l, 11, 2'b10, traffic.random_mask());
+      if (l != 6) traffic.push_report(8 + l, 12, 2'b10, traffic.random_mask());
+      if (l != 3) traffic.push_report(8 + l, 13, 2'b10, traffic.random_mask());
+      if (l != 5) traffic.push_report(8 + l, 14, 2'b10, traffic.random_mask());
+      if (l != 7) traffic.push_report(8 + l, 15, 2'b10, traffic.random_mask());
+    end
+    wait_pipes();
+    wait_cycles(30);
+    traffic.push_report(8 + 2, 11, 2'b10, traffic.random_mask());
+    traffic.push_report(8 + 6, 12, 2'b10, traffic.random_mask());
+    wait_pipes();
+    wait_cycles(3);
+    traffic.push_report(8 + 3, 13, 2'b10, traffic.random_mask());
+    traffic.push_report(8 + 5, 14, 2'b10, traffic.random_mask());
+    traffic.push_report(8 + 7, 15, 2'b10, traffic.random_mask());
+    wait_quiet();
+    for (int t = 11; t <= 15; t++) begin
+      expected = 0;
+      for (int s = 0; s < SLICES; s++) expected += traffic.pushed_count[t][s];
+      expect_written(t, 64'(expected), 1);
+    end
+    expect_no_flags();
+    check_registers();
+
+    // reserved ops are dropped and flagged with their slot
+    traffic.push_command(2'd2, 77, traffic.next_address());
+    traffic.push_command(2'd3, 78, traffic.next_address());
+    wait_quiet();
+    expect_flag(ERR_RESERVED_OP, 77);
+    check_registers();
+    clear_errors();
+
+    // S6: unaligned result address
+    traffic.push_command(OP_BEGIN_COUNT, 79, 48'h0000_0000_1004);
+    traffic.push_all_use(79, 2);
+    wait_quiet();
+    expect_flag(ERR_UNALIGNED, 79);
+    check_registers();
+    clear_errors();
+
+    // predicate results, zero and non-zero
+    traffic.push_begin(80, 1'b1);
+    for (int p = 0; p < PIPES; p++) traffic.push_report(p, 80, 2'b11, 64'h0);
+    traffic.push_begin(81, 1'b1);
+    for (int p = 0; p < PIPES; p++) traffic.push_report(p, 81, 2'b11, (p == 31) ? 64'h1 : 64'h0);
+    traffic.push_begin(82);
+    for (int p = 0; p < PIPES; p++) traffic.push_report(p, 82, 2'b11, '1);
+    wait_quiet();
+    expect_written(80, 64'd0, 1);
+    expect_written(81, 64'd1, 1);
+    expect_written(82, 64'd2048, 1);
+
+    // BEGINs arrive while results are read out, so the address table sees
+    // a readout and a command in the same cycles
+    for (int t = 0; t < 24; t++) begin
+      traffic.push_begin(90 + t, 1'b0, t % 3);
+      traffic.push_all_one(90 + t);
+    end
+    wait_quiet();
+    for (int t = 0; t < 24; t++) if (written_count[90 + t] != 1) fail($sformatf("slot %0d: %0d results", 90 + t, written_count[90 + t]));
+    expect_no_flags();
+    check_registers();
+
+    // unmapped offsets read 0, and writes to them or to read-only
+    // registers are ignored
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(REG_RESULTS, 32'h1234_5678);
+    reg_write(REG_CONFIG, 32'hFFFF_FFFF);
+    reg_expect(REG_CONFIG, 32'h0000_F7FF, '1, "CONFIG after writing all ones");
+    reg_write(REG_CONFIG, 32'h0000_0030);
+    reg_expect(12'h002, 32'h0, '1, "offset 002");
+    reg_expect(12'h014, 32'h0, '1, "offset 014");
+    reg_expect(12'h03C, 32'h0, '1, "offset 03C");
+    reg_expect(12'h060, 32'h0, '1, "offset 060");
+    reg_expect(12'hFFC, 32'h0, '1, "offset FFC");
+    check_registers();
+
+    run_case_list("tests/cases/directed.lst");
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sequence files
+  // --------------------------------------------------------------------------
+
+  // splits a line at blanks, up to a '#'
+  function automatic void split_words(string line, ref string words[$]);
+    int  first;
+    byte c;
+    bit  blank;
+    words.delete();
+    first = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      c     = (i < line.len()) ? line.getc(i) : 8'h20;
+      blank = (c == 8'h20 || c == 8'h09 || c == 8'h0A || c == 8'h0D || c == 8'h23);
+      if (!blank && first < 0) first = i;
+      if (blank && first >= 0) begin
+        words.push_back(line.substr(first, i - 1));
+        first = -1;
+      end
+      if (c == 8'h23) break;
+    end
+  endfunction
+
+  // 64-bit hexadecimal, since atohex stops at 32 bits
+  function automatic bit [63:0] parse_hex(string text);
+    bit [63:0] value = '0;
+    byte       c;
+    for (int i = 0; i < text.len(); i++) begin
+      c = text.getc(i);
+      if (c >= "0" && c <= "9") value = {value[59:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f") value = {value[59:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F") value = {value[59:0], 4'(c - "A" + 10)};
+    end
+    return value;
+  endfunction
+
+  // Sequence files hold one step per line, '#' starting a comment. Numbers
+  // are decimal, masks and addresses hexadecimal.
+  //   begin SLOT [PREDICATE]                BEGIN with a fresh aligned address
+  //   command OP SLOT ADDR                  any command
+  //   report PIPE SLOT MARKER MASK [GAP]    one report
+  //   use PIPE SLOT COUNT                   begin, plain reports, end on one pipe
+  //   slice_use SLICE SLOT COUNT            the same on each pipe of a slice
+  //   open SLICE SLOT COUNT                 begin and plain reports, no end
+  //   end SLICE SLOT                        an end marker on each pipe of a slice
+  //   slice_one SLICE SLOT MASK             both markers in one report, each pipe of a slice
+  //   wait N | drain | quiet                timing
+  //   reset core|apb|both                   a reset of minimum length
+  //   expect_flag KIND SLOT PIPE            error flag in the reference model
+  //   expect_count SLOT N                   results written for the slot
+  //   expect_result SLOT VALUE              last result word of the slot
+  //   clear                                 compare the registers, clear ERR_STATUS
+  task automatic run_case_file(string name);
+    int     fd;
+    int     line_no;
+    int     count;
+    string  line;
+    string  words[$];
+    string  where;
+    longint n [6];
+
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("sequence file %s not found", name));
+      return;
+    end
+    note($sformatf("sequence file %s", name));
+    line_no = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_no++;
+      where = $sformatf("%s:%0d", name, line_no);
+      split_words(line, words);
+      if (words.size() == 0) continue;
+
+      count = words.size() - 1;
+      for (int i = 0; i < 6; i++) n[i] = 0;
+      for (int i = 1; i < words.size() && i <= 6; i++) begin
+        if ((words[0] == "report" && i == 4) || (words[0] == "slice_one" && i == 3) || (words[0] == "command" && i == 3))
+          n[i - 1] = longint'(parse_hex(words[i]));
+        else
+          n[i - 1] = longint'(words[i].atoi());
+      end
+
+      case (words[0])
+        "begin":         if (count < 1) fail({where, ": needs a slot"});
+                         else traffic.push_begin(n[0], count > 1 && n[1] != 0);
+        "command":       if (count != 3) fail({where, ": needs op, slot and address"});
+                         else traffic.push_command(2'(n[0]), n[1], 48'(n[2]));
+        "report":        if (count < 4) fail({where, ": needs pipe, slot, marker and mask"});
+                         else traffic.push_report(n[0], n[1], 2'(n[2]), 64'(n[3]), n[4]);
+        "use":           if (count != 3) fail({where, ": needs pipe, slot and count"});
+                         else traffic.push_use(n[0], n[1], n[2]);
+        "slice_use":     if (count != 3) fail({where, ": needs slice, slot and count"});
+                         else traffic.push_slice_use(n[0], n[1], n[2]);
+        "open":          if (count != 3) fail({where, ": needs slice, slot and count"});
+                         else traffic.push_slice_open(n[0], n[1], n[2]);
+        "end":           if (count != 2) fail({where, ": needs slice and slot"});
+                         else traffic.push_slice_end(n[0], n[1]);
+        "slice_one":     if (count != 3) fail({where, ": needs slice, slot and mask"});
+                         else traffic.push_slice_one(n[0], n[1], 64'(n[2]));
+        "wait":          if (count != 1) fail({where, ": needs a cycle count"});
+                         else wait_cycles(n[0]);
+        "drain":         wait_pipes();
+        "quiet":         wait_quiet();
+        "reset": begin
+          if (count != 1) fail({where, ": reset core, apb or both"});
+          else if (words[1] == "core") pulse_core_reset(core_reset_ns);
+          else if (words[1] == "apb") pulse_apb_reset(apb_reset_ns);
+          else if (words[1] == "both") pulse_both_resets(core_reset_ns);
+          else fail({where, ": reset core, apb or both"});
+          wait_cycles(20);
+        end
+        "expect_flag":   if (count != 3) fail({where, ": needs kind, slot and pipe"});
+                         else expect_flag(n[0], n[1], n[2]);
+        "expect_count":  if (count != 2) fail({where, ": needs slot and count"});
+                         else if (written_count[n[0]] != n[1])
+                           fail($sformatf("%s: slot %0d written %0d times, expected %0d", where, n[0], written_count[n[0]], n[1]));
+        "expect_result": if (count != 2) fail({where, ": needs slot and value"});
+                         else expect_written(n[0], 64'(n[1]));
+        "clear": begin
+          check_registers();
+          clear_errors();
+        end
+        default: fail({where, ": unknown step ", words[0]});
+      endcase
+    end
+    $fclose(fd);
+    wait_quiet();
+  endtask
+
+  // the list names one sequence file a line
+  task automatic run_case_list(string list_name);
+    int    fd;
+    string line;
+    string words[$];
+    string names[$];
+
+    fd = $fopen(list_name, "r");
+    if (fd == 0) begin
+      fail($sformatf("sequence list %s not found", list_name));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      split_words(line, words);
+      if (words.size() > 0) names.push_back(words[0]);
+    end
+    $fclose(fd);
+    foreach (names[i]) run_case_file(names[i]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    int batches = 60;
+    void'($value$plusargs("batches=%d", batches));
+
+    axi.aw_ready_percent = traffic.rand_range(30, 100);
+    axi.w_ready_percent  = traffic.rand_range(30, 100);
+    axi.b_delay_max      = traffic.rand_range(0, 20);
+    axi.error_percent    = 3;
+    traffic.random_slot_low      = 0;
+    traffic.random_slot_high     = traffic.rand_range(8, 40);
+    note($sformatf("seed %0d: awready %0d%%, wready %0d%%, response delay up to %0d, slots 0 to %0d",
+                   seed, axi.aw_ready_percent, axi.w_ready_percent, axi.b_delay_max, traffic.random_slot_high));
+
+    for (int i = 0; i < batches; i++) begin
+      traffic.push_random_batch(traffic.rand_range(1, 6), traffic.rand_range(1, 12), 3, 1);
+      wait_cycles(traffic.rand_range(0, 60));
+      while (traffic.command_queue.size() > 12) @(posedge clk);
+    end
+    wait_quiet(40000);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    bit [31:0] id;
+
+    traffic.seed(seed);
+    axi.random_state = 64'h2545_F491_4F6C_DD1D ^ 64'(seed);
+
+    // both resets from the start, at their minimum length
+    #(0.1 * 1ns);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(core_reset_ns * 1ns);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    repeat (20) @(posedge clk);
+
+    reg_read(REG_ID, id);
+    lanes = int'(id[7:0]);
+    note($sformatf("run %s, seed %0d, clk period %0.4f ns, ID %h", test_name, seed, period_ns, id));
+    if (id[31:16] != 16'h4F51 || id[15:8] != 8'd4 || lanes < 3 || lanes > 8) begin
+      fail($sformatf("ID reads %h", id));
+      finish_run();
+    end
+    if (lanes != LANES) fail($sformatf("ID gives %0d lanes, the package %0d", lanes, LANES));
+    model = new(lanes);
+    check_registers();
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      "reuse":      test_reuse();
+      "markers":    test_markers();
+      "axi":        test_axi();
+      "directed":   test_directed();
+      "random":     test_random();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
