@@ -62,7 +62,9 @@ place-oqa_merge: synth-oqa_merge
 	$(MAKE) pnr-oqa_merge-floorplan
 	$(MAKE) pnr-oqa_merge-place
 
+# The partitions' abstracts are inputs too, so the top always starts again.
 place-oqa_top: synth-oqa_top
+	rm -f build/oqa_top/flow/results/asap7/oqa_top/base/[1-6]_*
 	$(MAKE) pnr-netlist-oqa_top
 	$(MAKE) pnr-oqa_top-floorplan
 	$(MAKE) pnr-oqa_top-place

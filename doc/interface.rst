@@ -210,8 +210,9 @@ Command                                     Outcome
 ==========================================  =====================================
 op 0 or 1, slot not in flight               accepted, slot in flight until its
                                             result is read out for writing
-op 0 or 1, slot in flight                   waits with cmd_ready low until that
-                                            slot's result is read out
+op 0 or 1, slot in flight                   accepted, waits at the head of the
+                                            command path until that slot's
+                                            result is read out
 op 0 or 1, ``cmd_addr[2:0]`` not 0          accepted, error kind 1 with the slot,
                                             written to ``{cmd_addr[47:3], 3'b000}``
 op 0 or 1 to a failed slot                  accepted, written in its turn with
@@ -398,8 +399,10 @@ the order is free, the testbench must accept either order.
      - The result read goes first. The BEGIN's write waits one cycle, and its
        queue entry follows the write. No command is lost.
    * - A BEGIN to a slot in flight
-     - It waits with ``cmd_ready`` low until that slot's result is read out.
-       Later commands wait behind it.
+     - It is accepted and waits at the head of the command path until that
+       slot's result is read out. The path holds four commands, so at most
+       three more are accepted behind it before ``cmd_ready`` falls, and they
+       wait in order.
    * - Reports of a use against its BEGIN
      - The order is free. Counts that arrive first are kept until the BEGIN
        reaches the head of the begin order.

@@ -212,7 +212,10 @@ kind 3.
 A BEGIN_COUNT or BEGIN_PREDICATE command writes its address and query kind
 into the address table and then pushes its slot onto the begin-order queue.
 The queue has 128 entries and never fills, because a BEGIN to a slot in flight
-waits. Reserved ops and unaligned addresses are handled as the Interface
+waits at the head of the command path. That path is two stations deep (the
+top's command station and the merge's input buffer, two entries each), so up
+to three commands are accepted behind the waiting BEGIN before ``cmd_ready``
+falls. Reserved ops and unaligned addresses are handled as the Interface
 specification, section 5 gives.
 
 When the slot at the head of the queue is complete (or failed after its last

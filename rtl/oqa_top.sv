@@ -65,6 +65,10 @@ module oqa_top
   output logic [23:0]                scan_out
 );
 
+  // scan outputs of the partitions
+  logic [19:0] partition_scan_out;
+  logic [19:0] scan_out_stage;
+
   localparam int PART_LINK_W = SLOT_W + PART_W;
   localparam int CMD_LINK_W  = 2 + SLOT_W + ADDR_W;
 
@@ -162,7 +166,7 @@ module oqa_top
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0])
+    .scan_out    (partition_scan_out[3:0])
   );
 
   oqa_slice u_slice1 (
@@ -183,7 +187,7 @@ module oqa_top
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4])
+    .scan_out    (partition_scan_out[7:4])
   );
 
   oqa_slice u_slice2 (
@@ -204,7 +208,7 @@ module oqa_top
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8])
+    .scan_out    (partition_scan_out[11:8])
   );
 
   oqa_slice u_slice3 (
@@ -225,7 +229,7 @@ module oqa_top
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12])
+    .scan_out    (partition_scan_out[15:12])
   );
 
   // ==========================================================================
@@ -335,7 +339,7 @@ module oqa_top
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16])
+    .scan_out        (partition_scan_out[19:16])
   );
 
   // ==========================================================================
@@ -431,5 +435,14 @@ module oqa_top
   // The top's own chains are stitched after placement, so their outputs are
   // held low here and scan_in[23:20] is left open.
   assign scan_out[23:20] = 4'b0000;
+
+  // Partition chains end up to the die's width away from the west pins, so
+  // each leaves through a plain flop of its own; the flop adds one bit to
+  // its chain and belongs to no chain.
+  always_ff @(posedge clk) begin
+    scan_out_stage <= partition_scan_out;
+  end
+
+  assign scan_out[19:0] = scan_out_stage;
 
 endmodule

@@ -6,7 +6,22 @@
 # holds the figures to zero, or to a row of signoff/pending.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(CHECK_STAGE).odb $::env(CHECK_STAGE).sdc
+
+# CHECK_DEF takes a DEF in place of the stage's database, as the checks'
+# own tests do with damaged copies.
+if { [info exists ::env(CHECK_DEF)] } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  read_sdc $::env(RESULTS_DIR)/$::env(CHECK_STAGE).sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+} else {
+  load_design $::env(CHECK_STAGE).odb $::env(CHECK_STAGE).sdc
+}
 
 set block [ord::get_db_block]
 set stage $::env(CHECK_STAGE)
@@ -127,4 +142,6 @@ foreach corner {slow fast} {
 # Netlist of the stage
 # ------------------------------------------------------------------------------
 # The equivalence check proves this netlist against the RTL.
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$stage.v
+if { ![info exists ::env(CHECK_DEF)] } {
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$stage.v
+}

@@ -103,6 +103,8 @@ set dbu          [$block getDbUnitsPerMicron]
 set band_height  [expr { 10 * 270 * $dbu / 1000 }]
 set core         [$block getCoreArea]
 set core_middle  [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set core_centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
 set chains_by_clock [dict create]
 foreach entry $::env(SCAN_CHAINS) {
@@ -116,10 +118,20 @@ dict for {clock indexes} $chains_by_clock {
   if { ![dict exists $flops_by_clock $clock] } {
     utl::error FLW 812 "Scan stitch: no scan flop is clocked from $clock."
   }
-  set flops [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
+  set flops [dict get $flops_by_clock $clock]
   dict unset flops_by_clock $clock
 
-  # Vertical strips of equal flop count, one a chain.
+  # Chains whose ports sit on a west or east edge run along x: the same
+  # strips and bands are cut with x and y exchanged.
+  set first_port [lindex [port_net $block "scan_in\[[lindex $indexes 0]\]"] 0]
+  set first_box [$first_port getBBox]
+  set across [expr { [$first_box xMax] <= [$core xMin] || [$first_box xMin] >= [$core xMax] }]
+  if { $across } {
+    set flops [lmap item $flops { list [lindex $item 1] [lindex $item 0] [lindex $item 2] }]
+  }
+  set flops [lsort -integer -index 0 $flops]
+
+  # Strips of equal flop count across the ports' edge, one a chain.
   set count [llength $flops]
   set strips [llength $indexes]
   for { set strip 0 } { $strip < $strips } { incr strip } {
@@ -130,8 +142,17 @@ dict for {clock indexes} $chains_by_clock {
     lassign [port_net $block "scan_in\[$index\]"] in_port in_net
     lassign [port_net $block "scan_out\[$index\]"] out_port old_out_net
     set in_box [$in_port getBBox]
-    set upward [expr { [$in_box yMin] < $core_middle }]
-    set chain [serpentine [lrange $flops $first $last] $band_height $upward]
+    if { $across } {
+      set upward [expr { [$in_box xMin] < $core_centre_x }]
+    } else {
+      set upward [expr { [$in_box yMin] < $core_middle }]
+    }
+    # Out along one half of the strip and back along the other, so that the
+    # chain ends near the edge where it starts and scan_out has a short wire.
+    set middle [expr { ($first + $last) / 2 }]
+    set chain [concat \
+      [serpentine [lrange $flops $first $middle] $band_height $upward] \
+      [serpentine [lrange $flops [expr { $middle + 1 }] $last] $band_height [expr { !$upward }]]]
 
     if { $in_net == "NULL" } {
       set in_net [odb::dbNet_create $block "scan_in_${index}_net"]
@@ -149,8 +170,19 @@ dict for {clock indexes} $chains_by_clock {
     }
 
     # The RTL ties scan_out low; the tie cell goes once the port is moved.
+    # A buffer beside the port drives the wire outside, so the last flop keeps
+    # its own load and the port has a known drive in the level's views.
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_${index}_buffer"]
+    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    set pin_box [$out_port getBBox]
+    set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
+    set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000) }]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
     $out_port disconnect
-    $out_port connect $previous
+    $out_port connect $port_net
     if { $old_out_net != "NULL" && [llength [$old_out_net getBTerms]] == 0 } {
       set loads 0
       set ties {}
@@ -177,6 +209,9 @@ dict for {clock indexes} $chains_by_clock {
   }
 }
 close $report
+
+# The port buffers need their supplies.
+global_connect
 
 dict for {clock flops} $flops_by_clock {
   utl::error FLW 814 "Scan stitch: [llength $flops] scan flops on $clock belong to no chain."

@@ -7,6 +7,9 @@ export DESIGN_NAME = oqa_merge
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 LEVEL_DIR := $(PROJECT_ROOT)/flow/oqa_merge
 
+# The merge runs beside the slice, so it takes four of the cores.
+export NUM_CORES = 4
+
 # ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------

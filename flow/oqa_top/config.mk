@@ -37,9 +37,10 @@ export MAX_ROUTING_LAYER     = M7
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Reset synchronizers and clock-crossing synchronizers stay out of the chains.
+# Reset synchronizers, clock-crossing synchronizers and the partitions' scan
+# output stages stay out of the chains.
 export SCAN_CHAINS  = 20:clk 21:clk 22:clk 23:pclk
-export SCAN_EXCLUDE = *_sync.*
+export SCAN_EXCLUDE = *_sync.* scan_out_stage*
 
 # ------------------------------------------------------------------------------
 # Placement
