@@ -21,7 +21,7 @@ if [[ ${5:-} == --scan || ${4:-} == --scan ]]; then
 fi
 
 lib_dir=$(cd "${SYNTH_LIB_DIR:-build/synth_scratch/liberty}" && pwd -P)
-vts="LVT RVT"
+vts="LVT RVT SLVT"
 
 # ------------------------------------------------------------------------------
 # Inputs

@@ -78,6 +78,7 @@ pnr_abstract = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) CORNERS=$(2) \
 $(addprefix pnr-abstract-,oqa_slice oqa_merge): pnr-abstract-%:
 	$(call pnr_abstract,$*,slow)
 	$(call pnr_abstract,$*,fast)
+	$(call pnr_abstract,$*,typical)
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -86,7 +87,7 @@ $(addprefix pnr-abstract-,oqa_slice oqa_merge): pnr-abstract-%:
 pnr_image = QT_QPA_PLATFORM=offscreen $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
 	OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image_$(2) \
 	IMAGE_DEF=$(call pnr_results,$(1))/$(pnr_db.$(2)).def \
-	IMAGE_FILE=$(PNR_ROOT)/build/$(1)/flow/$(1)_$(2).png IMAGE_RESOLUTION=0.1 run
+	IMAGE_FILE=$(PNR_ROOT)/$(or $(IMAGE_DIR),build/$(1)/flow)/$(1)_$(2).png IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) run
 
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
 	$(eval .PHONY: pnr-$(level)-image-$(stage))\

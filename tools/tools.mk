@@ -39,6 +39,10 @@ $(SYNTH_LIB_DIR)/%.lib: $(ASAP7_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Layout may bring in SLVT cells, so the equivalence check reads all three.
+EQUIV_LIBS := $(SYNTH_LIBS) $(foreach kind,AO_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 \
+  OA_SLVT_SS_nldm_211120 SIMPLE_SLVT_SS_nldm_211120 SEQ_SLVT_SS_nldm_220123,$(SYNTH_LIB_DIR)/asap7sc7p5t_$(kind).lib)
+
 .PHONY: synth-libs
 synth-libs: $(SYNTH_LIBS)
 
@@ -74,7 +78,7 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
 define equiv_level
 .PHONY: equiv-$(1)
-equiv-$(1): build/$(1)/synth/synth.v
+equiv-$(1): build/$(1)/synth/synth.v $(EQUIV_LIBS)
 	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) build/$(1)/synth/synth.v build/$(1)/synth/equiv \
 	  build/$(1)/synth/stages
 endef
@@ -87,7 +91,7 @@ equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 # sides and scan_en is held at 0.
 define equiv_place_level
 .PHONY: equiv-place-$(1)
-equiv-place-$(1):
+equiv-place-$(1): $(EQUIV_LIBS)
 	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
 	  build/$(1)/flow/results/asap7/$(1)/base/3_place.v build/$(1)/equiv_place \
 	  build/$(1)/synth/stages --scan
