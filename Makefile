@@ -17,25 +17,14 @@ include tools/tools.mk
 # Tests
 # ============================================================================
 
-.PHONY: test test-bench test-lanes test-checks
+.PHONY: test test-checks
 
-test: test-bench test-lanes test-checks
-	@echo "$$(cat build/tests/passed) passed, $$(cat build/tests/failed) failed"
-	@test "$$(cat build/tests/failed)" -eq 0
+test:
+	tests/run_tests.sh
 
-build/tests:
-	mkdir -p build/tests
-
-test-bench: | build/tests
-	tests/run_bench.sh -l 8 | tee build/tests/bench8.log
-
-test-lanes: | build/tests
-	tests/run_bench.sh -l 4 | tee build/tests/bench4.log
-	tests/run_bench.sh -l 3 | tee build/tests/bench3.log
-
-test-checks: | build/tests
-	tests/check_selftest.sh | tee build/tests/checks.log
-	tests/count_results.sh build/tests
+# The project's layout checks on damaged copies of the placed partitions.
+test-checks:
+	tests/check_selftest.sh
 
 # ============================================================================
 # Protocol models
@@ -94,11 +83,14 @@ check-early:
 # Sign-off
 # ============================================================================
 
+# Every level is judged, partitions first, even where an earlier one fails.
 .PHONY: signoff
-signoff:
+signoff: layout-place
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml; \
-	done
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Landing checks

@@ -249,13 +249,16 @@ module oqa_merge
     .outstanding    (sts_outstanding)
   );
 
-  // Fixed burst fields: one 8-byte beat with every strobe
-  assign axi_awlen   = 8'd0;
-  assign axi_awsize  = 3'd3;
-  assign axi_awburst = 2'b01;
-  assign axi_awlock  = 1'b0;
-  assign axi_wstrb   = 8'hFF;
-  assign axi_wlast   = 1'b1;
+  // Fixed burst fields: one 8-byte beat with every strobe. They leave from
+  // flops like every other port of the partition, so each has a timed path.
+  always_ff @(posedge clk) begin
+    axi_awlen   <= 8'd0;
+    axi_awsize  <= 3'd3;
+    axi_awburst <= 2'b01;
+    axi_awlock  <= 1'b0;
+    axi_wstrb   <= 8'hFF;
+    axi_wlast   <= 1'b1;
+  end
 
   // ==========================================================================
   // Error status

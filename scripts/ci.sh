@@ -64,7 +64,7 @@ for level in oqa_slice oqa_merge oqa_top; do
   step "check_place_${level}" make "pnr-${level}-check-place"
   step "gate_place_${level}" \
     scripts/gate_stage.sh "${level}" place "build/${level}/flow/logs/asap7/${level}/base/check_place.log"
-  step "floorplan_${level}" scripts/run_check_floorplan.sh "${level}" place
+  step "floorplan_${level}" scripts/run_check_floorplan.sh "${level}"
   step "early_${level}" \
     signoff run "signoff/${level}.toml" --early "${results}/3_place.odb.def" \
       --out "build/signoff/${level}.early"

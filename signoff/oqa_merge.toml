@@ -5,9 +5,13 @@
 include = "signoff/oqa_merge.limits.toml"
 design  = "designs/oqa_merge.json"
 
+# The layout stage under judgement; 6_final once the level is routed.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/oqa_merge/synth/synth.v"
-def   = "build/oqa_merge/flow/results/asap7/oqa_merge/base/6_final.odb.def"
+def   = "build/oqa_merge/flow/results/asap7/oqa_merge/base/$stage.odb.def"
 gds   = "build/oqa_merge/flow/results/asap7/oqa_merge/base/6_final.gds"
 
 # Modes

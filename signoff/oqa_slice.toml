@@ -5,9 +5,13 @@
 include = "signoff/oqa_slice.limits.toml"
 design  = "designs/oqa_slice.json"
 
+# The layout stage under judgement; 6_final once the level is routed.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/oqa_slice/synth/synth.v"
-def   = "build/oqa_slice/flow/results/asap7/oqa_slice/base/6_final.odb.def"
+def   = "build/oqa_slice/flow/results/asap7/oqa_slice/base/$stage.odb.def"
 gds   = "build/oqa_slice/flow/results/asap7/oqa_slice/base/6_final.gds"
 
 # Modes

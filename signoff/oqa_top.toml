@@ -2,12 +2,16 @@
 # oqa_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/oqa_top.limits.toml"
+include = ["signoff/oqa_top.limits.toml", "signoff/oqa_top.power.toml"]
 design  = "designs/oqa_top.json"
+
+# The layout stage under judgement; 6_final once the level is routed.
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/oqa_top/synth/synth.v"
-def   = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.odb.def"
+def   = "build/oqa_top/flow/results/asap7/oqa_top/base/$stage.odb.def"
 gds   = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.gds"
 
 # Modes
@@ -33,10 +37,10 @@ model = ["models/fakeram7_128x64.sv"]
 name = "oqa_slice"
 lef  = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice.lef"
 gds  = "build/oqa_slice/flow/results/asap7/oqa_slice/base/6_final.gds"
-lib  = { slow = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_slow.lib", fast = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_fast.lib" }
+lib  = { slow = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_slow.lib", fast = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_fast.lib", typical = "build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice_typical.lib" }
 
 [[macro]]
 name = "oqa_merge"
 lef  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge.lef"
 gds  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/6_final.gds"
-lib  = { slow = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_slow.lib", fast = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_fast.lib" }
+lib  = { slow = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_slow.lib", fast = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_fast.lib", typical = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_typical.lib" }

@@ -136,7 +136,11 @@ foreach corner {slow fast} {
   set hold [sta::worst_slack -min -scene $corner]
   puts [format "STAGE_CHECK setup_slack_%s_ps %.1f" $corner $setup]
   puts [format "STAGE_CHECK hold_slack_%s_ps %.1f" $corner $hold]
+  puts [format "STAGE_INFO setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts [format "STAGE_INFO hold_tns_%s_ps %.1f" $corner [sta::total_negative_slack -min -scene $corner]]
 }
+puts [format "STAGE_INFO instances %d" [llength [$block getInsts]]]
+puts [format "STAGE_INFO core_area_um2 %.1f" [expr { [$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2) }]]
 
 # ------------------------------------------------------------------------------
 # Netlist of the stage

@@ -39,6 +39,10 @@ FAST_MACRO_LIBS      ?= $(ADDITIONAL_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
+# The typical corner serves only the views that power and drop analysis read.
+TYPICAL_MACRO_LIBS      ?= $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
+
 # ------------------------------------------------------------------------------
 # Run control
 # ------------------------------------------------------------------------------
@@ -71,3 +75,30 @@ export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/pre_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Timing repair runs in the hook, after the constraints are read again with the
+# tree, because port budgets count from the mean register arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
+export TIMING_SDC_FILE        = $(SDC_FILE)
+
+# A BUFx12 tree on M5. The skew bound keeps the tree builder from spending
+# skew on data paths, which would spread the port registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+                  -max_skew 40 -max_slew 60
+
+# Root padding aims 10 ps inside the floor of the latency window.
+export CTS_ROOT_LATENCY = 280
+export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_R
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------

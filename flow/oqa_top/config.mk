@@ -19,6 +19,8 @@ export ADDITIONAL_LIBS = $(call partition_results,oqa_slice)/oqa_slice_slow.lib 
 SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 FAST_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_fast.lib \
                   $(call partition_results,oqa_merge)/oqa_merge_fast.lib
+TYPICAL_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_typical.lib \
+                     $(call partition_results,oqa_merge)/oqa_merge_typical.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -56,3 +58,30 @@ export DONT_BUFFER_PORTS = 1
 # Final report
 # ------------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The H-tree hook builds the trunk and taps, and the tree builder then works
+# only below the local roots of the top's flops and on pclk. htree.tcl stops
+# when this list and its own local roots differ.
+export PRE_CTS_TCL  = $(LEVEL_DIR)/htree.tcl
+export CTS_ARGS     = -clk_nets {clk_local_west_column clk_local_stations_west clk_local_stations_east pclk} \
+                      -max_skew 30
+
+# Port budgets follow the tree, so the constraints are read again after it
+# and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cts_route_layers.tcl
+
+# ------------------------------------------------------------------------------
+# Run control
+# ------------------------------------------------------------------------------
+# The partitions run beside the top, so it takes a share of the cores.
+export NUM_CORES = 4

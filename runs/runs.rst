@@ -1,0 +1,41 @@
+..
+   ============================================================================
+   runs.rst : table of layout runs
+   ============================================================================
+
+======================
+Botein-OQA layout runs
+======================
+
+Every layout run that decided something is listed below, newest last. Slack
+is at the slow corner (SS) in the func mode, from estimated parasitics with
+ideal clocks, as the stage check after placement reports it. Hold is the worst
+of the slow and fast corners. Overflow is the count of global-route gcell
+edges short of tracks, where the congestion report was read. DRC counts start
+with detailed routing, which no run has reached yet. Area is the cell area of
+the placed level. The record of each run is named in the last column.
+
+=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+Run      Level      Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Record
+=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+synth-1  oqa_slice  synthesis  -39.2     n/r        n/r        n/r       n/r    6,104        001_trial_synthesis
+synth-1  oqa_merge  synthesis  +15.9     n/r        n/r        n/r       n/r    2,647        001_trial_synthesis
+synth-1  oqa_top    synthesis  -0.2      n/r        n/r        n/r       n/r    459          001_trial_synthesis
+place-1  oqa_slice  placement  -86.0     -5,445     n/r        18        n/r    7,248        002_first_placement
+place-2  oqa_slice  placement  -99.2     -4,223     n/r        88        n/r    7,241        002_first_placement
+place-2  oqa_merge  placement  +40.4     0          -4.9       0         n/r    3,390        002_first_placement
+place-2  oqa_top    placement  -356.9    -149,027   n/r        n/r       n/r    n/r          002_first_placement
+place-3  oqa_top    placement  -14.5     -433       n/r        n/r       n/r    49,815       002_first_placement
+place-4  oqa_slice  placement  -0.1      n/r        -11.8      n/r       n/r    7,241        003_scan_out_paths
+place-4  oqa_merge  placement  +2.8      n/r        -3.1       n/r       n/r    3,390        003_scan_out_paths
+place-4  oqa_top    placement  -53.4     n/r        +0.9       n/r       n/r    51,939       003_scan_out_paths
+place-5  oqa_slice  placement  -81.7     n/r        -12.2      57        n/r    7,477        003_scan_out_paths
+place-5  oqa_merge  placement  +36.6     n/r        -2.9       n/r       n/r    n/r          003_scan_out_paths
+place-5  oqa_top    placement  -26.7     n/r        +0.2       n/r       n/r    n/r          003_scan_out_paths
+place-6  oqa_top    placement  -73.9     n/r        +1.2       n/r       n/r    n/r          003_scan_out_paths
+place-7  oqa_slice  placement  +5.0      0          -12.0      56        n/r    7,477        003_scan_out_paths
+place-7  oqa_merge  placement  +35.9     0          -9.5       0         n/r    3,492        003_scan_out_paths
+place-7  oqa_top    placement  +21.6     0          -2.7       0         n/r    51,939       003_scan_out_paths
+=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+
+In the table, n/r means that the figure was not read for that run.
