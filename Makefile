@@ -32,6 +32,7 @@ test-checks:
 
 .PHONY: model
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	formal/run_models.sh
 
 # ============================================================================
