@@ -114,3 +114,37 @@ pnr_check = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
 	$(eval .PHONY: pnr-$(level)-check-$(stage))\
 	$(eval pnr-$(level)-check-$(stage): ; $$(call pnr_check,$(level),$(stage)))))
+
+# ------------------------------------------------------------------------------
+# Partition clock latency of a saved stage
+# ------------------------------------------------------------------------------
+# The window, spread and bank offsets hold at the slow corner and the clock-pin
+# slew at the typical one, so the report runs once for each, and fails if
+# either run fails.
+pnr_latency = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) CORNERS=$(3) \
+	RUN_SCRIPT=$(PNR_ROOT)/scripts/report_clock_latency.tcl RUN_LOG_NAME_STEM=latency_$(2)_$(3) \
+	LATENCY_STAGE=$(basename $(pnr_db.$(2))) run
+
+$(foreach level,oqa_slice oqa_merge,$(foreach stage,cts route finish,\
+	$(eval .PHONY: pnr-$(level)-latency-$(stage))\
+	$(eval pnr-$(level)-latency-$(stage): ; status=0; $$(call pnr_latency,$(level),$(stage),slow) || status=1; \
+	  $$(call pnr_latency,$(level),$(stage),typical) || status=1; exit $$$$status)))
+
+# ------------------------------------------------------------------------------
+# H-tree tap arrivals of a saved stage
+# ------------------------------------------------------------------------------
+pnr_taps = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
+	RUN_SCRIPT=$(PNR_ROOT)/scripts/report_taps.tcl RUN_LOG_NAME_STEM=taps_$(2) \
+	TAPS_STAGE=$(basename $(pnr_db.$(2))) run
+
+$(foreach stage,cts route finish,\
+	$(eval .PHONY: pnr-oqa_top-taps-$(stage))\
+	$(eval pnr-oqa_top-taps-$(stage): ; $$(call pnr_taps,oqa_top,$(stage))))
+
+# ------------------------------------------------------------------------------
+# Global route alone
+# ------------------------------------------------------------------------------
+# Changes are judged here, before detailed routing is started.
+$(foreach level,$(PNR_LEVELS),\
+	$(eval .PHONY: pnr-$(level)-grt)\
+	$(eval pnr-$(level)-grt: ; $$(call pnr_level,$(level)) grt))
