@@ -67,7 +67,7 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 # when this list and its own local roots differ.
 export PRE_CTS_TCL  = $(LEVEL_DIR)/htree.tcl
 export CTS_ARGS     = -clk_nets {clk_local_west_column clk_local_stations_west clk_local_stations_east pclk} \
-                      -max_skew 30
+                      -max_skew 40
 
 # Port budgets follow the tree, so the constraints are read again after it
 # and timing is repaired there.
@@ -79,6 +79,13 @@ export HOLD_SLACK_MARGIN      = 10
 # Global route
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cts_route_layers.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+# The partitions' trim of a routed tree aims their own window from their
+# clock pin, which the top's trunk and padded local trees do not share.
+export POST_DETAIL_ROUTE_TCL =
 
 # ------------------------------------------------------------------------------
 # Run control

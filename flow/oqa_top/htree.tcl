@@ -2,14 +2,7 @@
 # htree.tcl : clock H-tree from the clk pin to the taps
 # ==============================================================================
 
-# Every tap sits exactly four buffers from the clk pin (root, centre, branch,
-# tap). The partitions' clock pins hang on their taps, and the top's own
-# flops hang on local roots below station and west column taps. The tree
-# builder then works only below the local roots, on the nets that CTS_ARGS
-# lists.
-
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc um { value } {
   expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }
@@ -27,7 +20,7 @@ set tap_cell   BUFx12f_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
-lassign [center_of [$clock_port getBBox]] pin_x pin_y
+lassign [center_of [$clock_port getBBox]] pin_x
 
 set partitions {}
 set sinks {}
@@ -66,6 +59,42 @@ foreach entry $partitions {
 set band_middle [expr { ($band_bottom + $band_top) / 2 }]
 
 # ------------------------------------------------------------------------------
+# Trunk track
+# ------------------------------------------------------------------------------
+# The grid's M5 to M8 via stacks fill M6 across the width of every M8 strap,
+# and a trunk laid over them dips to M4 under each M5 stripe, 4 vias a dip.
+# The trunk runs along the middle of the free M6 gap between the two M8
+# straps nearest the band middle.
+set straps {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] || [[$sbox getTechLayer] getName] != "M8" } {
+        continue
+      }
+      if { [$sbox xMax] - [$sbox xMin] > [$sbox yMax] - [$sbox yMin] } {
+        lappend straps [list [um [$sbox yMin]] [um [$sbox yMax]]]
+      }
+    }
+  }
+}
+set straps [lsort -unique -real -index 0 $straps]
+set trunk_y {}
+foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+  set middle [expr { ([lindex $lower 1] + [lindex $upper 0]) / 2 }]
+  if { [lindex $upper 0] > [lindex $lower 1]
+       && ($trunk_y == {} || abs($middle - $band_middle) < abs($trunk_y - $band_middle)) } {
+    set trunk_y $middle
+  }
+}
+if { $trunk_y == {} } {
+  utl::error FLW 868 "H-tree: no M8 straps found to set the trunk track by."
+}
+
+# ------------------------------------------------------------------------------
 # Partition taps
 # ------------------------------------------------------------------------------
 # A tap stands off the partition edge that carries the clock pin, by
@@ -88,13 +117,14 @@ foreach entry $partitions {
 # ------------------------------------------------------------------------------
 # H geometry
 # ------------------------------------------------------------------------------
-# Slices stand in two columns, a north and a south clock pin each. The H bar
-# runs along the band middle between the columns, and its legs are the
-# column's two taps.
+# The slices stand in two columns, each with a north and a south clock pin,
+# and the H center lies midway between the columns on the trunk track. The
+# branches stand at equal distances west and east of it, where the wires from
+# branch to partition tap come out most nearly equal, so that the merge's
+# longer way is shared out over the slices' legs.
 set columns {}
 foreach tap $taps {
-  set x [format %.1f [lindex $tap 1 0]]
-  dict lappend columns $x [lindex $tap 0]
+  dict lappend columns [format %.1f [lindex $tap 1 0]] [lindex $tap 0]
 }
 set leg_columns {}
 dict for {x names} $columns {
@@ -105,14 +135,41 @@ dict for {x names} $columns {
 if { [llength $leg_columns] != 2 } {
   utl::error FLW 862 "H-tree: slice columns at x = $leg_columns, two expected."
 }
-lassign [lsort -real $leg_columns] west_leg_x east_leg_x
-set center_x [expr { ($west_leg_x + $east_leg_x) / 2 }]
+set center_x [expr { ([lindex $leg_columns 0] + [lindex $leg_columns 1]) / 2 }]
+
+proc leg_lengths { taps center_x center_y distance } {
+  set lengths {}
+  foreach tap $taps {
+    lassign [lindex $tap 1] x y
+    set branch_x [expr { $x < $center_x ? $center_x - $distance : $center_x + $distance }]
+    lappend lengths [expr { abs($x - $branch_x) + abs($y - $center_y) }]
+  }
+  return $lengths
+}
+
+set branch_distance 0.0
+set best_spread inf
+for { set distance 0.0 } { $distance < $center_x - $west_edge } { set distance [expr { $distance + 0.5 }] } {
+  set lengths [leg_lengths $taps $center_x $trunk_y $distance]
+  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+  if { $spread < $best_spread - 0.01 } {
+    set best_spread $spread
+    set branch_distance $distance
+  }
+}
+set lengths [leg_lengths $taps $center_x $trunk_y $branch_distance]
+set leg [expr { [tcl::mathop::+ {*}$lengths] / [llength $lengths] }]
+set west_branch_x [expr { $center_x - $branch_distance }]
+set east_branch_x [expr { $center_x + $branch_distance }]
 
 # ------------------------------------------------------------------------------
 # Station and west column taps
 # ------------------------------------------------------------------------------
 # The top's flops go by location to the west column or to the band west or
-# east of the H centre. Each group's tap stands at its flops' centroid.
+# east of the H center. A group's tap stands one leg from its branch along
+# the trunk track, towards the group's centroid, so that its input wire
+# matches the partition taps'. The local tree covers the rest of the way,
+# and its padding after the tree takes up the difference.
 set groups [dict create west_column {} stations_west {} stations_east {}]
 foreach iterm $sinks {
   lassign [center_of [[$iterm getInst] getBBox]] x y
@@ -129,20 +186,20 @@ dict for {name members} $groups {
     utl::error FLW 863 "H-tree: no flops in group $name."
   }
   set sum_x 0.0
-  set sum_y 0.0
   foreach iterm $members {
-    lassign [center_of [[$iterm getInst] getBBox]] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
+    set sum_x [expr { $sum_x + [lindex [center_of [[$iterm getInst] getBBox]] 0] }]
   }
-  set x [expr { $sum_x / [llength $members] }]
-  set y [expr { min(max($sum_y / [llength $members], $band_bottom + $tap_offset), $band_top - $tap_offset) }]
-  lappend taps [list $name [list $x $y] $members]
+  set centroid_x [expr { $sum_x / [llength $members] }]
+  set branch_x [expr { $centroid_x < $center_x ? $west_branch_x : $east_branch_x }]
+  set x [expr { $centroid_x < $branch_x ? $branch_x - $leg : $branch_x + $leg }]
+  lappend taps [list $name [list $x $trunk_y] $members]
 }
 
 # ------------------------------------------------------------------------------
 # Buffers
 # ------------------------------------------------------------------------------
+# Every tap sits exactly four buffers from the clk pin: root, center, branch
+# and tap.
 proc add_buffer { name cell x y } {
   make_instance $name $cell
   place_inst -name $name -location [list $x $y] -status PLACED
@@ -160,10 +217,10 @@ proc drive { driver net_name loads } {
   return $net
 }
 
-set root   [add_buffer htree_root   $trunk_cell [expr { $pin_x + 1.0 }] $band_middle]
-set center [add_buffer htree_center $trunk_cell $center_x $band_middle]
-set branch_west [add_buffer htree_branch_west $trunk_cell $west_leg_x $band_middle]
-set branch_east [add_buffer htree_branch_east $trunk_cell $east_leg_x $band_middle]
+set root   [add_buffer htree_root   $trunk_cell [expr { $pin_x + 1.0 }] $trunk_y]
+set center [add_buffer htree_center $trunk_cell $center_x $trunk_y]
+set branch_west [add_buffer htree_branch_west $trunk_cell $west_branch_x $trunk_y]
+set branch_east [add_buffer htree_branch_east $trunk_cell $east_branch_x $trunk_y]
 
 # Every tap drives one small load. A partition's clock pin is the root of its
 # own tree, and each group of top flops gets a local root of the same cell
@@ -189,7 +246,7 @@ foreach tap $taps {
   }
 }
 if { [llength $west_taps] != [llength $east_taps] } {
-  utl::error FLW 864 "H-tree: [llength $west_taps] taps west and [llength $east_taps] east of the centre."
+  utl::error FLW 864 "H-tree: [llength $west_taps] taps west and [llength $east_taps] east of the center."
 }
 
 set trunk_nets [list \
@@ -216,9 +273,10 @@ foreach net $trunk_nets {
 # ------------------------------------------------------------------------------
 # Trunk routing rule
 # ------------------------------------------------------------------------------
-# Double width and spacing on M6 and M7. The global route hook keeps the
-# trunk on those layers.
-create_ndr -name htree_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on M6 and M7, at the least width: the layers' width tables
+# have no double width, and the router writes such wires back as taper. The
+# global route hook keeps the trunk on those layers.
+create_ndr -name htree_trunk -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr htree_trunk -net [$net getName]
 }
@@ -238,10 +296,11 @@ if { [lsort $listed] != [lsort $expected] } {
   utl::error FLW 865 "H-tree: CTS_ARGS lists -clk_nets {$listed}, the tree needs {$expected}."
 }
 
+# The platform prices clock wires at 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer M5
 
-utl::info FLW 866 [format "H-tree: band %.2f to %.2f um, centre at x %.2f, legs at x %.2f and %.2f, %d taps." \
-  $band_bottom $band_top $center_x $west_leg_x $east_leg_x [llength $taps]]
+utl::info FLW 866 [format "H-tree: band %.2f to %.2f um, trunk at y %.2f, center at x %.2f, branches at x %.2f and %.2f, legs %.1f um (%.1f um apart), %d taps." \
+  $band_bottom $band_top $trunk_y $center_x $west_branch_x $east_branch_x $leg $best_spread [llength $taps]]
 foreach tap $taps {
   utl::info FLW 867 [format "H-tree: tap %-14s at %7.2f %7.2f, %4d loads." \
     [lindex $tap 0] {*}[lindex $tap 1] [llength [lindex $tap 2]]]
