@@ -61,7 +61,7 @@ The external delays at the top ports are those of the Interface
 specification, section 2, measured from the mean clock arrival at the port
 registers. Inside the block, each partition port has a budget of 0.45 ns
 outside the partition, each way, on the same reference. Every top output is
-driven by a flop except scan_out.
+driven by a flop, the top's own scan outputs through a port buffer.
 
 5  Test
 =======
@@ -71,37 +71,50 @@ as the Interface specification, section 3.1 gives. Chains run on one clock
 each and invert, because the scan flop has QN only. Shift runs at 100 MHz on
 both clock pins. In test_mode the reset pins bypass their synchronizers.
 
+The 20 partition chains leave the top through one plain clk flop each, which
+belongs to no chain, on scan_out[19:0]. Each of those chains is therefore one
+bit longer at the pins than inside its partition, and the patterns must be
+shifted for the lengths at the pins. The lengths are given in the
+Specification, section 10.
+
 6  Hand-off views
 =================
 
-The Makefile builds the views below for every level (``oqa_top``,
-``oqa_slice`` and ``oqa_merge``).
+The views to be handed over for every level (``oqa_top``, ``oqa_slice`` and
+``oqa_merge``) and their present state are listed below.
 
-===============  ===================================================
-View             Content
-===============  ===================================================
-GDS              layout of each level, the top merged with its
-                 partitions and macros
-LEF              abstract of each level
-Liberty          timing model of each level, one file per corner (SS
-                 and FF)
-netlist          final Verilog netlist of each level
-SPEF             extracted parasitics of each level, one file per
-                 corner
-SDC              constraints of each level, one file per mode (func and
-                 shift)
-===============  ===================================================
+=======  ====================================  ==================================
+View     Content                               State
+=======  ====================================  ==================================
+GDS      layout of each level, the top merged  not built
+         with its partitions and macros
+LEF      abstract of each level                placement abstracts of the slice
+                                               and the merge (place-7)
+Liberty  timing model of each level, one file  placement abstracts of the slice
+         per corner                            and the merge at the slow, fast
+                                               and typical corners (place-7)
+netlist  Verilog netlist of each level         placed netlists (place-7), no
+                                               routed netlist
+SPEF     extracted parasitics of each level,   not built
+         one file per corner
+SDC      constraints of each level, func and   in the repository, one file per
+         shift modes                           level with the mode selected
+=======  ====================================  ==================================
 
-The H-tree script and the flat timing reports at both corners go with the
-views. Flat timing across the three levels, with each level's netlist and
-SPEF, is the reference for the block's timing, because the Liberty view of
-the top treats its partitions as given.
+The placement abstracts carry no clock tree, so the top can be placed against
+them but its taps cannot be balanced with them. Routed abstracts of the
+partitions come after their routing. The H-tree script and the flat timing
+reports at both corners go with the views. Flat timing across the three
+levels, with each level's netlist and SPEF, is the reference for the block's
+timing, because the Liberty view of the top treats its partitions as given.
 
 7  Status
 =========
 
-The block is not yet signed off. No level has passed sign-off, and the flat
-timing, tap spread and boundary hold targets have not been measured. The
-figures in these notes and in the Specification are design budgets and a
-first-cut floorplan, and they will be replaced by measured figures from the
-run records as the flow completes.
+The block is not signed off. No level has passed sign-off, and no level has
+a recorded run past placement. The outlines, pins and chain lengths in the
+Specification are those of placement run place-7, and its slack figures are
+estimates with estimated parasitics and ideal clocks. Hold is not yet
+repaired. The H-tree tap spread has been measured only with stand-in
+clock-tree views of the partitions, and the insertion delay, skew, boundary
+hold and static IR drop targets have not been measured.

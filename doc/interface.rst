@@ -13,8 +13,9 @@ master and is configured and observed through an APB register file. A
 valid/ready transfer completes on a rising edge of clk with valid and ready both
 high, and the sender holds valid and its data until then.
 
-Every output is driven by a flop, except ``scan_out``. The architecture behind
-these ports is described in the Specification.
+Every output is driven by a flop, except ``scan_out``, which a buffer drives
+from the end of its chain. The architecture behind these ports is described in
+the Specification.
 
 2  Clocks and timing budgets
 ============================
@@ -60,7 +61,7 @@ presetn        in    1      APB reset, active low, asynchronous assertion
 scan_en        in    1      scan shift enable, 0 in the functional mode
 test_mode      in    1      test mode, 0 in the functional mode
 scan_in        in    24     chain inputs
-scan_out       out   24     chain outputs, tied low until scan insertion
+scan_out       out   24     chain outputs
 =============  ====  =====  ==================================================
 
 The 24 chains are assigned as follows. Chains never mix clocks.
@@ -310,8 +311,9 @@ Kind  Name                       Source        Slot recorded
 2     early partial              merge         slot of the dropped partial, and
                                                again at the readout of the use
                                                that completes without it
-3     failed slot                merge         slot of the dropped partial or
-                                               of the BEGIN completed at once
+3     failed slot                merge         slot of the dropped partial,
+                                               or of the BEGIN written as 0 in
+                                               its turn
 4     AXI error response         AXI master    slot of that write
 5     double begin               slice         report's slot, with its pipe
 6     end without begin          slice         report's slot, with its pipe
@@ -348,16 +350,25 @@ An access during a reset of one domain alone ends as follows.
 * ``rst_n`` alone. An APB access that starts while the core is in reset, or
   that is in flight when the core enters reset, ends with ``apb_pslverr`` 1
   and ``apb_prdata`` 0. A write ended so may or may not have taken effect
-  before the reset, which then clears it. The core's reset state reaches the
-  pclk side through a two-flop synchronizer, so an access that starts within
-  3 pclk cycles of ``rst_n`` falling or of ``cmd_ready`` rising may end either
-  way. No access is performed twice.
+  before the reset, which then clears it. No access is performed twice.
 * ``presetn`` alone. The core keeps running and keeps its registers. An
   access in flight is abandoned on the APB side. The core finishes any access
   it has started exactly once, and the pclk side accepts a new access only
   after it has seen the core side idle. An access offered in the first pclk
   cycle after release waits with ``apb_pready`` 0 and then completes normally.
 * Both. As ``rst_n`` and ``presetn`` each alone.
+
+The pclk side learns of the core's reset through a two-flop synchronizer on
+the core side's armed flop, which falls and rises in the same clk cycles as
+``cmd_ready``. An access whose access phase is sampled by one of the first 3
+pclk edges after ``cmd_ready`` falls may end either way, and so may one
+sampled by one of the first 3 pclk edges after ``cmd_ready`` rises. Because
+``cmd_ready`` rises at the 7th clk edge after ``rst_n`` rises (the
+Specification, section 11.2), an access set up in the first pclk cycle after
+``rst_n`` rises always ends with ``apb_pslverr`` 1. An access whose access
+phase is sampled later than that window completes normally. At the nominal
+clocks the window closes within 8 clk and 3 pclk cycles of ``rst_n`` rising,
+about 21 ns, which is the first four pclk cycles.
 
 A command or report offered in the first cycle after ``cmd_ready`` or
 ``pipe_ready`` rises is accepted and handled normally.
@@ -423,7 +434,8 @@ the order is free, the testbench must accept either order.
    * - A second early partial of one slice for one slot (failed slot)
      - Dropped, error kind 3, and the slot is failed until ``rst_n``. The use
        being accumulated still completes, with the partials of slices not yet
-       delivered, and is read out normally. After that readout every partial
+       delivered, and is read out normally. Until that readout a partial of a
+       slice already delivered is dropped with kind 3, not kind 2. After that readout every partial
        to the slot is dropped with kind 3, and every BEGIN to it is written in
        its turn with the word 0 and kind 3.
    * - An APB access during a reset

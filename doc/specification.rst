@@ -91,8 +91,10 @@ slice mask         merge       128 x 4          slice partial admitted
 sum-valid          merge       128              stored sum belongs to this use
 early set          merge       128 x 4          partial of the next use dropped
 early loaded       merge       128              use began with early slices
-failed             merge       128              slot failed until rst_n
-in flight          merge       128              BEGIN accepted, not read out
+failed             merge       128              slot failing or failed
+failed loaded      merge       128              last readout made the slot failed
+in flight          merge       128              BEGIN past the command head, not
+                                                read out
 =================  ==========  ===============  ===================================
 
 3  Slice
@@ -187,24 +189,29 @@ breaks this rule must neither hang the block nor mix two uses. The merge
 handles a partial by the state of its slot as follows, and the first row that
 matches applies.
 
-=========================================  ====================================
+=========================================  =====================================
 Slot state at arrival                      Action
-=========================================  ====================================
-failed, after its last normal readout      dropped, error kind 3
+=========================================  =====================================
 slice bit clear                            admitted
+slice bit set, slot failing or failed      dropped, error kind 3
+slice bit set, early bit set               dropped, slot failing, error kind 3
 slice bit set, early bit clear             dropped, early bit set, error kind 2
-slice bit set, early bit set               dropped, slot failed, error kind 3
-=========================================  ====================================
+=========================================  =====================================
 
 At readout the early set is loaded into the mask and then cleared, and
 sum-valid is cleared. The next use therefore completes without the early
-slices, and its result is the sum of the partials admitted for it. A use that
-completes with early bits loaded raises kind 2 again at its readout.
+slices, and its result is the sum of the partials admitted for it. When the
+early set was not empty, the readout also sets the slot's early-loaded bit,
+and the next readout of the slot, that of the use which began with early
+slices, raises kind 2 with its slot.
 
-A failed slot stays failed until rst_n. The use that was accumulating when it
-failed still completes and is read out normally. After that readout every
-BEGIN to the slot is read out in its turn without waiting, with the word 0 and
-kind 3.
+A slot whose early bit is hit a second time is failing. The use in flight
+still admits every partial whose slice bit is clear and is read out normally
+with its own sum. At that readout the slot becomes failed: its mask is set
+full, its early set and early-loaded bit are cleared, and its failed-loaded
+bit is set. From then on every partial to the slot is dropped with kind 3,
+and every BEGIN to it is written in its turn as the word 0, with kind 3 at
+its readout. Only rst_n clears the failing and failed states.
 
 4.3  Command unit, address table and begin-order queue
 ------------------------------------------------------
@@ -218,11 +225,12 @@ to three commands are accepted behind the waiting BEGIN before ``cmd_ready``
 falls. Reserved ops and unaligned addresses are handled as the Interface
 specification, section 5 gives.
 
-When the slot at the head of the queue is complete (or failed after its last
-normal readout), the merge reads its sum from the store and its address from
-the table, loads the mask from the early set, clears sum-valid and in flight,
-and passes the result word to the AXI4 write master. A slot that completes
-while at the head takes its sum from the accumulator output. The readout's
+When the slot at the head of the queue is complete, the merge reads its sum
+from the store and its address from the table, loads the mask from the early
+set (full for a failed slot, which is therefore complete at once), clears
+sum-valid and in flight, and passes the result word to the AXI4 write
+master. A slot that completes while at the head takes its sum from the
+accumulator output. The readout's
 store read has priority over admission for that cycle. The address table is
 single-port, so the readout's read also goes ahead of a BEGIN's write, which
 waits one cycle.
@@ -362,31 +370,47 @@ west     193    clocks and resets 4, command 59, APB 80, test 50    M4, M6
 east     162    AXI4 write (AW 79, W 75, B 8)                       M4, M6
 =======  =====  ==================================================  =======
 
-Over the 242 um of slice width in the first cut (section 7), the north edge
-places one pin per 0.4 um on each of M5 and M7, against track pitches of
-0.048 um and 0.064 um.
+Each pipe has 15.77 um of a slice's outer edge at place-7 (section 7.3). Its
+75 pins alternate M5 and M3 there, so that pins on one layer stand about
+0.39 um apart, eight M5 tracks of 0.048 um. The top places an M7 pin
+(0.064 um pitch) above each M3 pin.
 
 7  Floorplan
 ============
 
-The outline is a 3:2 landscape rectangle at 62% starting utilization. The
-figures below are a first cut from about 38,000 um2 of cells and macros, not
-from any run, and the outline is resized after the first synthesis.
+7.1  Outlines
+-------------
 
-================================  ==============================================
-Item                              First cut
-================================  ==============================================
-cells and macros                  38,000 um2, of which macros 9,630 um2
-core at 62%                       61,300 um2, 303 x 202 um
-die                               309 x 206 um, with 3 um margins west and east
-                                  and 2 um north and south
-slice at 70%                      7,700 um2 of cells and banks, 11,000 um2,
-                                  about 121 x 91 um
-merge at 70%                      3,900 um2 of cells and macros, 5,600 um2,
-                                  about 30 x 186 um
-band                              about 20 um between the slice rows
-west column and channels          the remaining 31 um of core width
-================================  ==============================================
+Every level's outline is sized from its own scan netlist, cells and macros
+together, at a set utilization and aspect ratio (height over width). The core
+keeps a margin of 2.16 um to the die edge. Heights step by 2.16 um, which holds
+whole rows and M4 tracks, and widths by 0.432 um, which holds whole sites and
+M5 tracks. The outlines of placement run place-7 (see the run table) are
+derived below.
+
+=========  =====================  ======  ======  =================  =================  ======
+Level      Cells and macros       Target  Aspect  Core (um)          Die (um)           Filled
+           (um2)
+=========  =====================  ======  ======  =================  =================  ======
+oqa_slice  4,960.6 + 2,247.2      70%     0.72    121.824 x 86.400   126.144 x 90.720   68.5%
+oqa_merge  2,707.4 + 642.0        70%     2.0     47.520 x 99.360    51.840 x 103.680   70.9%
+oqa_top    560.8 + 51,149.9       62%     0.667   355.104 x 235.440  359.424 x 239.760  61.9%
+=========  =====================  ======  ======  =================  =================  ======
+
+The slice's 7,207.8 um2 at 70% ask for 10,297 um2 of core, which rounds to
+121.824 x 86.400 um. Its height of 0.72 of the width is set by the bank row
+(section 7.3). The merge's 3,349.4 um2 at 70% ask for 4,785 um2, and its
+aspect of 2.0 gives a column that spans the band. At the top the partitions
+count at their full outline, 4 x 11,443.8 + 5,374.8 = 51,149.9 um2, beside
+560.8 um2 of the top's own cells. At 62% the die is 359.424 x 239.760 um, a
+ratio of 1.4991, and the core is filled to 61.9%.
+
+At place-7 the worst setup slack at SS is +5.0 ps in the slice, +35.9 ps in
+the merge and +21.6 ps at the top. These are estimates from placement, with
+estimated parasitics and ideal clocks.
+
+7.2  Top level
+--------------
 
 The plan view is shown below.
 
@@ -404,25 +428,81 @@ The plan view is shown below.
   +------+-------------+-------------+---------+
    south edge: pipes 16-23 under slice 2, pipes 24-31 under slice 3
 
-The slices form a 2 x 2 block west of the merge. The southern two are
-mirrored about the x axis, so that every slice has its pipe pins on the die
-edge and its clock and part pins on the central band. The band holds the
-stations, the H-tree trunk, the slice to merge links and the command link. It
-is a placement region, not a plain channel. The west column holds the command
+The merge stands R0 against the east core edge, centred on the band. The
+slices form a 2 x 2 block west of it. The northern two stand R0 against the
+north core edge and the southern two are mirrored about the x axis against
+the south edge, so that every slice has its pipe pins on a die edge and its
+clock and link pins on the band. The partitions lie 2.16 um apart. These
+channels carry no rows, only the top's routing on M6 and M7, and are well
+inside the limit of 12 um. The sizes that follow from the outlines are given
+below (place-7).
+
+=====================  =========  ===============================================
+Area                   Size (um)  Derivation
+=====================  =========  ===============================================
+band                   54.00      235.440 - 2 x 90.720, between the slice rows
+west column            46.66      355.104 - 51.840 - 2 x 126.144 - 2 x 2.16
+channels               2.16       between neighbouring partitions
+=====================  =========  ===============================================
+
+The band is a placement region. It holds the stations, the H-tree trunk, the
+slice to merge links and the command link. The west column holds the command
 input, the APB bridge, the register file and the reset synchronizers beside
-their pins. The merge is the east column, centered on the band, with its AXI4
-pins on the die's east edge. Plain channels between partitions are at most
-12 um wide. Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9
+their pins. Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9
 carry power.
 
-Inside a slice the pipe pins lie on the outer edge in pipe order, and the
-lanes stand in columns below their pins. The banks stand upright in one row
-across the slice, 8 x 8.36 = 67 um of its width. A bank's signal pins are on
-M4 along its west long side in R0. The banks alternate R0 and MY, so they
-stand back to back in pairs, each with its pin edge facing its own lane's S2
-and S3 logic. The tracker and close engine sit between the banks and the
-inner edge. Inside the merge the part inputs enter on the west edge at the
-band, and the store and address table sit beside the AXI4 output logic.
+Every pipe and AXI4 port stands straight across the die edge from the
+partition pin that its net reaches, on the same track. A slice's M3 pins get
+an M7 pin above them and the merge's M2 pins an M6 pin beside them. No top
+port gets a buffer, because every partition registers its ports. clk is
+placed on M4 at the middle of the band on the west edge, where the H-tree
+trunk starts, and the command, APB, reset, pclk, scan and test pins share the
+band's height around it.
+
+7.3  Slice
+----------
+
+The eight banks (8.36 x 33.6 um) stand upright in one row across the slice,
+bank k in the column of lane k. The LEF puts every signal pin of the bank on
+M4 along its long west edge, not on a short side. The banks alternate MY and
+R0 in lane order, MY for even lanes with the pin edge east and R0 for odd
+lanes with the pin edge west. Neighbouring banks of lanes 1 and 2, 3 and 4,
+and 5 and 6 therefore stand back to back, and each pair of lanes (0 and 1,
+2 and 3, 4 and 5, 6 and 7) shares the channel between their pin edges, which
+holds both lanes' S2 and S3 logic. The outer banks are flush with the core
+edge, so no short row without a tap is left beside them. Every bank has a
+halo of 1.08 um (four rows).
+
+The height of 0.72 of the width makes each lane column 15.23 um wide at
+place-7, which leaves 13.5 to 14.0 um between the pin edges of a bank pair,
+after the 0.432 um snap. The rows in those channels then keep their taps
+inside the halos. The row stands on a 2.16 um step at 0.38 of the free core
+height above the inner edge, which leaves 19.4 um of rows below it for the
+tracker and the close engine and 33.4 um above it for the skid buffers and
+popcounts.
+
+The partition pins are placed as follows.
+
+=========  ======  ==============================================================
+Level      Edge    Pins
+=========  ======  ==============================================================
+oqa_slice  outer   pipe links in pipe order, the 75 pins of each pipe spread
+                   over its lane column, M5 and M3 in turn
+oqa_slice  inner   scan_en, test_mode, scan_in and scan_out at the west end,
+                   err_* west of the middle, clk and rst_n at the middle,
+                   part_* on the east half toward the merge
+oqa_merge  west    part_* at the middle, within the band's height, with cmd_*,
+                   clk, rst_n and the scan and test pins above them and cfg_*
+                   and sts_* below them
+oqa_merge  east    axi_* at the middle
+=========  ======  ==============================================================
+
+The slice's scan pins take the west end of its inner edge, nearest the top's
+scan pins, because their paths must meet 30% of the core clock in the func
+mode. Inside the merge the address table and the merged-count store stand R0
+against the east core edge, with their pin edges facing west into the logic,
+the table above the AXI4 pins and the store below them, 12.96 um apart, so
+that the AXI4 output logic sits between them.
 
 8  Clocking
 ===========
@@ -449,20 +529,47 @@ oqa_sync, the data that the handshake holds stable, and the core-reset state.
 8.2  H-tree
 -----------
 
-The H-tree is built by script on M6 and M7. Its root buffer sits at the clk
-pin, its trunk runs east along the band, and it ends in one tap buffer per
-partition, placed in the band beside that partition's clock pin, plus top
-taps for the station groups and the west column. Tap arrivals agree within
-15 ps at SS and at FF. pclk has a small local tree in the west column.
+The H-tree is built by script ahead of the tree builder, from buffers placed
+by location and nets on M6 and M7. Its root buffer stands at the clk pin on
+the trunk track and drives a centre buffer midway between the two slice
+columns. The centre drives two branch buffers, west and east of it at equal
+distances, chosen so that the wires from branch to partition tap come out as
+nearly equal as the geometry allows and the merge's longer way is shared out
+over the slices' legs. Every tap is exactly four buffers from the clk pin:
+root, centre, branch and tap. The trunk buffers are BUFx16f and the taps
+BUFx12f, and all are fixed in place and marked dont_touch.
 
-Each partition builds its own tree from its clock pin. Both partition types
-are built to one latency window at SS, 270 to 320 ps from the clock pin to
-every flop and SRAM clock pin, and the merge pads its root to reach it. The
-top's local trees under its taps are built to the same window from the
-routed partition views, so that station flops and partition port flops see
-the same arrival. Port registers of each level arrive within 25 ps of their
-mean. Each bank's clock pins arrive 0 to 20 ps ahead of its lane's S2 and S3
-flops (section 6.2).
+Each partition has one tap, 3 um off the partition edge that carries its
+clock pin, clear of the 1.08 um halo. Three top taps stand on the trunk
+track, for the west column and for the station flops west and east of the
+centre. Each stands one leg, the mean wire from a branch to a partition tap,
+from its branch toward the centroid of its group, so that its input wire
+matches the partition taps', and drives one local root of the same cell.
+
+The trunk nets route on M6 and M7 only, with double spacing at the least
+width, along the middle of the free M6 gap between the two M8 straps nearest
+the band's middle. Under an M8 strap the grid's M5 to M8 via stacks fill M6,
+and a trunk laid there would dip to M4 under every M5 strap.
+
+The tree builder builds only the local trees below the three top taps and
+the pclk tree in the west column. Each partition builds its own tree from its
+clock pin. Both partition types are built to one latency window at SS, 270 to
+320 ps from the clock pin to every flop and SRAM clock pin, and the merge
+pads its root to reach it. After the top's tree, each top local tree is
+padded right behind its tap to the middle of the partitions' window, read
+from the clock-tree arcs of the partitions' Liberty views at SS and FF, so
+that station flops and partition port flops see the same arrival. The pad
+takes the threshold flavour that comes nearest the window at both corners.
+Port registers of each level arrive within 25 ps of their mean. Each bank's
+clock pins arrive 0 to 20 ps ahead of its lane's S2 and S3 flops (section
+6.2).
+
+Tap arrivals must agree within 15 ps at SS and at FF. They have been measured
+only with stand-in clock-tree views of the partitions, in a routed trial of
+the top that is not in the run table, at 5.0 ps at SS and 4.2 ps at FF. With
+placement views a partition's clock pin carries the load of every flop behind
+it, and the taps cannot be balanced. The spread with routed partition views
+is open.
 
 8.3  Budgets
 ------------
@@ -493,7 +600,8 @@ stacked down to the M5 straps of both levels.
 The block is fed from the chip's bumps, with VDD and VSS each on a 40 um
 square grid, offset by half a pitch. Each bump feeds the M9 straps over its
 whole pad footprint, not at one point. Each SRAM is counted at 3 mW at full
-rate, 102 mW for the 34 macros, or about 1.7 W/mm2 over the first-cut core.
+rate, 102 mW for the 34 macros, or about 1.2 W/mm2 over the top's core at
+placement run place-7.
 Logic power comes from the activity of the workload run (section 12.2).
 
 The static drop of at most 2% per rail is shared between the levels, since
@@ -510,16 +618,44 @@ partition       0.3%
 10  Scan
 ========
 
-Flops become mux-D scan flops (SDFHx1). The cell has QN only, so every flop
-inverts and a bit arrives at scan_out inverted when its chain has an odd
-number of flops behind it. Chains are stitched by location after global
-placement. Each slice and the merge have four chains, and the top has three
-on clk and one on pclk, 24 in all (the Interface specification, section 3.1).
-No chain mixes clocks, so none needs a lockup latch. Synchronizer flops stay
-out of the chains. Scan ports are declared in the RTL at every level, clock
-gates take test_mode on their test enable, and scan_en is buffered as a tree.
-Shift runs at 100 MHz. At the planned size the chains are estimated at about
-1,200 flops each, about 12 us per load.
+Flops become mux-D scan flops of the SDFH family before the floorplan, each
+with the drive and threshold flavour of the flop it replaces, so that every
+outline is sized on the scan netlist. The cell has QN only, so every flop inverts and a
+bit arrives at scan_out inverted when an odd number of scan flops follow it.
+Each slice and the merge have four chains, and the top has three on clk and
+one on pclk, 24 in all (the Interface specification, section 3.1). No chain
+mixes clocks, so none needs a lockup latch. Synchronizer and reset
+synchronizer flops stay out of the chains. Scan ports are declared in the RTL
+at every level, clock gates take test_mode on their test enable, and scan_en
+is buffered as a tree. Shift runs at 100 MHz.
+
+Chains are stitched by location after global placement. The scan flops of
+one clock are cut into strips of equal flop count across the edge that holds
+the level's scan ports, one strip to a chain, so chains whose ports face west
+run along x. Each chain runs out along one half of its strip and back along
+the other, so that it ends near its ports. Every scan output has a BUFx4f
+port buffer beside its pin.
+
+A partition chain can end the die's width away from the top's scan pins, so
+the top registers the 20 partition scan outputs in plain flops that belong to
+no chain. Each partition chain is therefore one bit longer at the top's
+scan_out than inside its partition, and the path from the partition pin has a
+whole shift cycle. The chain lengths after placement are given below.
+
+==========  ========  =====  ==============================  ==================
+Level       scan_out  Clock  Flops in the chains             Bits at scan_out
+==========  ========  =====  ==============================  ==================
+each slice  4 of      clk    1,585, 1,586, 1,585, 1,586      one more each
+            [15:0]
+u_merge     [19:16]   clk    958, 958, 958, 958              959 each
+oqa_top     [22:20]   clk    325, 325, 326                   as inside
+oqa_top     [23]      pclk   67                              67
+==========  ========  =====  ==============================  ==================
+
+The slice and top lengths are those of placement run place-7. The merge's are
+from its placement after the fixed AXI4 fields were registered, which added
+23 flops to the 952, 952, 952 and 953 of place-7. The longest chain at the
+pins has 1,587 bits, 15.9 us per load at 100 MHz.
 
 11  Resets
 ==========
