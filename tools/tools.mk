@@ -87,16 +87,21 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
 .PHONY: equiv
 equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
-# The placed netlist carries the scan chains, so scan_out is taken off both
-# sides and scan_en is held at 0.
-define equiv_place_level
-.PHONY: equiv-place-$(1)
+# Layout netlists carry the scan chains, so scan_out is taken off both sides
+# and scan_en is held at 0: the placed one (3_place.v, from the stage check)
+# and the final one (6_final.v).
+define equiv_layout_level
+.PHONY: equiv-place-$(1) equiv-final-$(1)
 equiv-place-$(1): $(EQUIV_LIBS)
 	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
 	  build/$(1)/flow/results/asap7/$(1)/base/3_place.v build/$(1)/equiv_place \
 	  build/$(1)/synth/stages --scan
+equiv-final-$(1): $(EQUIV_LIBS)
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
+	  build/$(1)/flow/results/asap7/$(1)/base/6_final.v build/$(1)/equiv_final \
+	  build/$(1)/synth/stages --scan
 endef
-$(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_place_level,$(level))))
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_layout_level,$(level))))
 
 # ------------------------------------------------------------------------------
 # Layout rules
