@@ -29,6 +29,12 @@ package oqa_ref_model_pkg;
     bit [47:0]   addr;
   } query_t;
 
+  typedef struct {
+    bit [1:0]    op;
+    int          slot;
+    bit [47:0]   addr;
+  } command_t;
+
   // ==========================================================================
   // Model
   // ==========================================================================
@@ -54,6 +60,10 @@ package oqa_ref_model_pkg;
     bit              early_loaded [SLOTS];
     bit              in_flight    [SLOTS];
     query_t          order[$];
+
+    // commands accepted and not yet taken by the command unit
+    command_t        path[$];
+    int              path_peak;
 
     // predicted writes, by channel
     write_t      expect_aw[$];
@@ -103,6 +113,8 @@ package oqa_ref_model_pkg;
         in_flight[t]    = 1'b0;
       end
       order.delete();
+      path.delete();
+      path_peak = 0;
       expect_aw.delete();
       expect_w.delete();
       expect_b.delete();
@@ -216,47 +228,82 @@ package oqa_ref_model_pkg;
     // Merge
     // ========================================================================
 
-    // The first matching row applies: a slot failed and already read out
-    // drops everything, a clear slice bit admits, a set one drops the
-    // partial into the early set, and a second early partial fails the slot.
+    // The first matching row applies: a clear slice bit admits, a set one
+    // drops the partial with kind 3 while the slot is failing or failed,
+    // fails the slot on a second early partial, and else sets the early bit.
+    // A failed slot's mask is full, so it never admits.
     function void merge_partial(int slice, int slot, bit [50:0] count);
-      if (failed_done[slot]) begin
-        partials_dropped++;
-        flag(ERR_FAILED_SLOT, slot);
-      end else if (!slice_mask[slot][slice]) begin
+      if (!failed_done[slot] && !slice_mask[slot][slice]) begin
         partials_admitted++;
         slice_mask[slot][slice] = 1'b1;
         sum[slot]       = (sum_valid[slot] ? sum[slot] : 53'd0) + 53'(count);
         sum_valid[slot] = 1'b1;
-      end else if (!early[slot][slice]) begin
-        partials_dropped++;
-        early[slot][slice] = 1'b1;
-        flag(ERR_EARLY_PARTIAL, slot);
-      end else begin
+      end else if (failed[slot] || early[slot][slice]) begin
         partials_dropped++;
         failed[slot] = 1'b1;
         flag(ERR_FAILED_SLOT, slot);
+      end else begin
+        partials_dropped++;
+        early[slot][slice] = 1'b1;
+        flag(ERR_EARLY_PARTIAL, slot);
       end
-      readout();
+      settle();
     endfunction
 
     // ========================================================================
     // Commands
     // ========================================================================
 
+    // Commands keep their order in the path. A BEGIN to a slot in flight
+    // stays at its head, and every command behind it waits, until that
+    // slot's result has been read out.
     function void command(bit [1:0] op, int slot, bit [47:0] addr);
+      command_t c;
+      c.op   = op;
+      c.slot = slot;
+      c.addr = addr;
+      path.push_back(c);
+      if (path.size() > path_peak) path_peak = path.size();
+      settle();
+    endfunction
+
+    function bit head_waits();
+      return path.size() > 0 && path[0].op <= OP_BEGIN_PREDICATE && in_flight[path[0].slot];
+    endfunction
+
+    function void take_command(command_t c);
       query_t q;
-      if (op > OP_BEGIN_PREDICATE) begin
-        flag(ERR_RESERVED_OP, slot);
+      if (c.op > OP_BEGIN_PREDICATE) begin
+        flag(ERR_RESERVED_OP, c.slot);
         return;
       end
-      if (addr[2:0] != 3'b000) flag(ERR_UNALIGNED, slot);
-      q.slot            = slot;
-      q.predicate       = (op == OP_BEGIN_PREDICATE);
-      q.addr            = {addr[47:3], 3'b000};
+      if (c.addr[2:0] != 3'b000) flag(ERR_UNALIGNED, c.slot);
+      q.slot          = c.slot;
+      q.predicate     = (c.op == OP_BEGIN_PREDICATE);
+      q.addr          = {c.addr[47:3], 3'b000};
       order.push_back(q);
-      in_flight[slot] = 1'b1;
-      readout();
+      in_flight[c.slot] = 1'b1;
+    endfunction
+
+    // commands and readouts until neither can move
+    function void settle();
+      bit moved;
+      do begin
+        moved = 1'b0;
+        while (path.size() > 0 && !head_waits()) begin
+          take_command(path.pop_front());
+          moved = 1'b1;
+        end
+        while (head_complete()) begin
+          readout_head();
+          moved = 1'b1;
+        end
+      end while (moved);
+    endfunction
+
+    // commands accepted behind a waiting BEGIN
+    function int path_behind();
+      return head_waits() ? path.size() - 1 : 0;
     endfunction
 
     // ========================================================================
@@ -270,38 +317,37 @@ package oqa_ref_model_pkg;
       return failed_done[q.slot] || (slice_mask[q.slot] == '1);
     endfunction
 
-    function void readout();
-      while (head_complete()) begin
-        query_t    q = order.pop_front();
-        write_t    w;
-        bit [52:0] value = sum_valid[q.slot] ? sum[q.slot] : 53'd0;
+    function void readout_head();
+      query_t    q = order.pop_front();
+      write_t    w;
+      bit [52:0] value = sum_valid[q.slot] ? sum[q.slot] : 53'd0;
 
-        // After the normal readout of a failed slot every BEGIN completes at
-        // once with the word 0. Whether such a readout also repeats kind 2
-        // for early bits left loaded is not specified, and the tests never
-        // clear kind 2 between the two readouts.
-        if (failed_done[q.slot]) begin
-          value = '0;
-          flag(ERR_FAILED_SLOT, q.slot);
-        end else if (early_loaded[q.slot]) begin
-          flag(ERR_EARLY_PARTIAL, q.slot);
-        end
-        if (failed[q.slot]) failed_done[q.slot] = 1'b1;
-
-        w.slot = q.slot;
-        w.addr = q.addr;
-        w.data = q.predicate ? 64'(value != 0) : 64'(value);
-        expect_aw.push_back(w);
-        expect_w.push_back(w);
-        expect_b.push_back(q.slot);
-
-        early_loaded[q.slot] = (early[q.slot] != '0);
-        slice_mask[q.slot]   = early[q.slot];
-        early[q.slot]        = '0;
-        sum_valid[q.slot]    = 1'b0;
-        in_flight[q.slot]    = 1'b0;
-        readouts++;
+      // The readout of a failing slot is normal and leaves it failed, with
+      // its early set dropped. Every later BEGIN to it is written as 0.
+      if (failed_done[q.slot]) begin
+        value = '0;
+        flag(ERR_FAILED_SLOT, q.slot);
+      end else if (early_loaded[q.slot]) begin
+        flag(ERR_EARLY_PARTIAL, q.slot);
       end
+      if (failed[q.slot]) begin
+        failed_done[q.slot] = 1'b1;
+        early[q.slot]       = '1;
+      end
+
+      w.slot = q.slot;
+      w.addr = q.addr;
+      w.data = q.predicate ? 64'(value != 0) : 64'(value);
+      expect_aw.push_back(w);
+      expect_w.push_back(w);
+      expect_b.push_back(q.slot);
+
+      early_loaded[q.slot] = (early[q.slot] != '0) && !failed_done[q.slot];
+      slice_mask[q.slot]   = early[q.slot];
+      early[q.slot]        = '0;
+      sum_valid[q.slot]    = 1'b0;
+      in_flight[q.slot]    = 1'b0;
+      readouts++;
     endfunction
 
     // ========================================================================
@@ -336,7 +382,8 @@ package oqa_ref_model_pkg;
 
     function string describe();
       string text;
-      text = $sformatf("model: %0d slots in flight, %0d writes due, %0d reports held", order.size(), expect_aw.size(), waiting_reports());
+      text = $sformatf("model: %0d slots in flight, %0d commands in the path, %0d writes due, %0d reports held",
+                       order.size(), path.size(), expect_aw.size(), waiting_reports());
       if (order.size() > 0)
         text = {text, $sformatf(", head slot %0d mask %b early %b failed %b", order[0].slot, slice_mask[order[0].slot],
                                 early[order[0].slot], failed[order[0].slot])};

@@ -37,3 +37,9 @@ load_ff   = 5.0
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# The slice is tested where it stands, in the top's bench, which also needs
+# the merge's address table.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]

@@ -399,11 +399,17 @@ module oqa_tb;
       return;
     end
     if (core_reset_long && core_high_edges <= 6) fail("command handshake before the top left reset");
-    if (model != null) begin
-      if (item.op <= OP_BEGIN_PREDICATE && model.in_flight[item.slot])
-        fail($sformatf("BEGIN to slot %0d accepted while the slot is in flight", item.slot));
-      model.command(item.op, item.slot, item.addr);
-    end
+    if (model != null) model.command(item.op, item.slot, item.addr);
+  endfunction
+
+  // The path holds four commands, so with a BEGIN waiting at its head and
+  // three behind it cmd_ready must be low. The model frees its path at the
+  // readout, which is never later than the design's, so the check is safe.
+  function automatic void check_command_path();
+    if (!rst_n || !checks_on || model == null) return;
+    if (model.path.size() >= 4 && cmd_ready !== 1'b0)
+      fail($sformatf("cmd_ready %b with a BEGIN to slot %0d waiting and %0d commands behind it",
+                     cmd_ready, model.path[0].slot, model.path.size() - 1));
   endfunction
 
   function automatic void present_command(command_item_t item);
@@ -415,6 +421,7 @@ module oqa_tb;
   endfunction
 
   always @(posedge clk) begin
+    check_command_path();
     if (cmd_valid && cmd_ready) command_accepted(command_item);
 
     if (!rst_n && core_low_edges == 4) begin
@@ -534,6 +541,7 @@ module oqa_tb;
   // 8 pclk cycles of its setup, and one near either edge may end either way.
   // A write changes the model only when it ended normally and no core reset
   // came during it, since such a reset clears the register anyway.
+  bit        apb_timed        = 1'b1;
   bit        access_lock      = 1'b0;
   bit        access_request   = 1'b0;
   bit        access_write     = 1'b0;
@@ -575,7 +583,7 @@ module oqa_tb;
           if (!access_slverr) fail($sformatf("%s started in a core reset and ended without pslverr", what));
         end else if (!in_reset && epoch == core_epoch && cmd_up && core_ready_time + margin < start) begin
           if (access_slverr) fail($sformatf("%s ended in pslverr with the core running", what));
-          if (apb_settled && cycles + 1 > 8) fail($sformatf("%s took %0d pclk cycles", what, cycles + 1));
+          if (apb_settled && apb_timed && cycles + 1 > 8) fail($sformatf("%s took %0d pclk cycles", what, cycles + 1));
         end
 
         if (access_write && !access_slverr && epoch == core_epoch && rst_n && model != null)
@@ -644,6 +652,18 @@ module oqa_tb;
         care = model.err_flags[i - 5] ? 32'hFFFF_FFFF : 32'h8000_0000;
       end
       reg_expect(addr, model.reg_read(addr), care, $sformatf("register %h", addr));
+    end
+  endtask
+
+  // ERR_STATUS and the ERR_SLOT registers of the kinds given
+  task automatic check_error_registers(bit [7:0] kinds);
+    bit [31:0] care;
+    reg_expect(REG_ERR_STATUS, model.reg_read(REG_ERR_STATUS), '1, "ERR_STATUS");
+    for (int k = 0; k < ERR_KINDS; k++) begin
+      if (kinds[k]) begin
+        care = model.err_flags[k] ? 32'hFFFF_FFFF : 32'h8000_0000;
+        reg_expect(REG_ERR_SLOT + 12'(4 * k), model.reg_read(REG_ERR_SLOT + 12'(4 * k)), care, $sformatf("ERR_SLOT_%0d", k));
+      end
     end
   endtask
 
@@ -967,6 +987,9 @@ module oqa_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_reset_apb();
+    real       slow_periods[]      = '{5.3, 5.9, 6.4, 7.1, 7.7, 8.6, 9.5};
+    real       slow_core_periods[] = '{1.3, 1.9, 2.6, 3.3, 4.1, 5.6, 7.3};
+    real       nominal_period_ns   = period_ns;
     bit [31:0] old_value;
     bit [31:0] new_value;
     bit [31:0] data;
@@ -1049,6 +1072,42 @@ module oqa_tb;
     // plain traffic with the final attributes
     traffic.push_query(63, 20);
     wait_quiet();
+    check_registers();
+
+    // Slower pclk periods move the acknowledge across pclk edges, so that
+    // the crossing is seen at every count of pclk cycles.
+    foreach (slow_periods[i]) begin
+      pclk_period_ns = slow_periods[i];
+      repeat (3) @(posedge pclk);
+      for (int k = 0; k < 4; k++) begin
+        new_value = 32'h0000_0030 | 32'(k + i) << 12 | 32'(i);
+        reg_write(REG_CONFIG, new_value);
+        reg_expect(REG_CONFIG, new_value, '1, $sformatf("CONFIG at a pclk period of %0.2f ns", pclk_period_ns));
+        reg_expect(REG_ID, {16'h4F51, 8'd4, 8'(lanes)}, '1, "ID");
+        repeat (k) @(posedge pclk);
+      end
+    end
+    pclk_period_ns = 5.0;
+
+    // A slower core clock makes the core side take the access one or more
+    // pclk edges after its setup. The 8-cycle limit holds at the nominal
+    // clocks only, so it is not checked here.
+    apb_timed = 1'b0;
+    foreach (slow_core_periods[i]) begin
+      period_ns = slow_core_periods[i];
+      repeat (3) @(posedge clk);
+      for (int k = 0; k < 3; k++) begin
+        new_value = 32'h0000_0030 | 32'(k + 2 * i) << 12 | 32'(i + 1);
+        reg_write(REG_CONFIG, new_value);
+        reg_expect(REG_CONFIG, new_value, '1, $sformatf("CONFIG at a clk period of %0.2f ns", period_ns));
+        reg_expect(REG_ID, {16'h4F51, 8'd4, 8'(lanes)}, '1, "ID");
+        repeat (k) @(posedge pclk);
+      end
+    end
+    period_ns = nominal_period_ns;
+    apb_timed = 1'b1;
+    repeat (3) @(posedge clk);
+    reg_write(REG_CONFIG, 32'h0000_0030);
     check_registers();
   endtask
 
@@ -1248,13 +1307,29 @@ module oqa_tb;
     wait_cycles(80);
     expect_flag(ERR_EARLY_PARTIAL, 6);
     expect_flag(ERR_FAILED_SLOT, 6);
+    check_registers();
+    clear_errors();
+
+    // the use in flight when slot 6 failed is read out normally, without a
+    // flag, and each later BEGIN gives 0 with kind 3
     traffic.push_all_end(slot_q);
     wait_quiet();
     if (written_count[6] != 1) fail("S2: the use in flight when slot 6 failed was not written");
+    expect_no_flags();
+    check_registers();
     traffic.push_begin(6);
+    wait_quiet();
+    expect_written(6, 64'd0, 2);
+    expect_flag(ERR_FAILED_SLOT, 6);
+    check_registers();
+    clear_errors();
     traffic.push_begin(6, 1'b1);
     wait_quiet();
     expect_written(6, 64'd0, 3);
+    expect_flag(ERR_FAILED_SLOT, 6);
+    expect_no_flags(8'h08);
+    check_registers();
+    clear_errors();
     traffic.push_all_use(6, 2);
     wait_pipes();
     wait_cycles(60);
@@ -1264,20 +1339,54 @@ module oqa_tb;
     check_registers();
     clear_errors();
 
-    // a BEGIN to a slot in flight waits for its readout
+    // BEGINs to slot 9 in flight wait at the head of the command path with
+    // the commands behind them, in order. Slot 10's reports arrive ahead of
+    // its BEGIN, its result follows the second use of slot 9 in begin order,
+    // and slot 12 finds the path full.
     traffic.push_begin(9);
     traffic.push_begin(9);
-    traffic.push_begin(10);
-    wait_cycles(80);
-    if (!(cmd_valid && cmd_slot == 7'd9)) fail("second BEGIN to slot 9 not held at the command port");
-    traffic.push_all_use(9, 2);
-    wait_pipes();
-    wait_quiet(4000);
-    if (written_count[9] != 1) fail("slot 9: first use not written");
-    traffic.push_all_use(9, 2);
+    traffic.push_command(2'd2, 78, traffic.next_address());
+    traffic.push_command(OP_BEGIN_COUNT, 10, traffic.next_address() | 48'h4);
+    traffic.push_begin(9, 1'b1);
+    traffic.push_begin(12);
     traffic.push_all_use(10, 2);
-    wait_quiet();
-    expect_written(9, written_data[9], 2);
+    wait_pipes();
+    wait_cycles(80);
+    if (model.path.size() != 4)
+      fail($sformatf("%0d commands accepted behind the waiting BEGIN to slot 9, the path holds three", model.path.size() - 1));
+    if (cmd_ready !== 1'b0 || !(cmd_valid && cmd_slot == 7'd12))
+      fail("BEGIN to slot 12 not held at the port with the command path full");
+    expect_no_flags();
+    check_registers();
+
+    for (int use_index = 1; use_index <= 3; use_index++) begin
+      for (int s = 0; s < SLICES; s++) traffic.pushed_count[9][s] = 0;
+      traffic.push_all_use(9, 2);
+      if (use_index == 3) traffic.push_all_use(12, 2);
+      wait_quiet(4000);
+      expected = traffic.pushed_total(9);
+      expect_written(9, (use_index == 3) ? 64'(expected != 0) : 64'(expected), use_index);
+      case (use_index)
+        1: begin
+          if (written_count[10] != 0) fail("slot 10 written ahead of the second use of slot 9");
+          expect_flag(ERR_RESERVED_OP, 78);
+          expect_flag(ERR_UNALIGNED, 10);
+          if (model.path.size() != 2 || model.path[0].slot != 9 || model.path[1].slot != 12)
+            fail($sformatf("after the first readout of slot 9: %0d commands in the path, expected the third BEGIN to slot 9 and slot 12",
+                           model.path.size()));
+          if (written_count[12] != 0) fail("slot 12 written ahead of its BEGIN");
+          check_registers();
+          clear_errors();
+        end
+        2: begin
+          expect_written(10, 64'(traffic.pushed_total(10)), 1);
+          if (written_count[12] != 0) fail("slot 12 written ahead of its BEGIN");
+        end
+        3: expect_written(12, 64'(traffic.pushed_total(12)), 1);
+      endcase
+    end
+    if (model.path.size() != 0) fail($sformatf("%0d commands left in the path", model.path.size()));
+    expect_no_flags();
     check_registers();
 
     // R1: rst_n while slots hold one to three slice bits, then reuse of
@@ -1313,6 +1422,43 @@ module oqa_tb;
     for (int s = 0; s < SLICES; s++) expected += traffic.pushed_count[6][s];
     expect_written(6, 64'(expected), 5);
     expect_no_flags();
+    check_registers();
+
+    // Slice 0 sends an early partial to every slot whose bit 2 equals the
+    // pass while slot 127 holds the head. Each slot is read out after its
+    // partner (slot ^ 4), and its next use then comes from the slices still
+    // due. Its readout must repeat kind 2 for exactly the slots that had one.
+    // The pipes of a slice start a cycle apart, in the opposite order in the
+    // second pass, so that each pipe ends every slot ahead of the others once.
+    for (int pass = 0; pass < 2; pass++) begin
+      traffic.push_begin(127);
+      for (int p = 0; p < PIPES; p++)
+        traffic.push_report(p, 127, 2'b01, traffic.random_mask(), pass ? 7 - p % PIPES_PER_SLICE : p % PIPES_PER_SLICE);
+      for (int block = 0; block < SLOTS / 8; block++) begin
+        for (int i = 0; i < 8; i++) begin
+          slot_q = 8 * block + (i + 4 - 4 * pass) % 8;
+          if (slot_q == 127) continue;
+          traffic.push_begin(slot_q);
+          traffic.push_all_one(slot_q);
+        end
+      end
+      for (int t = 0; t < 127; t++) if (t[2] == pass[0]) traffic.push_slice_one(0, t, traffic.random_mask());
+      wait_pipes();
+      wait_cycles(300);
+      clear_errors();
+      traffic.push_all_end(127);
+      wait_quiet(40000);
+      expect_no_flags();
+      check_registers();
+      for (int t = 0; t < 127; t++) begin
+        traffic.push_begin(t);
+        for (int s = (t[2] == pass[0]) ? 1 : 0; s < SLICES; s++) traffic.push_slice_one(s, t, traffic.random_mask());
+        wait_quiet();
+        if (t[2] == pass[0]) expect_flag(ERR_EARLY_PARTIAL, t);
+        check_error_registers(8'h04);
+        if (model.err_flags != 8'h00) clear_errors();
+      end
+    end
     check_registers();
   endtask
 
@@ -1407,6 +1553,67 @@ module oqa_tb;
     check_registers();
     clear_errors();
 
+    // every pipe kind in every slice, each on its own local pipe, so that
+    // ERR_SLOT_5 to 7 show the global pipe of each slice
+    for (int s = 0; s < SLICES; s++) begin
+      int first  = s * PIPES_PER_SLICE;
+      int double_begin = first + (3 * s + 1) % PIPES_PER_SLICE;
+      int no_begin     = first + (3 * s + 4) % PIPES_PER_SLICE;
+      int double_end   = first + (3 * s + 6) % PIPES_PER_SLICE;
+      slot = 34 + s;
+      traffic.push_begin(slot);
+      for (int p = 0; p < PIPES; p++) begin
+        if (p == double_begin) begin
+          traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+          traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+          traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+        end else if (p == no_begin) begin
+          traffic.push_report(p, slot, 2'b00, traffic.random_mask());
+          traffic.push_report(p, slot, 2'b10, traffic.random_mask(), 30);
+        end else if (p == double_end) begin
+          traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+          traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+          traffic.push_report(p, slot, 2'b10, traffic.random_mask(), 60);
+        end else if (p / PIPES_PER_SLICE == s) traffic.push_use(p, slot, 2, 0, 1'b1, 1'b0);
+        else traffic.push_use(p, slot, 2);
+      end
+      wait_pipes();
+      wait_cycles(30);
+      for (int p = first; p < first + PIPES_PER_SLICE; p++)
+        if (p != double_begin && p != no_begin && p != double_end) traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+      wait_quiet();
+      expect_flag(ERR_DOUBLE_BEGIN, slot, double_begin);
+      expect_flag(ERR_END_NO_BEGIN, slot, no_begin);
+      expect_flag(ERR_DOUBLE_END, slot, double_end);
+      check_registers();
+      clear_errors();
+    end
+
+    // double begin, then a second end before the close, on each pipe alone
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      int first = (pipe / PIPES_PER_SLICE) * PIPES_PER_SLICE;
+      traffic.push_begin(38);
+      for (int p = 0; p < PIPES; p++) begin
+        if (p == pipe) begin
+          traffic.push_report(p, 38, 2'b01, traffic.random_mask());
+          traffic.push_report(p, 38, 2'b01, traffic.random_mask());
+          traffic.push_report(p, 38, 2'b10, traffic.random_mask());
+          traffic.push_report(p, 38, 2'b10, traffic.random_mask());
+        end else if (p >= first && p < first + PIPES_PER_SLICE) begin
+          traffic.push_report(p, 38, 2'b01, traffic.random_mask());
+          traffic.push_report(p, 38, 2'b10, traffic.random_mask(), 12);
+        end else begin
+          traffic.push_report(p, 38, 2'b11, traffic.random_mask());
+        end
+      end
+      wait_quiet();
+      expect_flag(ERR_DOUBLE_BEGIN, 38, pipe);
+      expect_flag(ERR_END_NO_BEGIN, 38, pipe);
+      expect_flag(ERR_DOUBLE_END, 38, pipe);
+      check_error_registers(8'hE0);
+      clear_errors();
+    end
+
     // begin and end in one report on every pipe, twice in a row
     traffic.push_begin(33);
     traffic.push_all_one(33);
@@ -1481,9 +1688,11 @@ module oqa_tb;
     wait_cycles(20);
 
     // R10: partials from all four slices every cycle while results are read
-    // out, then every slot used again as soon as its result is written
+    // out. The second BEGIN of every slot follows at once and waits in the
+    // command path for the readout, and its reports follow the write.
     axi.aw_ready_percent = 70;
     for (int t = 0; t < SLOTS; t++) traffic.push_begin(t, t % 5 == 0);
+    for (int t = 0; t < SLOTS; t++) traffic.push_begin(t, t % 7 == 0);
     for (int t = 0; t < SLOTS; t++) begin
       traffic.slot_busy[t] = 1'b1;
       traffic.push_all_one(t);
@@ -1493,7 +1702,6 @@ module oqa_tb;
       @(posedge clk);
       while (sent < SLOTS && !traffic.slot_busy[sent]) begin
         traffic.slot_busy[sent] = 1'b1;
-        traffic.push_begin(sent);
         traffic.push_all_one(sent);
         sent++;
       end
@@ -1512,7 +1720,13 @@ module oqa_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_directed();
-    longint expected;
+    longint    expected;
+    int        kept;
+    int        cleared;
+    int        started;
+    bit        write_done;
+    bit [31:0] status;
+    bit [31:0] record;
 
     // R2: pipes above the lane count begin and end first, the pipes that
     // share their lanes begin afterwards
@@ -1613,6 +1827,46 @@ module oqa_tb;
     reg_expect(12'h03C, 32'h0, '1, "offset 03C");
     reg_expect(12'h060, 32'h0, '1, "offset 060");
     reg_expect(12'hFFC, 32'h0, '1, "offset FFC");
+    check_registers();
+
+    // W1C clear of kind 0 against a new reserved op, the op swept over the
+    // cycles of the write. The crossing moves by a cycle with the pclk phase,
+    // so only the outcomes are checked. An op that lands before the clear is
+    // cleared with the old one and leaves slot 100 recorded, and one that
+    // lands with the clear or after it leaves the flag set with slot 101.
+    kept    = 0;
+    cleared = 0;
+    for (int offset = 0; offset < 60; offset++) begin
+      traffic.push_command(2'd2, 100, traffic.next_address());
+      wait_quiet();
+      started    = apb.started;
+      write_done = 1'b0;
+      fork
+        begin
+          reg_write(REG_ERR_STATUS, 32'h1);
+          write_done = 1'b1;
+        end
+      join_none
+      wait (apb.started != started);
+      wait_cycles(offset);
+      traffic.push_command(2'd2, 101, traffic.next_address());
+      wait (write_done);
+      wait_quiet();
+      reg_read(REG_ERR_STATUS, status);
+      reg_read(REG_ERR_SLOT, record);
+      if (status[0]) begin
+        kept++;
+        if (record !== 32'h8000_0065)
+          fail($sformatf("ERR_SLOT_0 reads %h after a clear met the op of slot 101 at offset %0d", record, offset));
+      end else begin
+        cleared++;
+        if (record !== 32'h0000_0064)
+          fail($sformatf("ERR_SLOT_0 reads %h with its flag cleared at offset %0d, expected slot 100 kept", record, offset));
+      end
+      clear_errors();
+    end
+    note($sformatf("W1C against a new error: %0d offsets cleared, %0d kept the flag", cleared, kept));
+    if (kept == 0 || cleared == 0) fail("the W1C sweep did not span the clear");
     check_registers();
 
     run_case_list("tests/cases/directed.lst");
