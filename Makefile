@@ -40,17 +40,18 @@ model:
 # ============================================================================
 
 # Partitions first: the top reads their abstracts.
-.PHONY: layout-place $(addprefix place-,$(LEVELS))
+.PHONY: layout layout-place $(addprefix place-,$(LEVELS)) $(addprefix layout-,$(LEVELS))
 
-place-oqa_slice: synth-oqa_slice
-	$(MAKE) pnr-netlist-oqa_slice
-	$(MAKE) pnr-oqa_slice-floorplan
-	$(MAKE) pnr-oqa_slice-place
+place-oqa_slice place-oqa_merge: place-%: synth-%
+	$(MAKE) pnr-netlist-$*
+	$(MAKE) pnr-$*-floorplan
+	$(MAKE) pnr-$*-place
 
-place-oqa_merge: synth-oqa_merge
-	$(MAKE) pnr-netlist-oqa_merge
-	$(MAKE) pnr-oqa_merge-floorplan
-	$(MAKE) pnr-oqa_merge-place
+layout-oqa_slice layout-oqa_merge: layout-%: place-%
+	$(MAKE) pnr-$*-cts
+	$(MAKE) pnr-$*-route
+	$(MAKE) pnr-$*-finish
+	$(MAKE) pnr-abstract-$* ABSTRACT_STAGE=6_final
 
 # The partitions' abstracts are inputs too, so the top always starts again.
 place-oqa_top: synth-oqa_top
@@ -59,10 +60,43 @@ place-oqa_top: synth-oqa_top
 	$(MAKE) pnr-oqa_top-floorplan
 	$(MAKE) pnr-oqa_top-place
 
+layout-oqa_top: place-oqa_top
+	$(MAKE) pnr-oqa_top-cts
+	$(MAKE) pnr-oqa_top-route
+	$(MAKE) pnr-oqa_top-finish
+
+# The partitions run side by side at their pinned thread counts.
+layout:
+	$(MAKE) synth-libs
+	$(MAKE) -j 2 layout-oqa_slice layout-oqa_merge
+	$(MAKE) layout-oqa_top
+
 layout-place: place-oqa_slice place-oqa_merge
 	$(MAKE) pnr-abstract-oqa_slice ABSTRACT_STAGE=3_place
 	$(MAKE) pnr-abstract-oqa_merge ABSTRACT_STAGE=3_place
 	$(MAKE) place-oqa_top
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, netlist, SPEF and SDC of every level, LEF and Liberty per corner of
+# the partitions, gathered under build/views/LEVEL.
+.PHONY: views
+views: layout
+	for level in $(LEVELS); do \
+	  results=build/$$level/flow/results/asap7/$$level/base; \
+	  mkdir -p build/views/$$level; \
+	  cp $$results/6_final.gds build/views/$$level/$$level.gds; \
+	  cp $$results/6_final.v build/views/$$level/$$level.v; \
+	  cp $$results/6_final.spef build/views/$$level/$$level.spef; \
+	  cp $$results/6_final.sdc build/views/$$level/$$level.sdc; \
+	done
+	for level in $(PARTITIONS); do \
+	  results=build/$$level/flow/results/asap7/$$level/base; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib \
+	    $$results/$${level}_typical.lib build/views/$$level/; \
+	done
 
 # ============================================================================
 # Checks on the layout
@@ -86,7 +120,7 @@ check-early:
 
 # Every level is judged, partitions first, even where an earlier one fails.
 .PHONY: signoff
-signoff: layout-place
+signoff: layout
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \

@@ -1,25 +1,31 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh : landing checks, from the bench to the placed layout
+# ci.sh : landing checks, from the bench to the routed layout
 # ============================================================================
-set -euo pipefail
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "${log_dir}"
 failed=0
+started=$(date +%s)
 
 step() {
   local name=$1
   shift
-  echo "---- ${name}"
+  local began
+  began=$(date +%s)
   if "$@" > "${log_dir}/${name}.log" 2>&1; then
-    echo "pass  ${name}"
+    echo "pass  ${name} ($(( $(date +%s) - began )) s)"
   else
-    echo "FAIL  ${name} (log ${log_dir}/${name}.log)"
+    echo "FAIL  ${name} ($(( $(date +%s) - began )) s, log ${log_dir}/${name}.log)"
     tail -30 "${log_dir}/${name}.log"
     failed=$((failed + 1))
   fi
+}
+
+results() {
+  echo "build/$1/flow/results/asap7/$1/base"
 }
 
 # ----------------------------------------------------------------------------
@@ -34,48 +40,34 @@ done
 step test make test
 
 # ----------------------------------------------------------------------------
-# Layout: synthesis, then the partitions side by side, then the top
+# Layout at full size: partitions side by side, then the top
 # ----------------------------------------------------------------------------
 step synth make synth
-
-echo "---- place partitions"
-make place-oqa_slice > "${log_dir}/place_oqa_slice.log" 2>&1 &
-slice_job=$!
-make place-oqa_merge > "${log_dir}/place_oqa_merge.log" 2>&1 &
-merge_job=$!
-for job in "${slice_job}:oqa_slice" "${merge_job}:oqa_merge"; do
-  if wait "${job%%:*}"; then
-    echo "pass  place_${job#*:}"
-  else
-    echo "FAIL  place_${job#*:}"
-    tail -30 "${log_dir}/place_${job#*:}.log"
-    failed=$((failed + 1))
-  fi
-done
-
-step abstracts make pnr-abstract-oqa_slice pnr-abstract-oqa_merge ABSTRACT_STAGE=3_place
-step place_oqa_top make place-oqa_top
+step layout_partitions make -j 2 layout-oqa_slice layout-oqa_merge
+step layout_top make layout-oqa_top
 
 # ----------------------------------------------------------------------------
-# Checks on each placed level
+# Checks on each level
 # ----------------------------------------------------------------------------
 for level in oqa_slice oqa_merge oqa_top; do
-  results="build/${level}/flow/results/asap7/${level}/base"
-  step "check_place_${level}" make "pnr-${level}-check-place"
-  step "gate_place_${level}" \
-    scripts/gate_stage.sh "${level}" place "build/${level}/flow/logs/asap7/${level}/base/check_place.log"
+  for stage in place finish; do
+    step "check_${stage}_${level}" make "pnr-${level}-check-${stage}"
+    step "gate_${stage}_${level}" scripts/gate_stage.sh "${level}" "${stage}" \
+      "build/${level}/flow/logs/asap7/${level}/base/check_${stage}.log"
+  done
   step "floorplan_${level}" scripts/run_check_floorplan.sh "${level}"
   step "early_${level}" \
-    signoff run "signoff/${level}.toml" --early "${results}/3_place.odb.def" \
+    signoff run "signoff/${level}.toml" --early "$(results "${level}")/3_place.odb.def" \
       --out "build/signoff/${level}.early"
-  step "equiv_${level}" make "equiv-place-${level}"
+  step "equiv_${level}" make "equiv-final-${level}"
 done
 
 # ----------------------------------------------------------------------------
-# The project's own checks, each on a bad input
+# The project's own checks, each on a damaged input
 # ----------------------------------------------------------------------------
 step check_selftest tests/check_selftest.sh
 
+echo "ci took $(( $(date +%s) - started )) s"
 if [ "${failed}" -ne 0 ]; then
   echo "ci: ${failed} steps failed"
   exit 1

@@ -24,7 +24,7 @@ fi
 required=(illegal_macros placement_errors unconnected_supply_pins
           setup_slack_slow_ps hold_slack_slow_ps setup_slack_fast_ps hold_slack_fast_ps)
 case "${stage}" in
-  route|finish) required+=(unrouted_nets) ;;
+  route|finish) required+=(unrouted_nets router_violations) ;;
 esac
 
 misses=0

@@ -121,12 +121,28 @@ if { $routed } {
     }
   }
   puts "STAGE_CHECK unrouted_nets $unrouted"
+
+  # The router's own report is empty when it left no violation.
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if { [file exists $drc_report] } {
+    set channel [open $drc_report r]
+    set markers [regexp -all -line {violation type} [read $channel]]
+    close $channel
+    puts "STAGE_CHECK router_violations $markers"
+  } else {
+    puts "router report $drc_report is missing"
+  }
 }
 
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-if { $routed } {
+set spef $::env(RESULTS_DIR)/$stage.spef
+if { [file exists $spef] } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif { $routed } {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
