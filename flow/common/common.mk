@@ -86,19 +86,49 @@ export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
 export TIMING_SDC_FILE        = $(SDC_FILE)
 
-# A BUFx12 tree on M5. The skew bound keeps the tree builder from spending
-# skew on data paths, which would spread the port registers.
+# A BUFx12 tree on M5. LVT buffers keep the tree inside the latency window
+# (RVT ones gave 350 to 380 ps), and the skew bound keeps the tree builder
+# from spending skew on data paths, which would spread the port registers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
-                  -max_skew 40 -max_slew 60
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -max_skew 20 -max_slew 60
 
-# Root padding aims 10 ps inside the floor of the latency window.
-export CTS_ROOT_LATENCY = 280
-export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_R
+# Each SRAM gets its own clock buffer, sized from this list to lead its lane
+# registers by the middle of the allowed range.
+export CTS_BANK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                            BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                            BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                            BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_BANK_LEAD_LOW  = 0
+export CTS_BANK_LEAD_HIGH = 20
+export CTS_BANK_SLEW      = 60
 
+# The routed tree is padded at its root by the ECO stage, on extracted wires,
+# to the middle of the latency window.
+export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_L
+
+# Global-route estimates and extracted wires differed by 9.6 ps of setup on
+# the routed slice, so repair keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Signals route on M2 to M5 over the M1 pins, clocks on M4 and M5, as the
+# levels set them. Global routing stops the flow where an edge is left short
+# of tracks.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The routed clock tree is trimmed and the last setup and hold misses are
+# repaired on extracted wires, and the changed nets are routed again, before
+# the route stage saves its database.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_post.tcl
+
+# Hold inside a block reads a few ps worse in flat timing at the top, so the
+# routed block keeps 6 ps. A 10 ps margin took 645 buffers on the slice and
+# cost 1.1 ps of setup.
+export ECO_SETUP_MARGIN      = 5
+export ECO_HOLD_MARGIN       = 6
+export ECO_ROUNDS            = 3

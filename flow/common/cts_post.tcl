@@ -1,69 +1,21 @@
 # ==============================================================================
-# cts_post.tcl : SRAM clocks, root padding and timing repair
+# cts_post.tcl : SRAM clocks and timing repair
 # ==============================================================================
 
 set block [ord::get_db_block]
 set clock_port [get_property [lindex [get_property [all_clocks] sources] 0] full_name]
 
-# Write-side inputs of each macro, whose registers set the macro's clock
-set write_pins {
-  fakeregfile_128x64 {wen_in waddr_in* wdata_in*}
-  fakeram7_128x64    {ce_in we_in addr_in* wd_in*}
-}
-
-# ------------------------------------------------------------------------------
-# Procedures
-# ------------------------------------------------------------------------------
-
-# Registers that start paths into one macro pin
-proc fanin_registers { iterm } {
-  set registers {}
-  set seen [dict create]
-  set queue [list $iterm]
-  while { [llength $queue] > 0 } {
-    set sink [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set net [$sink getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if { ![$driver isOutputSignal] } {
-        continue
-      }
-      set inst [$driver getInst]
-      if { [dict exists $seen [$inst getName]] } {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      set master [$inst getMaster]
-      if { [$master isBlock] } {
-        continue
-      }
-      if { [$master isSequential] } {
-        lappend registers $inst
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if { [$input isInputSignal] } {
-          lappend queue $input
-        }
-      }
-    }
-  }
-  return $registers
-}
-
-proc clock_arrival { inst pin } {
-  return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
-}
+source $::env(COMMON_DIR)/cts_procs.tcl
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------------
-# Each macro joins the leaf net of the earliest register among those that feed
-# its write pins, so that it is clocked with its own lane and a little ahead
-# of it. Hold at its write pins then needs no padding there.
+# Each macro gets a clock buffer of its own, near its clock pins, fed from one
+# to three levels above the leaf buffer of the earliest register that feeds
+# its write pins. The level and the size are picked to put the macro near the
+# middle of its allowed lead over that lane, so that hold at the write pins
+# needs no padding there. The two clock pins load 50 fF, so a buffer on the
+# leaf's own parent net comes out 10 to 25 ps after the lane.
 set macro_pins [dict create]
 foreach entry $::sram_clock_pins {
   dict lappend macro_pins [lindex $entry 0] [lindex $entry 1]
@@ -71,21 +23,14 @@ foreach entry $::sram_clock_pins {
 
 estimate_parasitics -placement
 
+set bank_buffer_sizes $::env(CTS_BANK_BUFFERS)
 set ::sram_lanes [dict create]
 dict for {name pins} $macro_pins {
   set macro [$block findInst $name]
-  set patterns [dict get $write_pins [[$macro getMaster] getName]]
-  set lane {}
-  foreach iterm [$macro getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    foreach pattern $patterns {
-      if { [string match $pattern $pin_name] } {
-        lappend lane {*}[fanin_registers $iterm]
-        break
-      }
-    }
+  set lane [lane_registers $macro]
+  if { [llength $lane] == 0 } {
+    error "cts_post: no register feeds the write pins of $name"
   }
-  set lane [lsort -unique $lane]
 
   set earliest ""
   set earliest_arrival 1e9
@@ -96,106 +41,103 @@ dict for {name pins} $macro_pins {
       set earliest_arrival $arrival
     }
   }
-  if { $earliest eq "" } {
-    error "cts_post: no register feeds the write pins of $name"
+
+  set parent_net [driver_input_net [[$earliest findITerm CLK] getNet]]
+  set feeds [list $parent_net]
+  while { [llength $feeds] < 3 } {
+    set upper_net [driver_input_net [lindex $feeds end]]
+    if { $upper_net eq "" || [$upper_net getFirstOutput] eq "NULL" } {
+      break
+    }
+    lappend feeds $upper_net
   }
 
-  set leaf_net [[$earliest findITerm CLK] getNet]
+  set load_pins {}
   foreach pin $pins {
-    [$macro findITerm $pin] connect $leaf_net
+    [$macro findITerm $pin] connect $parent_net
+    lappend load_pins [sta::find_pin "$name/$pin"]
   }
-  dict set ::sram_lanes $name $lane
-  puts [format "cts_post: %s on %s, %d lane registers" $name [$leaf_net getName] [llength $lane]]
+  # Midway between the clock pins, 1 um outside the pin edge
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_x {}
+  set pin_y {}
+  foreach pin $pins {
+    set pin_box [[$macro findITerm $pin] getBBox]
+    lappend pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+    lappend pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+  }
+  set macro_box [$macro getBBox]
+  set macro_middle [expr { ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu }]
+  set edge_x [expr { [tcl::mathop::+ {*}$pin_x] / [llength $pin_x] }]
+  set outward [expr { $edge_x < $macro_middle ? -1.0 : 1.0 }]
+  set location [list [expr { $edge_x + $outward }] \
+    [expr { [tcl::mathop::+ {*}$pin_y] / [llength $pin_y] }]]
+  set buffer [insert_buffer -buffer_cell [lindex $bank_buffer_sizes 0] -load_pins $load_pins \
+    -location $location -buffer_name bank_clock -net_name bank_clock]
+  dict set ::sram_lanes $name [list $lane [[sta::sta_to_db_inst $buffer] getName] $feeds]
 }
 
+detailed_placement
 estimate_parasitics -placement
 
-# A macro pin that lands after its earliest lane register moves up one level,
-# to the input of the leaf buffer.
-dict for {name pins} $macro_pins {
+set lead_low  $::env(CTS_BANK_LEAD_LOW)
+set lead_high $::env(CTS_BANK_LEAD_HIGH)
+set bank_slew $::env(CTS_BANK_SLEW)
+dict for {name entry} $::sram_lanes {
+  lassign $entry lane buffer_name feeds
+  set pins [dict get $macro_pins $name]
   set macro [$block findInst $name]
+  set buffer [$block findInst $buffer_name]
+  set buffer_input ""
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set buffer_input $iterm
+    }
+  }
+
   set lane_arrivals {}
-  foreach register [dict get $::sram_lanes $name] {
+  foreach register $lane {
     lappend lane_arrivals [clock_arrival $register CLK]
   }
   set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
-  set macro_arrival [clock_arrival $macro [lindex $pins 0]]
-  if { $macro_arrival <= $lane_first } {
-    continue
-  }
-  set leaf_net [[$macro findITerm [lindex $pins 0]] getNet]
-  set leaf_driver [$leaf_net getFirstOutput]
-  if { $leaf_driver eq "NULL" } {
-    continue
-  }
-  set upper_net ""
-  foreach iterm [[$leaf_driver getInst] getITerms] {
-    if { [$iterm isInputSignal] } {
-      set upper_net [$iterm getNet]
+  set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
+  set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
+
+  # A choice with a slower edge at the macro than CTS_BANK_SLEW serves only
+  # where no other does.
+  set best {}
+  set best_error 1e9
+  foreach feed $feeds {
+    $buffer_input disconnect
+    $buffer_input connect $feed
+    foreach size $bank_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set pin [sta::find_pin "$name/[lindex $pins 0]"]
+      set arrival [get_property $pin arrival_max_rise]
+      set slew [get_property $pin slew_max_rise]
+      set error [expr { abs($arrival - $aim) }]
+      if { $slew > $bank_slew } {
+        set error [expr { $error + 1000.0 }]
+      }
+      if { $error < $best_error } {
+        set best [list $feed $size]
+        set best_error $error
+      }
     }
   }
-  foreach pin $pins {
-    set iterm [$macro findITerm $pin]
-    $iterm disconnect
-    $iterm connect $upper_net
-  }
-  puts "cts_post: $name moved up to [$upper_net getName]"
+  lassign $best feed size
+  $buffer_input disconnect
+  $buffer_input connect $feed
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  estimate_parasitics -placement
+  set arrival [clock_arrival $macro [lindex $pins 0]]
+  puts [format "cts_post: %s by %s from %s, lane %.1f to %.1f ps, macro %.1f ps" \
+    $name $size [$feed getName] $lane_first $lane_last $arrival]
 }
 
+detailed_placement
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Root padding
-# ------------------------------------------------------------------------------
-# A shallow tree is padded at its root, so that both partition types share one
-# latency window and the top can balance them against the same tap.
-set sinks {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [string match ICG* [$master getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-      lappend sinks [list $inst [[$iterm getMTerm] getName]]
-    }
-  }
-}
-dict for {name pins} $macro_pins {
-  foreach pin $pins {
-    lappend sinks [list [$block findInst $name] $pin]
-  }
-}
-
-proc earliest_sink { sinks } {
-  set earliest 1e9
-  foreach sink $sinks {
-    set arrival [clock_arrival {*}$sink]
-    if { $arrival < $earliest } {
-      set earliest $arrival
-    }
-  }
-  return $earliest
-}
-
-set port_arrival [get_property [sta::find_pin $clock_port] arrival_max_rise]
-set pad_target $::env(CTS_ROOT_LATENCY)
-set pad_count 0
-set latency [expr { [earliest_sink $sinks] - $port_arrival }]
-puts [format "cts_post: earliest clock arrival %.1f ps after the port" $latency]
-while { $latency < $pad_target && $pad_count < 12 } {
-  set port_net [[$block findBTerm $clock_port] getNet]
-  insert_buffer -net [$port_net getName] -buffer_cell $::env(CTS_PAD_BUFFER) \
-    -buffer_name clock_pad -net_name clock_pad
-  incr pad_count
-  estimate_parasitics -placement
-  set latency [expr { [earliest_sink $sinks] - $port_arrival }]
-  puts [format "cts_post: %d root pad buffers, earliest arrival %.1f ps" $pad_count $latency]
-}
-if { $pad_count > 0 } {
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # ------------------------------------------------------------------------------
 # Constraints with the tree

@@ -1,0 +1,151 @@
+# ==============================================================================
+# eco_clock.tcl : routed clock tree trimmed on extracted wires
+# ==============================================================================
+
+# A pad step at the root is about 25 ps and the window is 50 ps wide, so the
+# padding and the macros' lead over their lanes are set on extracted wires.
+# Sourced by route_post.tcl, which routes the changed nets.
+
+set window_low  270.0
+set window_high 320.0
+set window_middle [expr { ($window_low + $window_high) / 2.0 }]
+set lead_low  0.0
+set lead_high 20.0
+set bank_slew $::env(CTS_BANK_SLEW)
+set bank_buffer_sizes $::env(CTS_BANK_BUFFERS)
+
+set port_arrival [get_property [sta::find_pin $clock_port] arrival_max_rise]
+set sinks [clock_sinks $block]
+
+lassign [latency_range $sinks $port_arrival] earliest latest
+puts [format "eco_clock: routed tree %.1f to %.1f ps" $earliest $latest]
+
+# ------------------------------------------------------------------------------
+# Macro clock buffers
+# ------------------------------------------------------------------------------
+# Only the size changes, so the extracted wires still hold for each trial.
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set clock_pins {}
+  set buffer ""
+  foreach iterm [$macro getITerms] {
+    set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "" && [get_property $pin is_register_clock] } {
+      lappend clock_pins [[$iterm getMTerm] getName]
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    }
+  }
+  if { $buffer eq "" || ![string match bank_clock* [$buffer getName]] } {
+    continue
+  }
+
+  set lane_arrivals {}
+  foreach register [lane_registers $macro] {
+    lappend lane_arrivals [clock_arrival $register CLK]
+  }
+  set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
+  set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
+  set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
+
+  set first_size [[$buffer getMaster] getName]
+  set best $first_size
+  set best_error 1e9
+  foreach size $bank_buffer_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    set error [expr { abs([clock_arrival $macro [lindex $clock_pins 0]] - $aim) }]
+    if { [clock_slew $macro [lindex $clock_pins 0]] > $bank_slew } {
+      set error [expr { $error + 1000.0 }]
+    }
+    if { $error < $best_error } {
+      set best $size
+      set best_error $error
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  if { $best ne $first_size } {
+    lappend moved [$buffer getName]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  puts [format "eco_clock: %s by %s (was %s), lane %.1f to %.1f ps, macro %.1f ps" \
+    [$macro getName] $best $first_size [expr { $lane_first - $port_arrival }] \
+    [expr { $lane_last - $port_arrival }] \
+    [expr { [clock_arrival $macro [lindex $clock_pins 0]] - $port_arrival }]]
+}
+
+# ------------------------------------------------------------------------------
+# Root padding
+# ------------------------------------------------------------------------------
+# Pad buffers go beside the root buffer, so that the port's routed wire still
+# reaches nearly the same place and the extracted wires hold for each step. A
+# pad is added while it brings the tree nearer the middle of the window and
+# keeps it under the top, and the last one is then sized to centre the tree.
+lassign [latency_range $sinks $port_arrival] earliest latest
+set port_net [[$block findBTerm $clock_port] getNet]
+set pads {}
+set pad_step 25.0
+while { $latest + $pad_step <= $window_high
+        && abs(($earliest + $latest) / 2.0 + $pad_step - $window_middle)
+           < abs(($earliest + $latest) / 2.0 - $window_middle)
+        && [llength $pads] < 12 } {
+  set root_pin [lindex [$port_net getITerms] 0]
+  set root_box [[$root_pin getInst] getBBox]
+  set location [list [expr { [$root_box xMin] / double($dbu) }] [expr { [$root_box yMin] / double($dbu) }]]
+  set pad [insert_buffer -net [$port_net getName] -buffer_cell $::env(CTS_PAD_BUFFER) \
+    -location $location -buffer_name clock_pad_routed -net_name clock_pad_routed]
+  lappend pads [sta::sta_to_db_inst $pad]
+  set previous $earliest
+  lassign [latency_range $sinks $port_arrival] earliest latest
+  set pad_step [expr { $earliest - $previous }]
+  puts [format "eco_clock: %d pad buffers, tree %.1f to %.1f ps" [llength $pads] $earliest $latest]
+}
+
+# One pad step is about 25 ps, so the first pads of the chain are then
+# resized, one size for the first k of them, to centre the tree.
+if { [llength $pads] > 0 } {
+  set pad_cell $::env(CTS_PAD_BUFFER)
+  set best [list $pad_cell 0]
+  set best_error 1e9
+  foreach size $bank_buffer_sizes {
+    for { set count 1 } { $count <= [llength $pads] } { incr count } {
+      foreach pad $pads {
+        $pad swapMaster [[ord::get_db] findMaster $pad_cell]
+      }
+      foreach pad [lrange $pads 0 [expr { $count - 1 }]] {
+        $pad swapMaster [[ord::get_db] findMaster $size]
+      }
+      lassign [latency_range $sinks $port_arrival] earliest latest
+      set error [expr { abs(($earliest + $latest) / 2.0 - $window_middle) }]
+      if { $earliest < $window_low || $latest > $window_high } {
+        set error [expr { $error + 1000.0 }]
+      }
+      if { $error < $best_error } {
+        set best [list $size $count]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best size count
+  foreach pad $pads {
+    $pad swapMaster [[ord::get_db] findMaster $pad_cell]
+  }
+  foreach pad [lrange $pads 0 [expr { $count - 1 }]] {
+    $pad swapMaster [[ord::get_db] findMaster $size]
+  }
+  lassign [latency_range $sinks $port_arrival] earliest latest
+  puts [format "eco_clock: first %d pads %s, tree %.1f to %.1f ps" $count $size $earliest $latest]
+
+  foreach pad $pads {
+    lappend moved [$pad getName]
+    foreach iterm [$pad getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
