@@ -177,19 +177,26 @@ only after the previous use's result write has had its response. A use that
 breaks this rule does not hang the block and is reported, as section 9 gives.
 
 The protocol checks below are made per pipe and slot, in the order of that
-pipe's reports. They raise an error of the kind named (section 7.3) and never
-change the counting.
+pipe's reports. They raise an error of the kind named (section 7.3). Only a
+begin that reuses the slot early changes the counting, as section 9 gives.
 
 ==========================================  ====================
 Report                                      Error kind
 ==========================================  ====================
 begin while the pipe's use is open          5, double begin
+begin while the pipe's end of the previous  5, double begin
+use is recorded in its slice and the slot
+not closed there (early reuse, not counted
+up to the pipe's next end)
 end while the pipe's use is not open        6, end without begin
 end while the pipe's end for the slot is    7, double end
 already recorded and the slot not closed
+end of an early reuse while the pipe        7, double end
+already has an end kept for the next use
 ==========================================  ====================
 
-A second end before the slot closes raises kinds 6 and 7 together.
+A second end before the slot closes raises kinds 6 and 7 together. The end
+of an early reuse raises no error by itself.
 
 Throughput is one report per pipe per cycle at LANES = 8. With fewer lanes,
 pipes share a lane and ``pipe_ready`` falls as the lane arbiter requires. A
@@ -418,9 +425,28 @@ the order is free, the testbench must accept either order.
      - The order is free. Counts that arrive first are kept until the BEGIN
        reaches the head of the begin order.
    * - A begin marker while the same pipe's end for the slot is in the lane,
-       recorded, or the slot awaits its close
-     - The begin waits at that pipe's skid buffer output. Other pipes of the
-       lane go on.
+       or the slot awaits its close in the slice
+     - The begin waits at that pipe's skid buffer output until the end is
+       recorded or the close read is made. Other pipes of the lane go on.
+   * - A begin marker while the same pipe's end for the slot is recorded in
+       its slice and the slot does not yet await its close (early reuse)
+     - The begin is not held. It raises kind 5 with its pipe and slot, and
+       the pipe's reports for the slot up to and including its next end are
+       not counted. That end counts toward the next use, which closes without
+       the pipe's count. Two uses never mix.
+   * - Two pipes of a slice that each reuse a slot early whose close needs
+       the other pipe's end (crossed reuse: pipe 1 ends B, pipe 0 ends A,
+       then pipe 1 begins B and pipe 0 begins A before either closes)
+     - Neither begin waits, both ends are delivered, and both slots close with
+       their first use counted in full. Each pipe's second use of its slot
+       is not counted in that slice and raises kind 5. Every BEGIN gets its
+       result.
+   * - A pipe that reuses a slot early twice before the slot closes in its
+       slice
+     - The second early end is lost and raises kind 7. The slice then lacks
+       one end of that pipe for the slot, so a later use of the slot can
+       count that pipe's following use or wait for its next end. Outside the
+       reuse guarantee.
    * - A report without a marker after its pipe's end and before a new begin
      - Outside the protocol and not flagged. Its count goes to the closing use
        or to the next use, and is lost if its bank write falls in the cycle of

@@ -37,8 +37,8 @@ equal states compare equal and the state space stays small.
 Part                 State
 ===================  =========================================================
 Pipe                 one-entry report channel per pipe
-Slice row            ended bit per pipe, close-pending bit, live bit and
-                     partial per slot
+Slice row            ended and ahead bits per pipe, close-pending bit, live
+                     bit and partial per slot
 Slice link           one closed partial (slot and count)
 Merge entry          slice mask, early set, sum-valid, health (healthy,
                      failing, failed), tainted bit, in-flight bit, stored sum
@@ -54,13 +54,19 @@ store is undefined whenever its sum-valid bit is clear, after power-up, rst_n
 and each readout. Any read of an undefined value stops the checker, which is
 stronger than starting the store from arbitrary contents.
 
+A slice takes a report unless its slot is pending. A report whose pipe
+already has its end of the slot's current use recorded is skipped: it adds
+nothing, marks its use as flagged by a double begin, and its end sets the
+pipe's ahead bit. The close loads the ended bits from the ahead bits.
+
 The GPU starts either well-behaved or rogue. A well-behaved GPU opens use k+1
 of a slot on a pipe only after result k has been written, and sends a BEGIN
 only to a slot that is not in flight. A rogue GPU may run two uses of slot 0
-ahead of the last result and send a BEGIN to slot 0 at any time, which is
-enough to reach the early set and the failed state. rst_n may be asserted in
-any state. It clears the block, the pipes and the write path together, as the
-reset rules require.
+ahead of the last result on the pipes of slice 0 and send a BEGIN to slot 0
+at any time, which is enough to reach skipped runs, the early set and the
+failed state. It never sends a report of slot 0 on a pipe whose ahead bit is
+set (section 2.3). rst_n may be asserted in any state. It clears the block,
+the pipes and the write path together, as the reset rules require.
 
 2.2 Checks
 ----------
@@ -76,29 +82,34 @@ Data, no mixing            every addition in a slice row or in the store
                            adds equal tags, and no report is counted twice
 Data, exact result         an unflagged result has sum-valid set, tag 1 and
                            one count from every pipe, a flagged result that
-                           is not failed holds tag 1 only
+                           is not failed holds tag 1 only. A use with a
+                           skipped report counts as flagged
 Stale store                no read of the store while sum-valid is clear
 Order                      results leave in the order in which the GPU sent
                            its BEGINs
-Deadlock, slice            no two pipes of one slice wait for closes that
-                           need each other's next report
-Deadlock, merge            the head of the queue completes once every pipe
+Deadlock                   the head of the queue completes once every pipe
                            has sent its use and no part of it is on the way
+Row loading                a close never leaves a row full from ahead bits
 Unexpected message         a queue overflow is an error
 =========================  ===================================================
 
 Rumur's own deadlock check is off, since a quiescent state still has GPU
-rules. The deadlock properties above are invariants, so that rst_n does not
-satisfy them trivially.
+rules. The deadlock property above is an invariant, so that rst_n does not
+satisfy it trivially. A slice holds a report only while its slot is
+pending, which needs no further report, so no invariant on pipes waiting for
+each other is needed.
 
 2.3 Cuts
 --------
 
 The following is left out of the slot protocol model:
 
-* only slot 0 can be abused by the rogue GPU. With both slots open to misuse
-  the model fails at once on the crossed wait of section 5.1, and the space
-  without that pattern ran past 300 s (more than 14.8 million states);
+* only slot 0 can be abused by the rogue GPU, and only on the pipes of slice
+  0, so the slices are not a scalarset. The crossed reuse of two slots is
+  left to the lane model. With slot 0 open to misuse in both slices the run
+  passed 17 million states at 300 s without ending;
+* a pipe two uses ahead of its slice's close, which the design does not
+  track (section 5.2);
 * begin and end markers in separate reports, plain reports and the marker
   errors (double begin, end without begin, double end), which the lane model
   covers in part;
@@ -120,7 +131,8 @@ the cycle. Pipes 0 and 1 share lane 0 through the round-robin arbiter and send
 a begin report and an end report per use. Pipe 2 stands for the other lanes of
 the slice. It has its own bank, writes in the cycle in which its report is
 taken, and sends one report with both markers per use, so that two slots can
-fill their rows in one cycle. Every report counts 1, and sums are kept mod 4.
+fill their rows in one cycle. Every report counts 1, and sums are kept mod
+2, which still shows any single lost or repeated count.
 
 The lane stages and tables are modelled as follows.
 
@@ -130,20 +142,27 @@ Stage or table       Model
 S0                   two-entry skid buffer per pipe, ready taken from the
                      fill count at the start of the cycle
 Reuse wait           at the skid buffer output, ahead of the arbiter, while
-                     the pipe's ended bit is set, the slot is pending, or an
-                     end marker of the same pipe and slot is in S1, S2, S3
-                     or a tracker update
+                     the slot is pending or an end marker of the same pipe
+                     and slot is in S1, S2, S3 or a tracker update
+Skipped run          set at the skid buffer output by a begin that finds its
+                     pipe's ended bit set, held per pipe and slot up to the
+                     pipe's next end marker, carried as a flag down the lane
 Arbiter              round robin between pipes 0 and 1
 S1, S2               registers, S2 starts the bank read
 S3                   base 0 while the live bit is clear, else the forward on
                      a slot match with the previous cycle's S3, else the
-                     read data, then the bank write and the tracker update
+                     read data, then the bank write and the tracker update.
+                     A skipped report writes nothing, sets no live bit and
+                     leaves no forward
 Bank                 a read returns the old contents on a same-cycle write
-Tracker update       open and ended bits, pending set by the update that
-                     fills the row, two updates per cycle (lanes 0 and 1)
+Tracker update       open, ended and ahead bits, pending set by the update
+                     that fills the row, two updates per cycle (lanes 0
+                     and 1). A skipped end sets the ahead bit while the
+                     ended bit is set, else the ended bit
 Close read           round robin among pending slots, one read cycle from
                      both banks, S1, S2 and the arbiter held that cycle,
-                     ended row, pending bit and live bits cleared
+                     ended row loaded from the ahead bits, pending bit and
+                     live bits cleared
 ===================  =========================================================
 
 3.2 Checks
@@ -157,13 +176,19 @@ Property                       Check
 Close value                    both banks are live, hold the oldest use of
                                the slot, and their sum equals the reports of
                                that use that passed the arbiter or lane 1
+                               without a skip flag
+Legal uses counted             a skipped run starts only at a begin sent
+                               while the pipe's previous use had not closed
+Row loading                    a close never leaves a row full from ahead
+                               bits
 Closes exactly once            a full row never sets pending twice, and no
                                report outlives the close of its use
 No mixing                      S3 and lane 1 never add to another use
 No lost write                  no bank write to the slot of a close read in
                                the same cycle, and no marker lands on it
-Markers                        no double begin, end without begin or double
-                               end reaches the tracker from a well-formed GPU
+Markers                        no double begin other than a skipped one, no
+                               end without begin and no double end reaches
+                               the tracker from a well-formed marker order
 Deadlock                       once every pipe has sent the end of the
                                oldest use of each slot it has touched, a close
                                follows within 16 cycles
@@ -175,6 +200,10 @@ traffic, because a begin can only wait for a slot that owes a close. A
 ``liveness`` property was tried first, but Rumur's proof of it had not ended
 after 300 s at 3.6 million states.
 
+The GPU may break the reuse rule in the crossed pattern of section 5.1:
+pipe 0 may begin slot 0 and pipe 1 slot 1 once more before the previous use
+has closed. Every other pipe and slot pair keeps the rule.
+
 3.3 Cuts
 --------
 
@@ -182,59 +211,68 @@ The following is left out of the lane model:
 
 * plain reports without a marker, and more than one use of a slot queued
   ahead of its oldest open use on one pipe;
+* early reuse by pipe 0 of slot 1, by pipe 1 of slot 0 and by pipe 2. With
+  both shared pipes free to reuse both slots early the run passed 12.4
+  million states at 300 s without ending, and with one rogue pair it took
+  102 s (5.0 million states);
 * the other lanes in detail, since lane 1 is a single stage;
 * back-pressure on the part link, the adder tree and the part port register,
   so the close engine reads in every cycle in which a slot is pending;
-* GPU marker errors, which are never generated;
+* GPU marker errors other than the skipped begin, which are never
+  generated;
 * rst_n, which the model takes only at the start.
 
 4. Runs
 =======
 
 The committed models were run with ``bash formal/run_models.sh`` (Rumur
-2025.02.02, four threads). The variants in the second table were copies of
-the models in ``build/formal/`` with the one change named, run with the same
-``rumur``, ``cc`` and 300 s limit. Counts at an error depend on the order in
-which the threads explore, and the runner with both models took 2 min 12 s
-of wall time.
+2025.02.02, four threads), which took 7 min 40 s of wall time for both on a
+shared machine. The variants and bug copies were copies of the models in the
+build tree with the one change named, run with the same ``rumur``, ``cc`` and
+300 s limit. Counts at an error depend on the order in which the threads explore.
 
 The results of the committed models are given below.
 
-====================  ============  ==============  ========  ====================
+====================  ============  ==============  ========  ==============
 Model                 States        Rules fired     Time      Result
-====================  ============  ==============  ========  ====================
-slot_protocol.m       2,317,302     16,188,021      32 s      No error found
-lane_pipeline.m       2,954,135     25,029,317      80 s      block hangs with
-                                                              every end marker
-                                                              sent (5.1)
-====================  ============  ==============  ========  ====================
+====================  ============  ==============  ========  ==============
+slot_protocol.m       18,621,459    133,924,867     188 s     No error found
+lane_pipeline.m       10,176,518    72,832,134      245 s     No error found
+====================  ============  ==============  ========  ==============
+
+The lane model is within 20% of its time limit, so a further cut will be
+needed before anything is added to it.
 
 The results of the variants are given below.
 
 ========================  =====================================  ===========  =======  ===============================
 Variant                   Change                                 States       Time     Result
 ========================  =====================================  ===========  =======  ===============================
-slot, two rogue slots     rogue GPU may abuse both slots         4,650        0 s      pipes wait on each other (5.1)
-slot, two rogue slots,    as above, and the GPU never sends a    > 14.8 M     300 s    time-out
-no crossed wait           report that would complete the cycle
-lane, one rogue pipe      pipe 1 never begins a slot ahead of    1,804,522    51 s     No error found
-                          its oldest open use
-slot, failed as worded    a failing slot drops every partial     434,999      6 s      head completes (5.2)
+lane, before the skip     reuse wait also on the pipe's own      2,954,135    80 s     block hangs with every end
+                          ended bit, every pipe rogue (the                             marker sent (5.1)
+                          earlier committed model and run)
+lane, one rogue pair      only pipe 0 on slot 0 reuses early,    4,985,843    102 s    No error found
+                          sums mod 4, flag per use in place of
+                          the begin check
+lane, every pipe rogue    every pipe reuses both slots early,    > 12.4 M     300 s    time-out
+                          sums mod 4, flag per use
+slot, rogue in both       slot 0 abused in both slices,          > 17.1 M     300 s    time-out (three threads)
+slices                    slices a scalarset
+slot, two ahead           the GPU may send a third use on a      410,062      3 s      two uses mixed in one sum
+                          pipe whose ahead bit is set                                  (5.2)
+slot, failed as worded    a failing slot drops every partial     434,999      6 s      head completes (5.3)
 ========================  =====================================  ===========  =======  ===============================
-
-The lane model with pipe 1 kept to the rule is the full check of the lane's
-data, forward, live bits, pending vector and close read, since the committed
-model stops at the hang of section 5.1.
 
 5. Findings
 ===========
 
-5.1 Crossed Reuse Hangs the Pipes (Open)
-----------------------------------------
+5.1 Crossed Reuse Hangs the Pipes (Settled)
+-------------------------------------------
 
-Both models find that a GPU that breaks the reuse rule on two slots in crossed
-order stops two pipes of a slice for good. The shortest sequence, from the
-slot protocol model with two rogue slots, is:
+Both models found that a GPU that breaks the reuse rule on two slots in
+crossed order stopped two pipes of a slice for good, while the reuse wait
+also held a begin whose pipe's ended bit was set. The shortest sequence, from
+the slot protocol model with two rogue slots, is:
 
 1. pipe 1 reports slot B with both markers, so its ended bit for B is set;
 2. pipe 0 reports slot A with both markers, so its ended bit for A is set;
@@ -242,29 +280,44 @@ slot protocol model with two rogue slots, is:
    output, since B needs pipe 0's end;
 4. pipe 0 begins A again and waits, since A needs pipe 1's end.
 
-Pipe 0's end of B lies behind its waiting begin of A, and pipe 1's end of A
-behind its begin of B. Neither slot closes, both pipes keep pipe_ready low,
-and every query on A or B blocks the head of the result queue. The lane model
-reaches the same state on the shared lane after 16 cycles in which every end
-marker has been sent. The plan (section 3.3) requires that a use that breaks
-the reuse rule never hangs the block, so the reuse wait as specified does not
-meet it. The wait is never taken by a GPU that keeps the rule, because a
-result is only written after every slice has read the slot.
+Pipe 0's end of B lay behind its waiting begin of A, and pipe 1's end of A
+behind its begin of B. Neither slot closed and both pipes kept pipe_ready
+low. The lane model reached the same state on the shared lane after 16 cycles
+in which every end marker had been sent. The Specification, section 4.2
+requires that a use that breaks the reuse rule neither hangs the block nor
+mixes two uses, so that wait did not meet it.
 
-The fix proposed is that the reuse wait holds only for conditions that the
-block clears by itself: the slot is pending, or an end marker of the same pipe
-and slot is in S1 to S3 or the tracker update. A begin that finds its pipe's
-ended bit set while the slot is not pending does not wait. It is flagged as a
-reuse error, the pipe's reports for that slot are dropped up to and including
-its end marker, and that end is kept in an ended-ahead bit per pipe and slot
-that is loaded into the ended row at the slot's next close. The partial of
-that next use then carries an error bit to the merge, which flags its result.
-The other choice is to state that such a GPU can stop its pipes until rst_n
-and to drop the promise from the plan. Neither has been modelled. Until the
-rule is settled, ``make model`` fails on ``lane_pipeline.m`` and the directed
-test ``murphi_cross_wait`` is expected to fail.
+The reuse wait now holds a begin only while the slot is pending or while the
+pipe's own end marker for the slot is in the lane or the tracker update. Both
+clear without any further report. A begin that finds its pipe's ended bit set
+starts a skipped run, whose reports up to the pipe's next end add nothing and
+whose begin raises a double begin. That end is kept in an ahead bit while the
+previous use is open and is loaded into the ended row by the close, or sets
+the ended bit if the slot has closed meanwhile. Both models pass with this
+rule, with the invariants on close value, single close, mixing and the
+watchdog unchanged. A GPU that keeps the rule never finds its ended bit set
+at a begin, so nothing changes for it.
 
-5.2 Failed Slot Drops the Use in Flight (Settled in the Model)
+5.2 Pipe Two Uses Ahead of Its Slice (Open)
+-------------------------------------------
+
+The ahead bit holds one end. A pipe that ends a slot, begins and ends it
+again, and begins it a third time before the slot has closed in its slice
+sends a second end of a skipped run while the ahead bit is set. The design
+drops that end and raises a double end. The slot protocol variant in which
+the GPU may do this fails at once with two uses mixed in one sum: the slice
+lacks one end of the pipe, so a later use of the slot counts the pipe's
+following use. If the pipe sends nothing further, that use waits for an end
+that never comes. The committed slot protocol model keeps the GPU from
+sending a report on a pipe whose ahead bit is set, and the lane model cannot
+reach the case, since a pipe there opens at most one use ahead.
+
+Exact handling of any depth needs a count of ends per pipe and slot, and any
+bounded count has the same limit one use further on. The Specification
+states the limit. A choice between a deeper count, excluding the pipe from
+the slot until rst_n, and stating the limit as a GPU requirement remains open.
+
+5.3 Failed Slot Drops the Use in Flight (Settled in the Model)
 --------------------------------------------------------------
 
 The data-flow rules say that a failed slot drops its partials and that the use
@@ -283,7 +336,7 @@ failed, and from then on every partial is dropped and every BEGIN completes
 at once with 0. The specification must state this, and the merge needs a
 second bit per slot to hold it.
 
-5.3 Other Decisions
+5.4 Other Decisions
 -------------------
 
 The models settle the following points, which the specification should state:
@@ -303,21 +356,31 @@ The models settle the following points, which the specification should state:
 6. Bug Insertion
 ================
 
-Each model was seen to fail on a deliberate bug, made in a copy in
-``build/formal/`` and run as in section 4. The runner itself was seen to fail
-when ``rumur`` was missing from the path.
+Each model was seen to fail on a deliberate bug, made in a copy in the build
+tree and run as in section 4. The runner itself was seen to fail
+when ``rumur`` was missing from the path, in the earlier run.
 
 The results are given below.
 
 ==========================  ==========================================  ===========  =======  ==========================================
 Copy of                     Change                                      States       Time     Reported
 ==========================  ==========================================  ===========  =======  ==========================================
-slot_protocol.m             merge adds to the store while the mask      364,024      5 s      read of undefined value in the store
+slot_protocol.m             close clears the ended bits instead of      70,067       0 s      two uses mixed in one sum
+                            loading them from the ahead bits
+lane_pipeline.m             close clears the ended bits instead of      5,229,064    102 s    lane adds to another use
+                            loading them from the ahead bits
+lane_pipeline.m             skipped report writes the bank and          211,535      2 s      lane adds to another use
+                            loads the forward
+slot_protocol.m (earlier)   merge adds to the store while the mask      364,024      5 s      read of undefined value in the store
                             is not empty, without the sum-valid bit
 lane, one rogue pipe        reuse wait removed                          28           0 s      lane 1 adds to another use
+(earlier)
 lane, one rogue pipe        reuse wait moved into S2, where it holds    1,064,122    17 s     block hangs with every end marker sent
-                            S1 and the arbiter
+(earlier)                   S1 and the arbiter
 ==========================  ==========================================  ===========  =======  ==========================================
+
+The rows marked earlier were run on the models before the skipped runs were
+added, and were not repeated.
 
 7. Directed Tests
 =================
@@ -328,12 +391,13 @@ testbench. The files use the testbench's sequence format.
 ==============================  =====================================================  ==============
 File                            Sequence                                               Found by
 ==============================  =====================================================  ==============
-murphi_cross_wait.txt           crossed reuse of slots 5 and 9 on pipes 0 and 1,       5.1, open
+murphi_cross_wait.txt           crossed reuse of slots 5 and 9 on pipes 0 and 1,       5.1
                                 both results must still be written
-murphi_failed_inflight.txt      three uses of slot 5 in slice 0 before slices 1 to 3   5.2
+murphi_failed_inflight.txt      three uses of slot 5 in slice 0 before slices 1 to 3   5.3
                                 close use 1, then use 1 gives 32 and the next BEGIN 0
 murphi_sum_valid.txt            early partial of slice 0, then use 2 from slices 1     section 6
                                 to 3 gives 24, not 152
 murphi_shared_lane_wait.txt     at LANES = 4, pipe 0 ends and begins slot 5 while      section 6
-                                pipe 4 has not ended it, result 34
+                                pipe 4 has not ended it, result 34. Pipe 0's second
+                                use is now skipped and raises kind 5
 ==============================  =====================================================  ==============

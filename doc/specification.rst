@@ -86,6 +86,10 @@ State              Level       Flops            Meaning
 live               slice       128 x LANES      lane entry written in this use
 open               slice       128 x 8          pipe's use begun and not ended
 ended              slice       128 x 8          pipe's end recorded
+ahead              slice       128 x 8          pipe's end of the next use, kept
+                                                until the close
+skip               slice       128 x 8          pipe's reports not counted up to
+                                                its next end
 pending            slice       128              slot waits for its close
 slice mask         merge       128 x 4          slice partial admitted
 sum-valid          merge       128              stored sum belongs to this use
@@ -136,12 +140,27 @@ cycles after a write sees the new contents.
 ---------------
 
 A report with a begin marker waits at its pipe's skid buffer output, ahead of
-the lane arbiter, while any of the following holds: the pipe's ended bit for
-the slot is set, the slot is pending, or an end marker of the same pipe and
-slot is in S1, S2, S3 or the tracker update. The next use of a slot therefore
-never adds to a lane entry that has not been read by its close. The wait sits
-ahead of the arbiter so that another pipe of the same lane can still deliver
-the end marker that the close needs.
+the lane arbiter, while the slot is pending or while an end marker of the
+same pipe and slot is in S1, S2, S3 or the tracker update. Both conditions
+clear without any further report, and a held begin never blocks another pipe
+of its lane. A GPU that keeps the reuse rule begins a slot again only after
+the slot has closed in every slice, so its begins find their pipe's ended bit
+clear and the next use never adds to a lane entry that its close has not
+read.
+
+A begin that leaves the skid buffer while its pipe's ended bit for the slot
+is set, and the slot is not pending, starts a skipped run. It is not held for
+the close, because that close can need the end marker of another pipe that
+waits in turn for a close needing this pipe's reports (crossed reuse). The
+skid buffer output sets the pipe's skip bit for the slot, and that report and
+every later report of the pipe for the slot, up to and including its next end
+marker, carry a skip flag down the lane. The end marker clears the skip bit
+as it leaves the skid buffer. A skipped report is arbitrated and passes S1 to
+S3 like any other, but writes no bank entry, sets no live bit, and neither
+loads nor uses the forward. Its count is lost, and the use it belongs to is
+reported by the double begin of section 3.4. The skip flag is registered with
+the report in S1, so the lane's write enable, live bit and forward take it
+from flops.
 
 3.4  Marker tracker and protocol checks
 ---------------------------------------
@@ -158,6 +177,18 @@ The update that sets the last ended bit of a slot's row sets the slot's
 pending bit, so any number of slots can become pending in one cycle, and each
 does so once per use.
 
+A skipped begin raises a double begin (err_valid[0]) whatever its open bit.
+The end marker of a skipped run sets the pipe's ahead bit for the slot while
+the pipe's ended bit is still set, that is while the previous use has not
+closed, and raises no error. If the slot has closed meanwhile, the end sets
+the ended bit as any end marker does, row fill and pending included. An end
+of a skipped run that finds the ahead bit already set comes from a pipe two
+uses ahead of the slice's close. It is lost and raises a double end
+(err_valid[2]). The slice then misses one end of that pipe, so a later use of
+the slot can take that pipe's count of the use after it, or wait for that
+pipe's next end. This is outside what the slice tracks and is not covered by
+the reuse guarantee.
+
 3.5  Close engine
 -----------------
 
@@ -165,8 +196,13 @@ The close engine picks one pending slot at a time in round-robin order and
 takes one read cycle from every bank of the slice, in which each lane holds
 its S2 read. It registers the results beside their banks, adds them in a
 three-level adder tree, one level per cycle, and sends the slot with its
-51-bit partial on the part link. The slot's ended bits, pending bit and live
-bits clear when its close read starts.
+51-bit partial on the part link. The slot's pending bit and live bits clear
+when its close read starts, and each pipe's ended bit is loaded from its ahead
+bit, which then clears. An ahead bit set at the same edge is loaded too, and a
+plain end marker at that edge is dropped. The next use therefore already holds
+the ends that skipped runs have delivered, and closes without them. The row
+can never be full from ahead bits alone, because the pipe whose end fills a
+row finds the slot pending and waits.
 
 4  Merge and top
 ================

@@ -7,7 +7,7 @@ const
   SLOTS:    2;
   PIPES:    3;
   SHARED:   2;
-  SUMS:     4;
+  SUMS:     2;
   PATIENCE: 16;
 
 type
@@ -22,13 +22,15 @@ type
   -- end marker per use.  Pipe 2 stands for the other lanes of the slice and
   -- sends one report with both markers per use.  Every report counts 1.
   -- The tag counts uses of the pipe ahead of the oldest use of the slot that
-  -- has not closed, so the close always reads tag 0.
+  -- has not closed, so the close always reads tag 0.  The skip flag is set
+  -- at the skid buffer output.
   report_t: record
     valid: boolean;
     pipe:  pipe_t;
     slot:  slot_t;
     open:  boolean;
     close: boolean;
+    skip:  boolean;
     tag:   tag_t;
   end;
 
@@ -58,6 +60,7 @@ var
 
   -- lane 0
   skid:     array [shared_t] of skid_t;
+  skipping: array [shared_t] of array [slot_t] of boolean;
   priority: shared_t;
   s1:       report_t;
   s2:       report_t;
@@ -76,6 +79,7 @@ var
   update1:    report_t;
   opened:     array [pipe_t] of array [slot_t] of boolean;
   ended:      array [pipe_t] of array [slot_t] of boolean;
+  ahead:      array [pipe_t] of array [slot_t] of boolean;
   pending:    array [slot_t] of boolean;
   next_close: slot_t;
 
@@ -102,10 +106,17 @@ end;
 function waits(r: report_t): boolean;
 begin
   return r.open &
-         (ended[r.pipe][r.slot] | pending[r.slot] |
+         (pending[r.slot] |
           end_of(s1, r.pipe, r.slot) | end_of(s2, r.pipe, r.slot) |
           end_of(s3, r.pipe, r.slot) | end_of(update0, r.pipe, r.slot) |
           end_of(update1, r.pipe, r.slot));
+end;
+
+-- A begin that finds its pipe's end of the slot still recorded starts a
+-- skipped run, which lasts up to the pipe's next end marker.
+function skips(r: report_t; running: boolean): boolean;
+begin
+  return running | (r.open & ended[r.pipe][r.slot]);
 end;
 
 function head_ready(i: shared_t): boolean;
@@ -125,6 +136,7 @@ begin
   r.pipe := p;
   r.slot := c - 1;
   r.tag := gpu_next[p][r.slot];
+  r.skip := false;
   if p = 2 then
     r.open := true;
     r.close := true;
@@ -136,18 +148,24 @@ begin
 end;
 
 -- Pipes 0 and 1 see a registered ready.  Pipe 2 only offers what its lane
--- takes in the same cycle.
+-- takes in the same cycle.  Pipe 0 may begin slot 0, and pipe 1 slot 1, once
+-- more before the previous use has closed, which is the crossed reuse.  The
+-- other pipe and slot pairs keep the reuse rule, to hold the run within its
+-- time limit.
 function choice_legal(p: pipe_t; c: choice_t): boolean;
 begin
   if c = 0 then
     return true;
   elsif p = 2 then
-    return !closing() & !waits(make_report(p, c)) & gpu_next[p][c - 1] < 2;
+    return !closing() & !waits(make_report(p, c)) & gpu_next[p][c - 1] < 1;
   else
-    return skid[p].fill < 2 & (gpu_open[p][c - 1] | gpu_next[p][c - 1] < 2);
+    return skid[p].fill < 2 &
+           (gpu_open[p][c - 1] | gpu_next[p][c - 1] < (p = c - 1 ? 2 : 1));
   end;
 end;
 
+-- A begin while the pipe's previous use of the slot has not closed breaks
+-- the reuse rule, and so does the use it opens.
 procedure gpu_sends(r: report_t);
 begin
   gpu_open[r.pipe][r.slot] := !r.close;
@@ -163,18 +181,26 @@ begin
   gpu_sends(r);
 end;
 
+-- A skipped begin is flagged as a double begin.  The end of a skipped run
+-- is kept in the ahead bit while the previous use has not closed, and is a
+-- plain end once it has.  A further end while the ahead bit is set is lost
+-- and flagged as a double end.
 procedure track(u: report_t);
 begin
   if u.valid then
     if u.open then
-      if opened[u.pipe][u.slot] then error "double begin"; end;
+      if opened[u.pipe][u.slot] & !u.skip then error "double begin"; end;
       opened[u.pipe][u.slot] := true;
     end;
     if u.close then
       if !opened[u.pipe][u.slot] then error "end without begin"; end;
-      if ended[u.pipe][u.slot] then error "double end"; end;
       opened[u.pipe][u.slot] := false;
-      ended[u.pipe][u.slot] := true;
+      if u.skip & ended[u.pipe][u.slot] then
+        ahead[u.pipe][u.slot] := true;
+      else
+        if ended[u.pipe][u.slot] then error "double end"; end;
+        ended[u.pipe][u.slot] := true;
+      end;
     end;
   end;
 end;
@@ -223,9 +249,13 @@ begin
       gpu_next[p][s] := 0;
       opened[p][s] := false;
       ended[p][s] := false;
+      ahead[p][s] := false;
     end;
   end;
   for i: shared_t do
+    for s: slot_t do
+      skipping[i][s] := false;
+    end;
     skid[i].fill := 0;
     clear_report(skid[i].entry[0]);
     clear_report(skid[i].entry[1]);
@@ -306,7 +336,7 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
     clear_report(n_update0);
     undefine n_forward;
     n_forward.valid := false;
-    if s3.valid then
+    if s3.valid & !s3.skip then
       if !live0[s3.slot] then
         base.tag := s3.tag;
         base.sum := 0;
@@ -322,6 +352,8 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
       n_forward.valid := true;
       n_forward.slot := s3.slot;
       n_forward.value := result;
+    end;
+    if s3.valid then
       n_update0 := s3;
     end;
 
@@ -353,8 +385,15 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
     end;
     if picked then
       pick := skid[winner].entry[0];
+      pick.skip := skips(pick, skipping[winner][pick.slot]);
+      if pick.skip then
+        assert skipping[winner][pick.slot] | pick.tag > 0 "begin of a use that keeps the rule skipped";
+      end;
+      skipping[winner][pick.slot] := pick.skip & !pick.close;
       n_s1 := pick;
-      expected[pick.slot][pick.tag] := (expected[pick.slot][pick.tag] + 1) % SUMS;
+      if !pick.skip then
+        expected[pick.slot][pick.tag] := (expected[pick.slot][pick.tag] + 1) % SUMS;
+      end;
       skid[winner].entry[0] := skid[winner].entry[1];
       clear_report(skid[winner].entry[1]);
       skid[winner].fill := skid[winner].fill - 1;
@@ -374,8 +413,11 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
     if c2 != 0 then
       incoming := make_report(2, c2);
       gpu_sends(incoming);
+      incoming.skip := skips(incoming, false);
       alias r: incoming do
-        if !live1[r.slot] then
+        if r.skip then
+          assert r.tag > 0 "begin of a use that keeps the rule skipped";
+        elsif !live1[r.slot] then
           bank1[r.slot].tag := r.tag;
           bank1[r.slot].sum := 1;
           live1[r.slot] := true;
@@ -383,13 +425,15 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
           assert bank1[r.slot].tag = r.tag "lane 1 adds to another use";
           bank1[r.slot].sum := (bank1[r.slot].sum + 1) % SUMS;
         end;
-        expected[r.slot][r.tag] := (expected[r.slot][r.tag] + 1) % SUMS;
+        if !r.skip then
+          expected[r.slot][r.tag] := (expected[r.slot][r.tag] + 1) % SUMS;
+        end;
         n_update1 := r;
       end;
     end;
 
     -- bank write of S3
-    if s3.valid then
+    if s3.valid & !s3.skip then
       bank0[s3.slot] := result;
       live0[s3.slot] := true;
     end;
@@ -415,11 +459,13 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
     update0 := n_update0;
     update1 := n_update1;
 
-    -- The close read clears the row, the pending bit and the live bits, and
-    -- the slot's later uses move up by one tag.
+    -- The close read loads the row from the ahead bits and clears the
+    -- pending bit and the live bits, and the slot's later uses move up by
+    -- one tag.
     if close_now then
       for p: pipe_t do
-        ended[p][close_slot] := false;
+        ended[p][close_slot] := ahead[p][close_slot];
+        ahead[p][close_slot] := false;
         assert gpu_next[p][close_slot] > 0 "pipe closed a use it never sent";
         gpu_next[p][close_slot] := gpu_next[p][close_slot] - 1;
       end;
@@ -428,6 +474,7 @@ ruleset c0: choice_t; c1: choice_t; c2: choice_t do
       live1[close_slot] := false;
       undefine bank0[close_slot];
       undefine bank1[close_slot];
+      assert !row_full(close_slot) "row full from ahead bits alone";
       for t := 0 to 1 do
         expected[close_slot][t] := expected[close_slot][t + 1];
       end;

@@ -11,7 +11,7 @@ const
 
 type
   slot_t:  0..SLOTS-1;
-  slice_t: scalarset(SLICES);
+  slice_t: 0..SLICES-1;
   local_t: scalarset(LOCAL_PIPES);
   tag_t:   0..TAGS-1;
   count_t: 0..1;
@@ -35,6 +35,7 @@ type
 
   row_t: record
     ended:   array [local_t] of boolean;
+    ahead:   array [local_t] of boolean;
     pending: boolean;
     live:    boolean;
     bank:    value_t;
@@ -78,6 +79,7 @@ var
   uses:        array [slice_t] of array [local_t] of array [slot_t] of tag_t;
   order:       array [0..SLOTS-1] of slot_t;
   order_len:   depth_t;
+  skipped:     array [slot_t] of array [tag_t] of boolean;
 
 -- ============================================================================
 -- Functions
@@ -132,6 +134,7 @@ procedure clear_row(var r: row_t);
 begin
   for lp: local_t do
     r.ended[lp] := false;
+    r.ahead[lp] := false;
   end;
   r.pending := false;
   r.live := false;
@@ -171,6 +174,9 @@ begin
   end;
   for s: slot_t do
     clear_entry(entry[s]);
+    for t: tag_t do
+      skipped[s][t] := false;
+    end;
   end;
   undefine queue;
   depth := 0;
@@ -197,12 +203,15 @@ end;
 -- ============================================================================
 
 -- A well-behaved GPU opens use k+1 on a pipe only after result k is written.
--- A rogue one may run two further uses of slot 0 ahead, which is enough to
--- fail it.  Slot 1 always keeps the rule, to hold the state space in bounds.
+-- A rogue one may run two further uses of slot 0 ahead on the pipes of slice
+-- 0, which is enough to fail it, but never a third use on a pipe whose slice
+-- holds two of its ends (ended and ahead).  Slot 1 and slice 1 always keep
+-- the rule, to hold the state space in bounds.
 ruleset sl: slice_t; lp: local_t; s: slot_t do
   rule "gpu report"
     !channel[sl][lp].full &
-    (entry[s].health = FAILED | uses[sl][lp][s] < (rogue & s = 0 ? 3 : 1))
+    (entry[s].health = FAILED | uses[sl][lp][s] < (rogue & s = 0 & sl = 0 ? 3 : 1)) &
+    !row[sl][s].ahead[lp]
   ==>
   begin
     if entry[s].health != FAILED then
@@ -238,31 +247,39 @@ end;
 -- Slice
 -- ============================================================================
 
--- A report waits at the skid buffer output while its pipe has ended the
--- slot or the slot waits for its close.
+-- A report waits at the skid buffer output while its slot waits for its
+-- close.  A report whose pipe has already ended the slot's current use is
+-- skipped: it adds nothing, is flagged as a double begin, and its end is
+-- kept in the ahead bit until the close.
 ruleset sl: slice_t; lp: local_t do
   rule "slice takes report"
     channel[sl][lp].full &
-    !row[sl][channel[sl][lp].slot].ended[lp] &
     !row[sl][channel[sl][lp].slot].pending
   ==>
   var part: value_t;
   begin
     alias report: channel[sl][lp]; r: row[sl][report.slot] do
-      clear_value(part, report.tag);
-      if entry[report.slot].health != FAILED then
-        part.count[sl][lp] := 1;
-      end;
-      if !r.live then
-        r.bank := part;
-        r.live := true;
+      if r.ended[lp] then
+        if entry[report.slot].health != FAILED then
+          skipped[report.slot][report.tag] := true;
+        end;
+        r.ahead[lp] := true;
       else
-        add_value(r.bank, part);
-      end;
+        clear_value(part, report.tag);
+        if entry[report.slot].health != FAILED then
+          part.count[sl][lp] := 1;
+        end;
+        if !r.live then
+          r.bank := part;
+          r.live := true;
+        else
+          add_value(r.bank, part);
+        end;
 
-      r.ended[lp] := true;
-      if forall i: local_t do r.ended[i] end then
-        r.pending := true;
+        r.ended[lp] := true;
+        if forall i: local_t do r.ended[i] end then
+          r.pending := true;
+        end;
       end;
 
       undefine report;
@@ -279,7 +296,16 @@ ruleset sl: slice_t; s: slot_t do
     link[sl].full := true;
     link[sl].slot := s;
     link[sl].value := row[sl][s].bank;
-    clear_row(row[sl][s]);
+    alias r: row[sl][s] do
+      for lp: local_t do
+        r.ended[lp] := r.ahead[lp];
+        r.ahead[lp] := false;
+      end;
+      assert !forall lp: local_t do r.ended[lp] end "row full from ahead bits alone";
+      r.pending := false;
+      r.live := false;
+      undefine r.bank;
+    end;
   end;
 end;
 
@@ -346,7 +372,7 @@ begin
 
     -- order and data
     assert order_len > 0 & order[0] = s "result out of begin order";
-    flagged := e.tainted | e.health = FAILED;
+    flagged := e.tainted | e.health = FAILED | skipped[s][1];
     if !flagged then
       assert e.sumvalid "result without a partial";
       assert e.store.tag = 1 "result of another use";
@@ -396,6 +422,11 @@ begin
   depth := depth - 1;
   order_len := order_len - 1;
 
+  for t := 0 to TAGS - 2 do
+    skipped[s][t] := skipped[s][t + 1];
+  end;
+  skipped[s][TAGS - 1] := false;
+
   -- Retag the later uses of the slot.  Tags and counts stop meaning anything
   -- once the slot has failed, since every result is then zero and flagged,
   -- so they are held at zero to keep the state space small.
@@ -429,20 +460,6 @@ end;
 -- ============================================================================
 -- Properties
 -- ============================================================================
-
--- A report that waits for a close that is not yet pending needs the other
--- pipe's report.  If that pipe waits too, neither can move again.
-function stuck(sl: slice_t; lp: local_t): boolean;
-begin
-  return channel[sl][lp].full &
-         row[sl][channel[sl][lp].slot].ended[lp] &
-         !row[sl][channel[sl][lp].slot].pending;
-end;
-
-invariant "pipes wait on each other"
-  !exists sl: slice_t do
-     forall lp: local_t do stuck(sl, lp) end
-   end;
 
 -- The use at the head of the queue must complete once every pipe has sent
 -- it and no part of it is still on the way.

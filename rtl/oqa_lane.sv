@@ -18,6 +18,7 @@ module oqa_lane
   input  logic [SLOT_W-1:0]      in_slot,
   input  logic [MARKER_W-1:0]    in_marker,
   input  logic [PIPE_W-1:0]      in_pipe,
+  input  logic                   in_skip,
   output logic                   in_accept,
 
   // close read
@@ -32,6 +33,7 @@ module oqa_lane
 
   // tracker update
   output logic                   update_valid,
+  output logic                   update_skip,
   output logic [PIPE_W-1:0]      update_pipe,
   output logic [SLOT_W-1:0]      update_slot,
   output logic [MARKER_W-1:0]    update_marker,
@@ -69,6 +71,7 @@ module oqa_lane
   logic [SLOT_W-1:0]   s1_slot;
   logic [MARKER_W-1:0] s1_marker;
   logic [PIPE_W-1:0]   s1_pipe;
+  logic                s1_skip;
 
   // A close read takes the bank's read port, so S1 holds for that cycle.
   assign in_accept  = !s1_valid || !close_read;
@@ -88,6 +91,7 @@ module oqa_lane
       s1_slot   <= in_slot;
       s1_marker <= in_marker;
       s1_pipe   <= in_pipe;
+      s1_skip   <= in_skip;
     end
   end
 
@@ -106,15 +110,18 @@ module oqa_lane
   logic [SLOT_W-1:0]   s2_slot;
   logic [MARKER_W-1:0] s2_marker;
   logic [PIPE_W-1:0]   s2_pipe;
+  logic                s2_skip;
+  logic                s2_write;
 
   assign read_enable  = close_read || s1_valid;
   assign read_address = close_read ? close_read_slot : s1_slot;
 
   // The bank returns old data for a read at the edge of a write to the same
-  // slot, so that one read takes the S3 result instead (read_match).
+  // slot, so that one read takes the S3 result instead (read_match). A
+  // skipped report writes nothing, so it forwards nothing.
   always_ff @(posedge clk) begin
     read_live  <= live[read_address];
-    read_match <= s2_valid && (s2_slot == read_address);
+    read_match <= s2_write && (s2_slot == read_address);
   end
 
   always_ff @(posedge clk) begin
@@ -130,7 +137,10 @@ module oqa_lane
     s2_slot   <= s1_slot;
     s2_marker <= s1_marker;
     s2_pipe   <= s1_pipe;
+    s2_skip   <= s1_skip;
   end
+
+  assign s2_write = s2_valid && !s2_skip;
 
   // ==========================================================================
   // S3: base select, add and write
@@ -172,7 +182,7 @@ module oqa_lane
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
-    .write_enable  (s2_valid),
+    .write_enable  (s2_write),
     .write_address (s2_slot),
     .write_data    ({{(WORD_W - COUNT_W){1'b0}}, total})
   );
@@ -190,7 +200,7 @@ module oqa_lane
   logic [SLOTS-1:0] live_set;
   logic [SLOTS-1:0] live_clear;
 
-  assign live_set   = s2_valid ? (SLOTS'(1) << s2_slot) : '0;
+  assign live_set   = s2_write ? (SLOTS'(1) << s2_slot) : '0;
   assign live_clear = close_read ? (SLOTS'(1) << close_read_slot) : '0;
 
   // A write at the edge of the slot's close read is taken by that close, so
@@ -210,6 +220,7 @@ module oqa_lane
   // The tracker takes the report from S2, so its bits change at the edge of
   // the bank write, and an end marker in S3 is already in the ended bits.
   assign update_valid  = s2_valid;
+  assign update_skip   = s2_skip;
   assign update_pipe   = s2_pipe;
   assign update_slot   = s2_slot;
   assign update_marker = s2_marker;

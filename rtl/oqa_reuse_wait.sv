@@ -1,5 +1,5 @@
 // ============================================================================
-// oqa_reuse_wait.sv : hold of a begin marker until its slot is free
+// oqa_reuse_wait.sv : begin marker hold and skipped runs of one pipe
 // ============================================================================
 
 module oqa_reuse_wait
@@ -7,17 +7,24 @@ module oqa_reuse_wait
 #(
   parameter int PIPE = 0
 ) (
+  input  logic                   clk,
+  input  logic                   logic_reset,
   input  logic [MARKER_W-1:0]    head_marker,
   input  logic [SLOT_W-1:0]      head_slot,
+  input  logic                   head_pop,
   input  logic [SLOTS-1:0]       ended,
   input  logic [SLOTS-1:0]       pending,
   input  logic [1:0]             stage_end,
   input  logic [1:0][2:0]        stage_pipe,
   input  logic [1:0][SLOT_W-1:0] stage_slot,
-  output logic                   hold
+  output logic                   hold,
+  output logic                   skip
 );
 
-  logic [1:0] own_end;
+  logic [1:0]       own_end;
+  logic [SLOTS-1:0] running;
+  logic [SLOTS-1:0] run_set;
+  logic [SLOTS-1:0] run_clear;
 
   // own end markers not yet in the ended bits
   always_comb begin
@@ -26,6 +33,51 @@ module oqa_reuse_wait
     end
   end
 
-  assign hold = head_marker[MARK_BEGIN] && (ended[head_slot] || pending[head_slot] || (|own_end));
+  assign hold = head_marker[MARK_BEGIN] && (pending[head_slot] || (|own_end));
+
+  // ==========================================================================
+  // Skipped runs
+  // ==========================================================================
+
+  // A begin that finds the pipe's own end still recorded does not wait for
+  // the close, since that close may need another pipe's end queued behind a
+  // begin of its own. Its run is skipped up to the pipe's next end marker.
+  logic              last_pop;
+  logic              last_run;
+  logic              last_end;
+  logic [SLOT_W-1:0] last_slot;
+  logic              last_match;
+
+  // The run bits take each pop one cycle late, which keeps the grant off
+  // their inputs. The pop of the previous cycle is applied here instead.
+  assign last_match = last_pop && (last_slot == head_slot);
+  assign skip       = (running[head_slot] && !(last_match && last_end)) || (last_match && last_run) || (head_marker[MARK_BEGIN] && ended[head_slot]);
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      last_pop <= 1'b0;
+    end else begin
+      last_pop <= head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      last_run  <= skip && !head_marker[MARK_END];
+      last_end  <= head_marker[MARK_END];
+      last_slot <= head_slot;
+    end
+  end
+
+  assign run_set   = (last_pop && last_run) ? (SLOTS'(1) << last_slot) : '0;
+  assign run_clear = (last_pop && last_end) ? (SLOTS'(1) << last_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      running <= '0;
+    end else begin
+      running <= (running | run_set) & ~run_clear;
+    end
+  end
 
 endmodule

@@ -38,7 +38,7 @@ module oqa_slice
 
   localparam int PIPE_W  = $clog2(PIPES_PER_SLICE);
   localparam int TALLY_W = $clog2(MASK_W + 1);
-  localparam int ENTRY_W = PIPE_W + MARKER_W + SLOT_W + TALLY_W;
+  localparam int ENTRY_W = 1 + PIPE_W + MARKER_W + SLOT_W + TALLY_W;
 
   // ==========================================================================
   // Reset
@@ -63,6 +63,7 @@ module oqa_slice
   logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0] head_marker;
   logic [PIPES_PER_SLICE-1:0][TALLY_W-1:0]  head_count;
   logic [PIPES_PER_SLICE-1:0]               head_hold;
+  logic [PIPES_PER_SLICE-1:0]               head_skip;
   logic [PIPES_PER_SLICE-1:0]               head_pop;
 
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0]    ended;
@@ -73,7 +74,8 @@ module oqa_slice
   logic [LANES-1:0][1:0][SLOT_W-1:0]        stage_slot;
 
   // The reuse wait sits ahead of the lane arbiter, so a held begin marker
-  // never blocks another pipe that shares its lane.
+  // never blocks another pipe that shares its lane. The skip flag travels
+  // with the report from here.
   for (genvar pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin : g_pipe
     localparam int LANE = pipe % LANES;
 
@@ -99,14 +101,18 @@ module oqa_slice
     oqa_reuse_wait #(
       .PIPE (pipe)
     ) u_reuse_wait (
+      .clk         (clk),
+      .logic_reset (logic_reset),
       .head_marker (head_marker[pipe]),
       .head_slot   (head_slot[pipe]),
+      .head_pop    (head_pop[pipe]),
       .ended       (ended[pipe]),
       .pending     (pending),
       .stage_end   (stage_end[LANE]),
       .stage_pipe  (stage_pipe[LANE]),
       .stage_slot  (stage_slot[LANE]),
-      .hold        (head_hold[pipe])
+      .hold        (head_hold[pipe]),
+      .skip        (head_skip[pipe])
     );
   end
 
@@ -122,6 +128,7 @@ module oqa_slice
 
   logic [LANES-1:0][COUNT_W-1:0]  capture_count;
   logic [LANES-1:0]               lane_update_valid;
+  logic [LANES-1:0]               lane_update_skip;
   logic [LANES-1:0][PIPE_W-1:0]   lane_update_pipe;
   logic [LANES-1:0][SLOT_W-1:0]   lane_update_slot;
   logic [LANES-1:0][MARKER_W-1:0] lane_update_marker;
@@ -142,7 +149,7 @@ module oqa_slice
       localparam int PIPE = lane + member * LANES;
 
       assign request[member] = head_valid[PIPE] && !head_hold[PIPE];
-      assign entry[member]   = {PIPE_W'(PIPE), head_marker[PIPE], head_slot[PIPE], head_count[PIPE]};
+      assign entry[member]   = {head_skip[PIPE], PIPE_W'(PIPE), head_marker[PIPE], head_slot[PIPE], head_count[PIPE]};
       assign head_pop[PIPE]  = grant[member];
     end
 
@@ -172,6 +179,7 @@ module oqa_slice
       .in_slot       (chosen[TALLY_W +: SLOT_W]),
       .in_marker     (chosen[TALLY_W + SLOT_W +: MARKER_W]),
       .in_pipe       (chosen[TALLY_W + SLOT_W + MARKER_W +: PIPE_W]),
+      .in_skip       (chosen[ENTRY_W-1]),
       .in_accept     (accept),
       .close_start   (close_start),
       .close_slot    (close_slot),
@@ -180,6 +188,7 @@ module oqa_slice
       .stage_pipe    (stage_pipe[lane]),
       .stage_slot    (stage_slot[lane]),
       .update_valid  (lane_update_valid[lane]),
+      .update_skip   (lane_update_skip[lane]),
       .update_pipe   (lane_update_pipe[lane]),
       .update_slot   (lane_update_slot[lane]),
       .update_marker (lane_update_marker[lane]),
@@ -192,6 +201,7 @@ module oqa_slice
   // ==========================================================================
 
   logic [PIPES_PER_SLICE-1:0]                      update_valid;
+  logic [PIPES_PER_SLICE-1:0]                      update_skip;
   logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]          update_slot;
   logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0]        update_marker;
   logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]          written_slot;
@@ -201,6 +211,7 @@ module oqa_slice
     localparam int LANE = pipe % LANES;
 
     assign update_valid[pipe]  = lane_update_valid[LANE] && (lane_update_pipe[LANE] == PIPE_W'(pipe));
+    assign update_skip[pipe]   = lane_update_skip[LANE];
     assign update_slot[pipe]   = lane_update_slot[LANE];
     assign update_marker[pipe] = lane_update_marker[LANE];
     assign written_slot[pipe]  = lane_written_slot[LANE];
@@ -210,6 +221,7 @@ module oqa_slice
     .clk               (clk),
     .logic_reset       (logic_reset),
     .update_valid      (update_valid),
+    .update_skip       (update_skip),
     .update_slot       (update_slot),
     .update_marker     (update_marker),
     .ended             (ended),

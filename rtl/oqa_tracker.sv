@@ -11,6 +11,7 @@ module oqa_tracker
 
   // updates at the bank write, one per pipe
   input  logic [PIPES_PER_SLICE-1:0]               update_valid,
+  input  logic [PIPES_PER_SLICE-1:0]               update_skip,
   input  logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]   update_slot,
   input  logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0] update_marker,
 
@@ -32,8 +33,10 @@ module oqa_tracker
 );
 
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] open;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] begin_set;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] end_set;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead_set;
   logic [SLOTS-1:0]                      close_clear;
 
   assign close_clear = close_read ? (SLOTS'(1) << close_read_slot) : '0;
@@ -42,26 +45,37 @@ module oqa_tracker
   // Open and ended bits per pipe
   // ==========================================================================
 
-  // A report with both markers counts as a begin followed by an end.
+  // A report with both markers counts as a begin followed by an end. A
+  // skipped run ends in the ahead bit while the pipe's previous end is still
+  // recorded, else in the ended bit like any end.
   for (genvar pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin : g_pipe
     logic             begin_marker;
     logic             end_marker;
+    logic             skip_end;
     logic             was_open;
     logic             was_ended;
+    logic             was_ahead;
     logic [SLOTS-1:0] slot_select;
 
     assign begin_marker = update_valid[pipe] && update_marker[pipe][MARK_BEGIN];
     assign end_marker   = update_valid[pipe] && update_marker[pipe][MARK_END];
     assign was_open     = open[pipe][update_slot[pipe]];
     assign was_ended    = ended[pipe][update_slot[pipe]];
+    assign was_ahead    = ahead[pipe][update_slot[pipe]];
     assign slot_select  = SLOTS'(1) << update_slot[pipe];
+    assign skip_end     = end_marker && update_skip[pipe];
 
-    assign double_begin[pipe]      = begin_marker && was_open;
+    // An end of a skipped run that finds the ahead bit set is lost, and is
+    // flagged as a double end.
+    assign double_begin[pipe]      = begin_marker && (was_open || update_skip[pipe]);
     assign end_without_begin[pipe] = end_marker && !begin_marker && !was_open;
-    assign double_end[pipe]        = end_marker && was_ended;
+    assign double_end[pipe]        = end_marker && was_ended && (!update_skip[pipe] || was_ahead);
 
+    // The ended row masks the decoded slot bit by bit, which keeps the slot
+    // select of the ended bit off the row fill.
     assign begin_set[pipe] = begin_marker ? slot_select : '0;
-    assign end_set[pipe]   = end_marker ? slot_select : '0;
+    assign end_set[pipe]   = (end_marker ? slot_select : '0) & ~(skip_end ? ended[pipe] : '0);
+    assign ahead_set[pipe] = (skip_end ? slot_select : '0) & ended[pipe];
 
     always_ff @(posedge clk) begin
       if (logic_reset) begin
@@ -71,13 +85,16 @@ module oqa_tracker
       end
     end
 
-    // The close read clears the row, also against an end marker at the same
-    // edge, which can only be a double end.
+    // The close read loads the row from the ahead bits, including one set at
+    // the same edge. A plain end marker at that edge can only be a double
+    // end, and is dropped.
     always_ff @(posedge clk) begin
       if (logic_reset) begin
         ended[pipe] <= '0;
+        ahead[pipe] <= '0;
       end else begin
-        ended[pipe] <= (ended[pipe] | end_set[pipe]) & ~close_clear;
+        ended[pipe] <= ((ended[pipe] | end_set[pipe]) & ~close_clear) | ((ahead[pipe] | ahead_set[pipe]) & close_clear);
+        ahead[pipe] <= (ahead[pipe] | ahead_set[pipe]) & ~close_clear;
       end
     end
   end
