@@ -10,7 +10,9 @@ OPENROAD  ?= /usr/local/bin/openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 PNR_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_MAKE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
+# The stages of one level run one at a time, even under make -j, because
+# ORFS's steps share their results folder.
+PNR_MAKE   = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
 
 pnr_results = $(PNR_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
 pnr_config  = $(PNR_ROOT)/flow/$(1)/config.mk
@@ -148,3 +150,51 @@ $(foreach stage,cts route finish,\
 $(foreach level,$(PNR_LEVELS),\
 	$(eval .PHONY: pnr-$(level)-grt)\
 	$(eval pnr-$(level)-grt: ; $$(call pnr_level,$(level)) grt))
+
+# ------------------------------------------------------------------------------
+# Flat timing of every level, one corner a session
+# ------------------------------------------------------------------------------
+# Reads each level's 6_final netlist and SPEF under FLAT_BUILD. The log keeps
+# the timer's messages and the FLAT lines are shown.
+FLAT_BUILD   ?= $(PNR_ROOT)/build
+FLAT_REPORTS ?= $(PNR_ROOT)/build/flat
+FLAT_THREADS  = 4
+
+.PHONY: flat-timing-slow flat-timing-fast
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	mkdir -p $(FLAT_REPORTS)
+	status=0; \
+	FLAT_CORNER=$* FLAT_BUILD=$(abspath $(FLAT_BUILD)) FLAT_REPORTS=$(abspath $(FLAT_REPORTS)) \
+	  FLAT_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) $(PNR_ROOT)/scripts/flat_timing.tcl \
+	  > $(FLAT_REPORTS)/flat_timing_$*.log 2>&1 || status=$$?; \
+	grep '^FLAT' $(FLAT_REPORTS)/flat_timing_$*.log || true; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hold buffer area and SLVT share of each level
+# ------------------------------------------------------------------------------
+# CELLS_LAYOUT may name a DEF in place of the final database, which then reads
+# the kit's and the partitions' LEF views.
+CELLS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+             $(call pnr_results,oqa_slice)/oqa_slice.lef $(call pnr_results,oqa_merge)/oqa_merge.lef
+
+define cells_rule
+.PHONY: check-cells-$(1)
+check-cells-$(1):
+	CHECK_CELLS_LEVEL=$(1) CHECK_CELLS_LAYOUT=$$(abspath $$(or $$(CELLS_LAYOUT),$(call pnr_results,$(1))/6_final.odb)) \
+	  CHECK_CELLS_LEFS="$$(CELLS_LEFS)" \
+	  $$(LAYPNR) -exit -no_init -threads 4 $$(PNR_ROOT)/scripts/check_cells.tcl
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call cells_rule,$(level))))
+
+.PHONY: check-cells
+check-cells:
+	status=0; \
+	for level in $(PNR_LEVELS); do \
+	  $(MAKE) --no-print-directory check-cells-$$level || status=1; \
+	done; \
+	exit $$status
