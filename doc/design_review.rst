@@ -4,8 +4,9 @@ Botein-OQA Design Review
 
 The architecture was reviewed before design work, from the requirements and
 the architecture plan alone, by working concrete cases through it and
-recomputing its budgets. Findings R1 to R14 come from that review, and S1 to
-S6 from a second reading of the plan in which nothing was run. Each fix stands
+recomputing its budgets. Findings R1 to R14 come from that review, S1 to S6
+from a second reading of the plan in which nothing was run, and M1 to M3 from
+the protocol models of the Protocol models document, section 5. Each fix stands
 in the Specification or the Interface specification. The first review found
 the count widths, the SRAM count, the 21-cycle latency chain, the one-cycle
 forwards, the insertion delay budget, the pin counts and the scan chains
@@ -219,4 +220,34 @@ section 12.2.
      - Result addresses are 8-byte aligned, axi_awaddr[2:0] is always 0, and
        an unaligned BEGIN is flagged (error kind 1).
      - bench run directed
+     - planned
+   * - M1
+     - Two pipes that began each other's unclosed slots crosswise waited at
+       their skid-buffer outputs for ends that sat behind the other's begin,
+       so both pipes stopped and the block hung.
+     - high
+     - A begin waits only while its slot is close-pending or its own end is in
+       the lane. A begin that finds its ended bit set starts a skipped run,
+       flagged as a double begin, whose end is kept in an ahead bit and loaded
+       into the next use's row at the close.
+     - both protocol models, bench run directed (crossed-reuse counterexample)
+     - planned
+   * - M2
+     - A pipe two uses ahead of its slice's close sends a second early end
+       that the one ahead bit cannot hold, and a later use mixes with the
+       pipe's following use or waits for an end that never comes.
+     - medium
+     - None yet. The second early end is dropped and flagged as a double end,
+       and the Specification states the limit. A deeper count, excluding the
+       pipe from the slot until rst_n, or a GPU requirement is still open.
+     - slot protocol model variant, bench run directed (flag only)
+     - open
+   * - M3
+     - Read literally, the failed-slot rule dropped the partials that the use
+       in flight still needed, so that use never completed and its BEGIN
+       blocked the queue.
+     - medium
+     - A failing state that still admits partials whose slice bit is clear,
+       and a failed state entered at that use's readout.
+     - slot protocol model, bench run reuse
      - planned

@@ -32,11 +32,13 @@ proc fail_now { message } {
 # Targets
 # ------------------------------------------------------------------------------
 # Utilization windows hold the outline's target with room for the buffers that
-# placement adds. Every port must match one side rule of its level.
+# placement adds. Every port must match one side rule of its level. The slice
+# stands at 55%, not the plan's 70%, because every net between the tracker and
+# the lanes crosses the bank row and needs the height (see the run records).
 set targets {
   oqa_slice {
-    utilization_setting 70
-    utilization_window  {65 76}
+    utilization_setting 55
+    utilization_window  {50 61}
     max_layer           M5
     chains              {0:clk 1:clk 2:clk 3:clk}
     sides {

@@ -41,3 +41,16 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid"]
+reason = "every write uses one ID, so responses return in order and the response ID carries nothing to check"

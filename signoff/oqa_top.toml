@@ -44,3 +44,39 @@ name = "oqa_merge"
 lef  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge.lef"
 gds  = "build/oqa_merge/flow/results/asap7/oqa_merge/base/6_final.gds"
 lib  = { slow = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_slow.lib", fast = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_fast.lib", typical = "build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge_typical.lib" }
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset pin is released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets directly in the shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_armed"]
+reason = "four-phase request and acknowledge of the APB bridge, and the core side's armed state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_write_data", "u_apb_bridge.read_data_held"]
+reason = "access words held stable while the request or acknowledge that enables their capture passes its synchronizer"
+
+# Scan, added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid"]
+reason = "every write uses one ID, so responses return in order and the response ID carries nothing to check"

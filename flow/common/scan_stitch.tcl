@@ -198,6 +198,11 @@ dict for {clock indexes} $chains_by_clock {
           odb::dbInst_destroy $tie
         }
         odb::dbNet_destroy $old_out_net
+      } else {
+        # Synthesis may share the tie net with other constant pins. It keeps
+        # them but loses the port's name, which a netlist would read as the
+        # port itself, a second driver of it.
+        $old_out_net rename "scan_out_${index}_constant"
       }
     }
 

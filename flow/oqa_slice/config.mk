@@ -17,14 +17,13 @@ export ADDITIONAL_LIBS = $(REGFILE_LIB)
 # Floorplan
 # ------------------------------------------------------------------------------
 # Each channel between two facing banks holds both lanes' S2 and S3 logic and
-# the banks' pins, and every net between the rows above and below the banks
-# passes through one. At 70% and a height of 0.72 of the width the channels
-# were 14.8 um wide, and global routing found 1,152 nets for 910 tracks at the
-# mouth of the channel between banks 4 and 5 (139% of capacity). At 64% and
-# 0.56 they are about 20 um wide and global routing leaves no gcell edge short
-# of tracks. 0.64 was tried and overflowed at the same mouth again.
-export OUTLINE_UTILIZATION  = 64
-export OUTLINE_ASPECT_RATIO = 0.56
+# the banks' pins, and every net between the tracker and the lanes crosses the
+# bank row. At 70% and 0.72 the channel between banks 4 and 5 needed 1,152
+# nets for 910 tracks; at 64% and 0.56 it routed until the skip and ahead bits
+# came in, when 3,564 nets had to cross the middle of the row over 2,989
+# tracks. At 55% and 0.72 the die is 24% taller and no gcell edge is short.
+export OUTLINE_UTILIZATION  = 55
+export OUTLINE_ASPECT_RATIO = 0.72
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -16,6 +16,8 @@ export ADDITIONAL_LEFS = $(call partition_results,oqa_slice)/oqa_slice.lef \
                          $(call partition_results,oqa_merge)/oqa_merge.lef
 export ADDITIONAL_LIBS = $(call partition_results,oqa_slice)/oqa_slice_slow.lib \
                          $(call partition_results,oqa_merge)/oqa_merge_slow.lib
+export ADDITIONAL_GDS  = $(call partition_results,oqa_slice)/6_final.gds \
+                         $(call partition_results,oqa_merge)/6_final.gds
 SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 FAST_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_fast.lib \
                   $(call partition_results,oqa_merge)/oqa_merge_fast.lib
