@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/oqa_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -46,9 +46,9 @@ package oqa_ref_model_pkg;
     // lanes and marker tracker, per slice
     bit [47:0]   partial   [SLICES][PIPES_PER_SLICE][SLOTS];
     bit          ended     [SLICES][PIPES_PER_SLICE][SLOTS];
+    bit          ahead     [SLICES][PIPES_PER_SLICE][SLOTS];
+    bit          skip      [SLICES][PIPES_PER_SLICE][SLOTS];
     bit          open_use  [SLICES][PIPES_PER_SLICE][SLOTS];
-    report_t     held      [PIPES][$];
-    bit [SLICES-1:0] rescan;
 
     // merge
     bit [SLICES-1:0] slice_mask   [SLOTS];
@@ -98,10 +98,10 @@ package oqa_ref_model_pkg;
       foreach (partial[s, l, t]) begin
         partial[s][l][t]  = '0;
         ended[s][l][t]    = 1'b0;
+        ahead[s][l][t]    = 1'b0;
+        skip[s][l][t]     = 1'b0;
         open_use[s][l][t] = 1'b0;
       end
-      foreach (held[p]) held[p].delete();
-      rescan = '0;
       for (int t = 0; t < SLOTS; t++) begin
         slice_mask[t]   = '0;
         early[t]        = '0;
@@ -144,67 +144,57 @@ package oqa_ref_model_pkg;
     // Pipe reports
     // ========================================================================
 
-    // A report with a begin marker waits at its pipe while that pipe's end
-    // marker for the slot has not yet been taken by a close. The wait keeps
-    // every later report of the pipe behind it.
-    function bit waits(report_t r);
-      return r.marker[MARK_BEGIN] && ended[r.pipe / PIPES_PER_SLICE][r.pipe % PIPES_PER_SLICE][r.slot];
-    endfunction
-
+    // The model closes a slot as soon as its row is full, so a begin that the
+    // design holds for its own end or for the close meets the same row here.
+    // A begin that meets another pipe's end still in its lane can go either
+    // way in the design, and the tests keep the two apart in time.
     function void pipe_report(int pipe, int slot, bit [63:0] mask, bit [1:0] marker);
       report_t r;
       r.pipe   = pipe;
       r.slot   = slot;
       r.mask   = mask;
       r.marker = marker;
-      held[pipe].push_back(r);
-      drain_pipe(pipe);
-      while (rescan != '0) begin
-        for (int s = 0; s < SLICES; s++) begin
-          if (rescan[s]) begin
-            rescan[s] = 1'b0;
-            for (int l = 0; l < PIPES_PER_SLICE; l++) drain_pipe(s * PIPES_PER_SLICE + l);
-          end
-        end
-      end
-    endfunction
-
-    function void drain_pipe(int pipe);
-      while (held[pipe].size() > 0 && !waits(held[pipe][0])) begin
-        accumulate(held[pipe].pop_front());
-      end
-    endfunction
-
-    function int waiting_reports();
-      int n = 0;
-      foreach (held[p]) n += held[p].size();
-      return n;
+      accumulate(r);
     endfunction
 
     function void accumulate(report_t r);
       int slice = r.pipe / PIPES_PER_SLICE;
       int local_pipe = r.pipe % PIPES_PER_SLICE;
       int lane = local_pipe % lanes;
+      bit skipped;
       bit row_full;
 
       reports++;
-      partial[slice][lane][r.slot] = partial[slice][lane][r.slot] + 48'($countones(r.mask));
+
+      // early reuse: a begin that finds the pipe's end still recorded
+      skipped = skip[slice][local_pipe][r.slot] || (r.marker[MARK_BEGIN] && ended[slice][local_pipe][r.slot]);
+      if (!skipped) partial[slice][lane][r.slot] = partial[slice][lane][r.slot] + 48'($countones(r.mask));
 
       // begin is taken ahead of end when both are set
       if (r.marker[MARK_BEGIN]) begin
-        if (open_use[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_BEGIN, r.slot, r.pipe);
+        if (open_use[slice][local_pipe][r.slot] || skipped) flag(ERR_DOUBLE_BEGIN, r.slot, r.pipe);
         open_use[slice][local_pipe][r.slot] = 1'b1;
+        skip[slice][local_pipe][r.slot]     = skipped;
       end
 
       if (r.marker[MARK_END]) begin
         if (!open_use[slice][local_pipe][r.slot]) flag(ERR_END_NO_BEGIN, r.slot, r.pipe);
-        if (ended[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_END, r.slot, r.pipe);
-        ended[slice][local_pipe][r.slot]    = 1'b1;
         open_use[slice][local_pipe][r.slot] = 1'b0;
+        skip[slice][local_pipe][r.slot]     = 1'b0;
 
-        row_full = 1'b1;
-        for (int l = 0; l < PIPES_PER_SLICE; l++) row_full &= ended[slice][l][r.slot];
-        if (row_full) close(slice, r.slot);
+        // A skipped run's end is kept for the next use while the previous
+        // use is open. A second one, from a pipe two uses ahead, is lost.
+        if (skipped && ended[slice][local_pipe][r.slot]) begin
+          if (ahead[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_END, r.slot, r.pipe);
+          ahead[slice][local_pipe][r.slot] = 1'b1;
+        end else begin
+          if (ended[slice][local_pipe][r.slot]) flag(ERR_DOUBLE_END, r.slot, r.pipe);
+          ended[slice][local_pipe][r.slot] = 1'b1;
+
+          row_full = 1'b1;
+          for (int l = 0; l < PIPES_PER_SLICE; l++) row_full &= ended[slice][l][r.slot];
+          if (row_full) close(slice, r.slot);
+        end
       end
     endfunction
 
@@ -218,9 +208,11 @@ package oqa_ref_model_pkg;
         total += 51'(partial[slice][l][slot]);
         partial[slice][l][slot] = '0;
       end
-      for (int l = 0; l < PIPES_PER_SLICE; l++) ended[slice][l][slot] = 1'b0;
+      for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+        ended[slice][l][slot] = ahead[slice][l][slot];
+        ahead[slice][l][slot] = 1'b0;
+      end
       closes[slice]++;
-      rescan[slice] = 1'b1;
       merge_partial(slice, slot, total);
     endfunction
 
@@ -382,8 +374,8 @@ package oqa_ref_model_pkg;
 
     function string describe();
       string text;
-      text = $sformatf("model: %0d slots in flight, %0d commands in the path, %0d writes due, %0d reports held",
-                       order.size(), path.size(), expect_aw.size(), waiting_reports());
+      text = $sformatf("model: %0d slots in flight, %0d commands in the path, %0d writes due",
+                       order.size(), path.size(), expect_aw.size());
       if (order.size() > 0)
         text = {text, $sformatf(", head slot %0d mask %b early %b failed %b", order[0].slot, slice_mask[order[0].slot],
                                 early[order[0].slot], failed[order[0].slot])};

@@ -36,6 +36,7 @@ module oqa_tracker
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] begin_set;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] end_set;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] close_open;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead_set;
   logic [SLOTS-1:0]                      close_clear;
 
@@ -77,11 +78,14 @@ module oqa_tracker
     assign end_set[pipe]   = (end_marker ? slot_select : '0) & ~(skip_end ? ended[pipe] : '0);
     assign ahead_set[pipe] = (skip_end ? slot_select : '0) & ended[pipe];
 
+    // Every end closes the pipe's use, a skipped run's end too.
+    assign close_open[pipe] = end_marker ? slot_select : '0;
+
     always_ff @(posedge clk) begin
       if (logic_reset) begin
         open[pipe] <= '0;
       end else begin
-        open[pipe] <= (open[pipe] | begin_set[pipe]) & ~end_set[pipe];
+        open[pipe] <= (open[pipe] | begin_set[pipe]) & ~close_open[pipe];
       end
     end
 

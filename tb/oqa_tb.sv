@@ -1467,9 +1467,15 @@ module oqa_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_markers();
-    int slot;
+    int        slot;
+    int        skipped;
+    int        next_use;
+    bit [63:0] mask;
 
-    // R6: end then begin on one pipe at gaps 0 to 3, the rest of its slice late
+    // R6: end then begin on one pipe at gaps 0 to 3, the rest of its slice
+    // late. The begin is held only while its own end is in the lane, then
+    // finds that end recorded and starts a skipped run. Use 1 keeps the
+    // counts of the open use, use 2 closes without pipe 0, use 3 is normal.
     for (int gap = 0; gap < 4; gap++) begin
       slot = 20 + gap;
       traffic.push_begin(slot);
@@ -1478,36 +1484,92 @@ module oqa_tb;
         else traffic.push_use(p, slot, 3);
       end
       traffic.push_report(0, slot, 2'b10, traffic.random_mask());
-      traffic.push_report(0, slot, 2'b01, traffic.random_mask(), gap);
-      traffic.push_report(0, slot, 2'b00, traffic.random_mask());
-      traffic.push_report(0, slot, 2'b10, traffic.random_mask());
+      skipped = 0;
+      for (int i = 0; i < 3; i++) begin
+        mask = traffic.random_mask() | 64'h1;
+        skipped += $countones(mask);
+        traffic.push_report(0, slot, (i == 0) ? 2'b01 : (i == 2) ? 2'b10 : 2'b00, mask, (i == 0) ? gap : 0);
+      end
       wait_cycles(40);
+      expect_flag(ERR_DOUBLE_BEGIN, slot, 0);
+      if (written_count[slot] != 0) fail($sformatf("R6 gap %0d: slot %0d closed without the ends of pipes 1 to 7", gap, slot));
+      check_error_registers(8'hE0);
+      clear_errors();
       for (int l = 1; l < PIPES_PER_SLICE; l++) traffic.push_report(l, slot, 2'b10, traffic.random_mask());
       wait_quiet();
-      if (written_count[slot] != 1) fail($sformatf("R6 gap %0d: use 1 of slot %0d not written", gap, slot));
+      expect_written(slot, 64'(traffic.pushed_total(slot) - skipped), 1);
+
+      for (int t = 0; t < SLICES; t++) traffic.pushed_count[slot][t] = 0;
       traffic.push_begin(slot);
       for (int p = 1; p < PIPES; p++) traffic.push_use(p, slot, 2);
       wait_quiet();
-      if (written_count[slot] != 2) fail($sformatf("R6 gap %0d: use 2 of slot %0d not written", gap, slot));
+      expect_written(slot, 64'(traffic.pushed_total(slot)), 2);
+      expect_no_flags();
+      check_error_registers(8'hE0);
+
+      for (int t = 0; t < SLICES; t++) traffic.pushed_count[slot][t] = 0;
+      traffic.push_query(slot, 2);
+      wait_quiet();
+      expect_written(slot, 64'(traffic.pushed_total(slot)), 3);
+      expect_no_flags();
+      check_registers();
+      clear_errors();
     end
-    expect_no_flags();
-    check_registers();
 
     // S3: pipe 0 ends slot 5 and begins its next use before pipe 4, which
-    // shares lane 0 with it at four lanes, has ended
+    // shares lane 0 with it at four lanes, has ended. That use is skipped.
     traffic.push_begin(5);
     for (int p = 0; p < PIPES; p++) traffic.push_use(p, 5, 2, 0, 1'b1, p != 4);
     traffic.push_use(0, 5, 2);
     wait_cycles(50);
+    expect_flag(ERR_DOUBLE_BEGIN, 5, 0);
     traffic.push_report(4, 5, 2'b10, traffic.random_mask());
     wait_quiet();
     if (written_count[5] != 1) fail("S3: slot 5 never closed");
+    check_registers();
+    clear_errors();
     traffic.push_begin(5);
     for (int p = 1; p < PIPES; p++) traffic.push_use(p, 5, 2);
     wait_quiet();
     if (written_count[5] != 2) fail("S3: second use of slot 5 not written");
     expect_no_flags();
     check_registers();
+
+    // Pipe 0 fills the row of slot 24 + gap behind three rows of its own
+    // that keep the close engine busy, and begins the slot again at once.
+    // The begin is held for its end in the lane and then for the close, so
+    // its use is counted in full as the next one.
+    for (int gap = 0; gap < 4; gap++) begin
+      slot = 24 + gap;
+      traffic.push_begin(slot);
+      for (int t = 0; t < 3; t++) traffic.push_begin(40 + 3 * gap + t);
+      for (int p = 0; p < PIPES; p++) begin
+        traffic.push_use(p, slot, 2, 0, 1'b1, p != 0);
+        for (int t = 0; t < 3; t++) traffic.push_use(p, 40 + 3 * gap + t, 1, 0, 1'b1, p != 0);
+      end
+      wait_pipes();
+      wait_cycles(30);
+      for (int t = 0; t < 3; t++) traffic.push_report(0, 40 + 3 * gap + t, 2'b10, traffic.random_mask());
+      traffic.push_report(0, slot, 2'b10, traffic.random_mask());
+      next_use = 0;
+      for (int i = 0; i < 3; i++) begin
+        mask = traffic.random_mask() | 64'h1;
+        next_use += $countones(mask);
+        traffic.push_report(0, slot, (i == 0) ? 2'b01 : (i == 2) ? 2'b10 : 2'b00, mask, (i == 0) ? gap : 0);
+      end
+      wait_quiet();
+      expect_written(slot, 64'(traffic.pushed_total(slot) - next_use), 1);
+      for (int t = 0; t < 3; t++) expect_written(40 + 3 * gap + t, 64'(traffic.pushed_total(40 + 3 * gap + t)), 1);
+      expect_no_flags();
+
+      for (int t = 0; t < SLICES; t++) traffic.pushed_count[slot][t] = 0;
+      traffic.push_begin(slot);
+      for (int p = 1; p < PIPES; p++) traffic.push_use(p, slot, 2);
+      wait_quiet();
+      expect_written(slot, 64'(traffic.pushed_total(slot) + next_use), 2);
+      expect_no_flags();
+      check_registers();
+    end
 
     // double begin on pipe 9
     traffic.push_begin(30);
