@@ -21,7 +21,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 1.800 -pitch 3.84 -offset 0.96
+# Each level sets its strap pitch (PDN_STRAP_PITCH). The drop in the M1 and
+# M2 rails grows with the square of the pitch, because both the current that a
+# rail collects and its length to the nearest strap grow with it. VDD and VSS
+# straps alternate at half the pitch.
+set strap_pitch $::env(PDN_STRAP_PITCH)
+set strap_spacing [expr { $strap_pitch / 2.0 - 0.120 }]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing $strap_spacing -pitch $strap_pitch -offset 0.96
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

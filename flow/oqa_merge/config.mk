@@ -27,6 +27,11 @@ export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
 
+# Power straps
+# At 3.84 um the merge read 0.38% of drop on VDD and 0.56% on VSS against the
+# 0.3% share (sign-off run of 12:45), so its straps stand at 2.40 um.
+export PDN_STRAP_PITCH     = 2.40
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
