@@ -223,3 +223,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Padding buffers need their supplies.
+global_connect

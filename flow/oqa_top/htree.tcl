@@ -305,3 +305,6 @@ foreach tap $taps {
   utl::info FLW 867 [format "H-tree: tap %-14s at %7.2f %7.2f, %4d loads." \
     [lindex $tap 0] {*}[lindex $tap 1] [llength [lindex $tap 2]]]
 }
+
+# The tree's buffers need their supplies.
+global_connect
