@@ -118,13 +118,28 @@ check-early:
 # Sign-off
 # ============================================================================
 
-# Every level is judged, partitions first, even where an earlier one fails.
-.PHONY: signoff
+# Every level is judged, partitions first, even where an earlier one fails,
+# and then the project's own scripts measure what the command does not.
+.PHONY: signoff targets
 signoff: layout
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
+	$(MAKE) targets || status=1; \
+	exit $$status
+
+targets:
+	status=0; \
+	for level in $(PARTITIONS); do \
+	  $(MAKE) pnr-$$level-latency-finish || status=1; \
+	done; \
+	$(MAKE) pnr-oqa_top-taps-finish || status=1; \
+	$(MAKE) flat-timing-slow || status=1; \
+	$(MAKE) flat-timing-fast || status=1; \
+	$(MAKE) check-cells || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	tests/check_selftest.sh || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -54,6 +54,7 @@ for level in oqa_top oqa_slice oqa_merge; do
 done
 
 step test make test
+step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # ----------------------------------------------------------------------------
 # Layout at full size: partitions side by side, then the top
