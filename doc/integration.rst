@@ -86,35 +86,34 @@ The views to be handed over for every level (``oqa_top``, ``oqa_slice`` and
 =======  ====================================  ==================================
 View     Content                               State
 =======  ====================================  ==================================
-GDS      layout of each level, the top merged  not built
-         with its partitions and macros
-LEF      abstract of each level                placement abstracts of the slice
-                                               and the merge (place-7)
-Liberty  timing model of each level, one file  placement abstracts of the slice
-         per corner                            and the merge at the slow, fast
-                                               and typical corners (place-7)
-netlist  Verilog netlist of each level         placed netlists (place-7), no
-                                               routed netlist
-SPEF     extracted parasitics of each level,   not built
-         one file per corner
+GDS      layout of each level, the top merged  slice and merge from their final
+         with its partitions and macros        stage (route-2); the top's final
+                                               stage does not finish yet
+LEF      abstract of each level                routed abstracts of the slice and
+                                               the merge (route-2)
+Liberty  timing model of each level, one file  routed slice and merge at the
+         per corner                            slow, fast and typical corners,
+                                               one corner a session (route-2)
+netlist  Verilog netlist of each level         final netlists of the slice and
+                                               merge, routed netlist of the top
+SPEF     extracted parasitics of each level    slice and merge (route-2); the
+                                               top's is not written yet
 SDC      constraints of each level, func and   in the repository, one file per
          shift modes                           level with the mode selected
 =======  ====================================  ==================================
 
-The placement abstracts carry no clock tree, so the top can be placed against
-them but its taps cannot be balanced with them. Routed abstracts of the
-partitions come after their routing. The H-tree script and the flat timing
-reports at both corners go with the views. Flat timing across the three
-levels, with each level's netlist and SPEF, is the reference for the block's
-timing, because the Liberty view of the top treats its partitions as given.
+``make views`` gathers these under ``build/views``. The H-tree script and the
+flat timing reports at both corners go with the views. Flat timing across the
+three levels, with each level's netlist and SPEF, is the reference for the
+block's timing, because the Liberty view of the top treats its partitions as
+given.
 
 7  Status
 =========
 
-The block is not signed off. No level has passed sign-off, and no level has
-a recorded run past placement. The outlines, pins and chain lengths in the
-Specification are those of placement run place-7, and its slack figures are
-estimates with estimated parasitics and ideal clocks. Hold is not yet
-repaired. The H-tree tap spread has been measured only with stand-in
-clock-tree views of the partitions, and the insertion delay, skew, boundary
-hold and static IR drop targets have not been measured.
+The block is not signed off. The slice and the merge are routed with no
+router violation and meet setup and hold at SS and FF in the func mode, as the
+stage check of run route-2 reads them with the final SPEF. The top
+is routed with 10 router violations, and its final stage stops on the three
+shorts among them, so no top SPEF or GDS exists yet. The open items, each with
+its figure, stand in the project's pending list.

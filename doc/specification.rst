@@ -421,29 +421,32 @@ Every level's outline is sized from its own scan netlist, cells and macros
 together, at a set utilization and aspect ratio (height over width). The core
 keeps a margin of 2.16 um to the die edge. Heights step by 2.16 um, which holds
 whole rows and M4 tracks, and widths by 0.432 um, which holds whole sites and
-M5 tracks. The outlines of placement run place-7 (see the run table) are
+M5 tracks. The outlines of the routed run route-2 (see the run table) are
 derived below.
 
 =========  =====================  ======  ======  =================  =================  ======
 Level      Cells and macros       Target  Aspect  Core (um)          Die (um)           Filled
            (um2)
 =========  =====================  ======  ======  =================  =================  ======
-oqa_slice  4,960.6 + 2,247.2      70%     0.72    121.824 x 86.400   126.144 x 90.720   68.5%
-oqa_merge  2,707.4 + 642.0        70%     2.0     47.520 x 99.360    51.840 x 103.680   70.9%
-oqa_top    560.8 + 51,149.9       62%     0.667   355.104 x 235.440  359.424 x 239.760  61.9%
+oqa_slice  6,494.3 + 2,247.2      55%     0.72    148.608 x 105.840  152.928 x 110.160  55.6%
+oqa_merge  2,713.9 + 642.0        70%     2.0     47.520 x 99.360    51.840 x 103.680   71.1%
+oqa_top    560.8 + 72,761.0       62%     0.667   423.360 x 280.800  427.680 x 285.120  61.7%
 =========  =====================  ======  ======  =================  =================  ======
 
-The slice's 7,207.8 um2 at 70% ask for 10,297 um2 of core, which rounds to
-121.824 x 86.400 um. Its height of 0.72 of the width is set by the bank row
-(section 7.3). The merge's 3,349.4 um2 at 70% ask for 4,785 um2, and its
+The slice's 8,741.5 um2 at 55% ask for 15,894 um2 of core, which rounds to
+148.608 x 105.840 um. It stands at 55% rather than the plan's 70%, because
+every net between the tracker and the lanes crosses the bank row, and at 64%
+global routing needed 3,564 nets across the middle of the row over 2,989
+tracks (run record 005). Its height of 0.72 of the width keeps the channels of
+section 7.3 wide. The merge's 3,355.9 um2 at 70% ask for 4,794 um2, and its
 aspect of 2.0 gives a column that spans the band. At the top the partitions
-count at their full outline, 4 x 11,443.8 + 5,374.8 = 51,149.9 um2, beside
-560.8 um2 of the top's own cells. At 62% the die is 359.424 x 239.760 um, a
-ratio of 1.4991, and the core is filled to 61.9%.
+count at their full outline, 4 x 16,846.5 + 5,374.8 = 72,761.0 um2, beside
+560.8 um2 of the top's own cells. At 62% the die is 427.680 x 285.120 um, a
+ratio of 1.5000, and the core is filled to 61.7% (61.9% after placement).
 
-At place-7 the worst setup slack at SS is +5.0 ps in the slice, +35.9 ps in
-the merge and +21.6 ps at the top. These are estimates from placement, with
-estimated parasitics and ideal clocks.
+After routing, the worst setup slack at SS is +1.2 ps in the slice and
++20.4 ps in the merge, read with the final SPEF. The top's figure is an
+estimate from its routed database, -37.6 ps on port paths.
 
 7.2  Top level
 --------------
@@ -471,13 +474,13 @@ the south edge, so that every slice has its pipe pins on a die edge and its
 clock and link pins on the band. The partitions lie 2.16 um apart. These
 channels carry no rows, only the top's routing on M6 and M7, and are well
 inside the limit of 12 um. The sizes that follow from the outlines are given
-below (place-7).
+below (route-2).
 
 =====================  =========  ===============================================
 Area                   Size (um)  Derivation
 =====================  =========  ===============================================
-band                   54.00      235.440 - 2 x 90.720, between the slice rows
-west column            46.66      355.104 - 51.840 - 2 x 126.144 - 2 x 2.16
+band                   60.48      280.800 - 2 x 110.160, between the slice rows
+west column            61.34      423.360 - 51.840 - 2 x 152.928 - 2 x 2.16
 channels               2.16       between neighbouring partitions
 =====================  =========  ===============================================
 

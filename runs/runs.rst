@@ -13,7 +13,9 @@ ideal clocks, as the stage check after placement reports it. Hold is the worst
 of the slow and fast corners. Overflow is the count of global-route gcell
 edges short of tracks, where the congestion report was read. DRC counts start
 with detailed routing, which no run has reached yet. Area is the cell area of
-the placed level. The record of each run is named in the last column.
+the placed level. Later runs are read at their last stage: routed runs with
+the final SPEF where it exists, and the top with global-route estimates. The
+record of each run is named in the last column.
 
 =======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 Run      Level      Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Record
@@ -36,6 +38,16 @@ place-6  oqa_top    placement  -73.9     n/r        +1.2       n/r       n/r    
 place-7  oqa_slice  placement  +5.0      0          -12.0      56        n/r    7,477        003_scan_out_paths
 place-7  oqa_merge  placement  +35.9     0          -9.5       0         n/r    3,492        003_scan_out_paths
 place-7  oqa_top    placement  +21.6     0          -2.7       0         n/r    51,939       003_scan_out_paths
+route-1  oqa_slice  final      +4.5      0          +9.8       0         0      7,789        004_partition_routing
+route-1  oqa_merge  final      +16.7     0          +10.8      0         0      3,561        004_partition_routing
+route-2  oqa_slice  placement  -80.8     n/r        -7.4       0         n/r    n/r          005_reuse_skip
+route-2  oqa_slice  final      +1.2      0          +9.4       0         0      n/r          005_reuse_skip
+route-2  oqa_merge  final      +20.4     0          +9.5       0         0      n/r          006_merge_signoff
+route-2  oqa_top    placement  -51.4     -51.4      +13.1      n/r       n/r    73,881       007_top_routing
+route-2  oqa_top    routing    -37.6     n/r        -4.8       n/r       10     n/r          007_top_routing
 =======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
-In the table, n/r means that the figure was not read for that run.
+In the table, n/r means that the figure was not read for that run. Run
+flat-1 is the flat timing of the 13:02 layouts and signoff-1 the first whole
+sign-off run of the merge; their records are 007_top_routing and
+006_merge_signoff.

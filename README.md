@@ -14,34 +14,38 @@ placed four times) and the merge (`oqa_merge`).
 
 ![Placed top level](runs/pictures/oqa_top_place.png)
 
-The design is **not signed off**. Every level is synthesized at full size and
-placed on its designed floorplan; the clock trees, routing, GDS and the
-sign-off runs at each level are the next work. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. Every level is synthesized at full size,
+placed on its designed floorplan and routed; the slice and the merge reach
+GDS with no router violation and meet setup and hold at SS and FF, while the
+top's routing still has 10 router violations and its final stage stops. Every
+open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 The table gives each target of the specification beside the figure measured
-on this commit and the run that gave it. Slack figures after placement come
-from estimated parasitics with ideal clocks and are estimates.
+and the run that gave it (`runs/runs.rst` lists the runs). Figures marked
+*estimate* come from estimated parasitics or from partition views taken before
+the partitions' final layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 22 ps setup uncertainty | 740.7 ps | placement WNS: slice +5.0 ps, merge +35.9 ps, top +21.6 ps | place-7 (`runs/runs.rst`) |
-| Hold at SS and FF, 8 ps uncertainty | met | not yet: -12.0 ps slice, -9.5 ps merge, -2.7 ps top before hold repair | place-7, listed as pending |
-| Throughput | 4 x LANES reports a cycle, at least 3.96 a lane | 31.988 at LANES = 8 (3.999 a lane) | bench run `workload` |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +1.2 ps, merge +20.4 ps (routed, SPEF); top -37.6 ps on port paths (routed, estimate) | route-2 |
+| Hold at SS and FF, 8 ps uncertainty | met | slice +9.4 ps, merge +9.5 ps at FF (routed); top -4.8 ps at FF on pipe inputs (estimate) | route-2 |
+| Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid` | 26 cycles | 20 cycles | bench run `latency` |
-| Cells | about 260,000 as placed | 155,103 synthesized, 175,138 placed instances at LANES = 8 | `runs/001_trial_synthesis.rst` |
+| Cells | about 260,000 as placed | 155,103 synthesized at the first synthesis; the slice then grew to about 44,800 with the reuse fix | runs 001, 005 |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
-| Outline | 3:2 at 62% | 352.944 x 235.440 um (1.4991), 61.5% at floorplan | place-7, floorplan check |
+| Outline | 3:2 at 62% | 427.680 x 285.120 um (1.5000), 61.9% after placement | floorplan check |
 | Channels between partitions | at most 12 um | 2.16 um | floorplan check |
-| Routing layers | partitions M1 to M5, top M1 to M7 | set so in every level's flow | floorplan check |
-| SLVT share | at most 28% of cells | slice 6.9%, top 0.3% after placement | place-7 |
-| Insertion delay, skew across levels | 640 ps, 120 ps | not measured (no clock tree yet) | |
-| H-tree tap spread at SS and FF | 15 ps | not measured | |
-| Hold buffers | under 7% of cell area | not measured | |
-| Static IR drop | 1.7% top, 0.3% partition | not measured: the drop check needs a routed layout | pending `oqa_top_ir_at_grid` |
-| Boundary hold in flat timing | met | not measured | |
+| Routing layers | partitions M1 to M5, top M1 to M7 | held by every level's flow | floorplan check |
+| Insertion delay across both levels | 640 ps | 499.0 to 547.9 ps at SS (estimate: 13:02 layouts) | flat-1 |
+| Skew across both levels | 120 ps | 49.0 ps at SS, 41.6 ps at FF (estimate: 13:02 layouts) | flat-1 |
+| H-tree tap spread | 15 ps at SS and FF | 7.6 ps at SS, 6.1 ps at FF (estimate: 13:02 layouts) | flat-1 |
+| Hold on cross-partition paths | met | register to register met (+61.4 ps at FF); 6 pipe input ports miss by up to 3.2 ps at FF | flat-1 |
+| Partition latency window | 270 to 320 ps at SS | merge met; slice 248.2 to 299.9 ps | route-2 |
+| Hold buffers | under 7% of cell area | slice 2.93%, merge 1.59%, top 6.91% | flat-1 |
+| SLVT share | at most 28% of cells | slice 11.2%, merge 0.5%, top 21.1% | flat-1 |
+| Static IR drop | 1.7% top, 0.3% partition | merge 0.38% VDD and 0.56% VSS at a 3.84 um strap pitch, now 2.40 um and not yet judged again; top not judged | signoff-1 |
 
 ## Building and testing
 
@@ -54,11 +58,12 @@ is never committed.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: the testbench at LANES = 8 (eleven runs), then at LANES = 4 and 3 |
-| `make model` | the Murphi models of the slot protocol and the lane pipeline (outside CI) |
+| `make model` | the Murphi models of the slot protocol and the lane pipeline (outside CI; installs the model checker) |
 | `make synth` | synthesis of every level at full size |
-| `make layout-place` | synthesis, floorplan and placement of the partitions, their abstracts, then the top |
+| `make layout` | every level to its final stage: partitions side by side, their abstracts, then the top |
+| `make views` | the hand-off views of every level under `build/views` |
 | `make ci` | the landing checks (`.ci/run` calls it) |
-| `make signoff` | the sign-off command at every level |
+| `make signoff` | the layout, the sign-off command at every level, then the project's target scripts |
 
 ## Documents
 
