@@ -10,8 +10,9 @@ the protocol models of the Protocol models document, section 5. Each fix stands
 in the Specification or the Interface specification. The first review found
 the count widths, the SRAM count, the 21-cycle latency chain, the one-cycle
 forwards, the insertion delay budget, the pin counts and the scan chains
-sound. The testbench and the project's checks are being written, so every
-covering test below is planned and none has run yet.
+sound. The status column gives the outcome of the covering test on the
+present commit: the bench runs in the simulator at LANES 8, 4 and 3, the
+protocol models, and the layout runs of the run table.
 
 The findings are listed below. Run names are those of the Specification,
 section 12.2.
@@ -36,7 +37,7 @@ section 12.2.
        first partial of a use (sum-valid, see S1).
      - bench runs reset_core and reuse from random memory contents, four-state
        simulation through one query after reset
-     - planned
+     - passed
    * - R2
      - At LANES below 8 a begin marker zeroed a lane entry shared by two pipes
        (pipe 4 adds 32 to slot 9, pipe 0's begin writes 8, the close reads 8
@@ -46,7 +47,7 @@ section 12.2.
        and the protocol checks.
      - bench run directed under make test-lanes (LANES = 4 and 3), cycle
        model of lane and tracker
-     - planned
+     - passed
    * - R3
      - Two slots filling their rows in one cycle needed two close-queue
        entries, and a row that stayed full until its close read was queued
@@ -57,7 +58,7 @@ section 12.2.
        round-robin pick, row and pending bit cleared at the close read.
      - bench run directed, assertion of one partial per slot, use and slice,
        cycle model of lane and tracker
-     - planned
+     - passed, seen at the results only
    * - R4
      - Banks rotated to face lanes above them are 33.6 um wide, so eight need
        269 um in a slice about 121 um wide, and their M4 power stripes turn
@@ -67,7 +68,7 @@ section 12.2.
        straps at 4 um pitch or less, partitions near 70% utilization.
      - floorplan check in CI, early sign-off run on the placed slice, global
        route congestion map of the bank row
-     - planned
+     - passed
    * - R5
      - With one feed point per bump at a 40 um pitch, the SRAMs alone (102 mW,
        about 1.7 W/mm2) give about 1.8% static drop at the top, above its
@@ -77,7 +78,7 @@ section 12.2.
        over its pad footprint, straps sized for SRAM and logic power, split
        changed to 1.7% top and 0.3% partition.
      - IR check of the top grid as soon as it exists, then IR at each level
-     - planned
+     - open, not run
    * - R6
      - The begin wait missed an end marker still in S3 or the tracker update.
        End then begin on consecutive cycles overwrote the pipe's partial
@@ -87,7 +88,7 @@ section 12.2.
      - Wait also while an end marker of the same pipe and slot is in the lane
        or the tracker update. An end on a set ended bit is flagged.
      - bench run markers
-     - planned
+     - passed
    * - R7
      - A slice's partial for the next use of a slot, sent before the merge
        read out the previous use, waited at the head of its link, and an
@@ -97,7 +98,7 @@ section 12.2.
      - The partial is dropped and flagged, and the slice is recorded in an
        early set that is loaded into the mask at readout.
      - bench run reuse with a progress watchdog
-     - planned
+     - passed
    * - R8
      - An APB access during rst_n alone held the bus for the whole reset, so a
        driver reading status before releasing rst_n hung itself. An
@@ -107,7 +108,7 @@ section 12.2.
        zero data, read data register without reset, each handshake side
        re-armed only after seeing the other idle.
      - bench runs reset_core, reset_apb and reset_both
-     - planned
+     - passed
    * - R9
      - A registered ready still reads 1 in the first cycle of its level's
        synchronous reset, so a report or command handshakes into logic in
@@ -116,7 +117,7 @@ section 12.2.
      - Port ready flops reset one cycle ahead of their level and released one
        cycle after it, latencies from the pins specified.
      - handshake assertion in bench runs reset_core and reset_both
-     - planned
+     - passed
    * - R10
      - The result readout had no store cycle. With a partial admitted every
        cycle, its clear write either collided with a partial's write (lost
@@ -125,7 +126,7 @@ section 12.2.
      - Mask in flops, readout's store read ahead of admission for one cycle,
        a slot completing at the head takes its sum from the accumulator.
      - bench run axi, assertion of one access per store port per cycle
-     - planned
+     - passed, seen at the results only
    * - R11
      - With 60 ps of skew inside a slice, a late bank clock needs about 50 ps
        of hold padding at the write pins at FF, which costs about 90 ps of the
@@ -135,7 +136,7 @@ section 12.2.
        repair on the forward, select and count branches.
      - slice timing run at SS and FF reporting the loop paths with
        bank-to-lane skew
-     - planned
+     - open, bank leads missed
    * - R12
      - The sign-off clock check wants port registers within 37 ps of their
        mean. 1,190 pipe-side port flops arriving 60 ps after 62 band-side ones
@@ -143,7 +144,7 @@ section 12.2.
      - medium
      - Port registers of each level within 25 ps of their mean.
      - sign-off clock check on each partition at SS and FF after its tree
-     - planned
+     - merge passed, slice not run
    * - R13
      - A slice tree at 260 to 320 ps and a shallower merge tree at 200 to 260
        ps each meet the 320 ps budget, yet give 135 ps of flat skew with the
@@ -152,7 +153,7 @@ section 12.2.
      - One latency window of 270 to 320 ps for both partition types, merge
        padded at its root, top local trees built to the window.
      - latency window script after each tree, flat timing script at SS and FF
-     - planned
+     - open, slice window missed
    * - R14
      - The throughput target asked for four reports per lane per cycle, which
        a lane cannot take, and a 99% goal needs long queries because each close
@@ -161,7 +162,7 @@ section 12.2.
      - Goal stated as reports per cycle over LANES, at least 3.96, with
        workload queries of at least 2,000 reports per pipe between closes.
      - bench run workload, goal throughput_over_lanes
-     - planned
+     - passed
    * - S1
      - After an early partial, the first admitted partial of the next use found
        a non-empty mask and took the previous use's total as its base, so a
@@ -171,7 +172,7 @@ section 12.2.
      - Sum-valid bit per slot, set by the first admitted partial, cleared by
        reset and readout. The stored sum is 0 while it is clear.
      - bench run reuse
-     - planned
+     - passed
    * - S2
      - A second early partial from one slice found its early bit set and was
        lost, so a later BEGIN to the slot never completed and blocked every
@@ -181,7 +182,7 @@ section 12.2.
        slot are dropped and every BEGIN to it completes at once with 0, in
        error, until rst_n.
      - bench run reuse
-     - planned
+     - passed
    * - S3
      - At LANES = 4 a begin that broke the reuse rule waited in S2 for a close
        that needed the end marker of the other pipe on its lane, which could
@@ -190,7 +191,7 @@ section 12.2.
      - Reuse wait moved to each pipe's skid buffer output, ahead of the lane
        arbiter, and extended to that pipe's end markers in S1 to S3.
      - bench run markers under make test-lanes (LANES = 4)
-     - planned
+     - passed
    * - S4
      - Synchronous resets sampled the asynchronous fall of the reset
        synchronizer output as data, so the cmd_ready flop could miss it or go
@@ -201,7 +202,7 @@ section 12.2.
        taken from the second, latencies and minimum lengths restated.
      - latency and handshake checks in bench runs reset_core and reset_both.
        Simulation does not model the metastability itself.
-     - planned
+     - passed, latencies only
    * - S5
      - With an address accepted and its data held off, rst_n in mid-traffic
        cleared the master while the subordinate kept waiting, so each later
@@ -211,7 +212,7 @@ section 12.2.
        rst_n to be asserted only together with the resets of the AXI4 write
        path and the pipes.
      - bench runs reset_core and reset_both, which follow the rule
-     - planned
+     - passed
    * - S6
      - A BEGIN with address 0x1004 gave an 8-byte write with all strobes set,
        where AXI4 allows only byte lanes 4 to 7, and a subordinate following
@@ -220,7 +221,7 @@ section 12.2.
      - Result addresses are 8-byte aligned, axi_awaddr[2:0] is always 0, and
        an unaligned BEGIN is flagged (error kind 1).
      - bench run directed
-     - planned
+     - passed
    * - M1
      - Two pipes that began each other's unclosed slots crosswise waited at
        their skid-buffer outputs for ends that sat behind the other's begin,
@@ -231,7 +232,7 @@ section 12.2.
        flagged as a double begin, whose end is kept in an ahead bit and loaded
        into the next use's row at the close.
      - both protocol models, bench run directed (crossed-reuse counterexample)
-     - planned
+     - passed
    * - M2
      - A pipe two uses ahead of its slice's close sends a second early end
        that the one ahead bit cannot hold, and a later use mixes with the
@@ -250,4 +251,4 @@ section 12.2.
      - A failing state that still admits partials whose slice bit is clear,
        and a failed state entered at that use's readout.
      - slot protocol model, bench run reuse
-     - planned
+     - passed
