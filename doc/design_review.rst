@@ -136,7 +136,7 @@ section 12.2.
        repair on the forward, select and count branches.
      - slice timing run at SS and FF reporting the loop paths with
        bank-to-lane skew
-     - open, bank leads missed
+     - open, bank clock advance missed
    * - R12
      - The sign-off clock check wants port registers within 37 ps of their
        mean. 1,190 pipe-side port flops arriving 60 ps after 62 band-side ones

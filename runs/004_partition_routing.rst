@@ -17,7 +17,8 @@ write data and repair stopped at its buffer cap. The latency report failed it
 on all three items, which is its run on a bad input::
 
     CLOCK_LATENCY FAIL latency 295.2 to 613.9 ps outside 270 to 320 ps
-    CLOCK_LATENCY FAIL g_lane[3]... leads its lane by -313.9 to -244.7 ps
+
+It also put bank 3 between 244.7 and 313.9 ps behind its lane's flops.
 
 A trial of the tree alone gave 347.6 to 380.6 ps in RVT and 290.6 to 303.1 ps
 in LVT with a 20 ps bound, so the tree is LVT (LVT is unrestricted). Each SRAM
@@ -53,10 +54,10 @@ oqa_slice  +4.5 ps      +24.5/+9.8   282.5-313.8   12.6        0
 oqa_merge  +16.7 ps     +25.8/+10.8  284.1-297.7   5.6         0
 =========  ===========  ===========  ============  ==========  ===========
 
-Six slice banks and the merge store miss the 0 to 20 ps lead on their lanes
+Six slice banks and the merge store miss the 0 to 20 ps advance over their lanes
 (slice lanes 0 to 3 by up to 13.8 ps early, lanes 6 and 7 by up to 7.8 ps
 late). Each bank's two clock pins load 50 fF, and a resize on routed wires
-cannot place the lead closer than about 10 ps. This miss stands in the pending
+cannot place the advance closer than about 10 ps. This miss stands in the pending
 list.
 
 4  Not checked

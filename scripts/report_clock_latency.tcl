@@ -232,7 +232,7 @@ if { $corner eq "slow" && $port_deviation > $port_spread } {
 # ------------------------------------------------------------------------------
 # A bank's lane is the set of registers that feed its write pins.
 puts ""
-puts [format "  %-40s %9s %9s %9s %9s" "bank" "clock" "lane min" "lane max" "lead"]
+puts [format "  %-40s %9s %9s %9s %9s" "bank" "clock" "lane min" "lane max" "advance"]
 set banks 0
 foreach macro $macros {
   set write_nets {}
@@ -265,7 +265,7 @@ foreach macro $macros {
   puts [format "  %-40s %9.1f %9.1f %9.1f %4.1f..%-4.1f" [$macro getName] $bank_latency \
     $lane_min $lane_max $lead_least $lead_most]
   if { $corner eq "slow" && ($lead_least < $bank_lead_least || $lead_most > $bank_lead_most) } {
-    lappend failures [format "%s leads its lane by %.1f to %.1f ps, not %.0f to %.0f ps" \
+    lappend failures [format "%s is ahead of its lane by %.1f to %.1f ps, not %.0f to %.0f ps" \
       [$macro getName] $lead_least $lead_most $bank_lead_least $bank_lead_most]
   }
 }

@@ -14,7 +14,7 @@ export WORK_HOME           = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/flow
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/synth/synth.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc
 
-# Flops come from the first threshold flavour, so RVT leads.
+# Flops come from the first threshold flavour, so RVT comes first.
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # ------------------------------------------------------------------------------
@@ -93,7 +93,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
                   -max_skew 20 -max_slew 60
 
-# Each SRAM gets its own clock buffer, sized from this list to lead its lane
+# Each SRAM gets its own clock buffer, sized from this list to run ahead of its lane
 # registers by the middle of the allowed range.
 export CTS_BANK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                             BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \

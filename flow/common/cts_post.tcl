@@ -13,7 +13,7 @@ source $::env(COMMON_DIR)/cts_procs.tcl
 # Each macro gets a clock buffer of its own, near its clock pins, fed from one
 # to three levels above the leaf buffer of the earliest register that feeds
 # its write pins. The level and the size are picked to put the macro near the
-# middle of its allowed lead over that lane, so that hold at the write pins
+# middle of its allowed advance over that lane, so that hold at the write pins
 # needs no padding there. The two clock pins load 50 fF, so a buffer on the
 # leaf's own parent net comes out 10 to 25 ps after the lane.
 set macro_pins [dict create]

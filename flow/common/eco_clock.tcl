@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # A pad step at the root is about 25 ps and the window is 50 ps wide, so the
-# padding and the macros' lead over their lanes are set on extracted wires.
+# padding and the macros' advance over their lanes are set on extracted wires.
 # Sourced by route_post.tcl, which routes the changed nets.
 
 set window_low  270.0
