@@ -40,10 +40,34 @@ lvs. The lines that failed were::
 - The bench's markers run failed on the reuse rule that was changing at the
   time (run 005); it passes on the present RTL.
 
-3  Not checked
+3  Second run
+=============
+
+The merge was laid out again with the fixes (run route-2) and judged whole
+once more (run signoff-2, 13:31). Its verdict was SIGNOFF OPEN: 26 checks
+passed, bench, coverage, mutants, gatesim, structure, equiv and rtl among
+them, and only the two listed items stayed open::
+
+    OPEN  ir      fail drop/VDD: 0.50186 % (at most 0.3), 3.51 mV at bank_clock1680
+    OPEN  record  runs/signoff.csv has no row for oqa_merge
+    SIGNOFF OPEN oqa_merge (not signed off): 26 passed; open: ir, record
+
+VSS now passes, but VDD is worse than before, at the store's own clock
+buffer. The drop is local to that BUFx16f-class buffer on the thin rails, not
+a matter of strap pitch, so the next step is to place the buffer under a
+strap or to give it its own rail connection.
+
+=================  =================  =================
+Figure             signoff-1          signoff-2
+=================  =================  =================
+Checks passed      19                 26
+Drop on VDD        0.376%             0.502%
+Drop on VSS        0.558%             met
+Setup slack        +18.5 ps           +24.6 ps
+Hold slack         +10.7 ps           +9.9 ps
+=================  =================  =================
+
+4  Not checked
 ==============
 
-Coverage, mutants and gate-level simulation failed with the markers run and
-were not judged. The record check needs a run with ``--record``, which follows
-the first run that passes. The slice and the top have had no whole sign-off
-run yet.
+The slice and the top have had no whole sign-off run yet.

@@ -17,8 +17,11 @@ placed four times) and the merge (`oqa_merge`).
 The design is **not signed off**. Every level is synthesized at full size,
 placed on its designed floorplan and routed; the slice and the merge reach
 GDS with no router violation and meet setup and hold at SS and FF, while the
-top's routing still has 10 router violations and its final stage stops. Every
-open item stands in `signoff/pending` with its figure.
+top's routing still has 10 router violations and its final stage stops. The
+merge's whole sign-off run ends SIGNOFF OPEN, with only its static drop (0.50%
+on VDD against 0.3%) and the first record open; the slice and the top have not
+had a whole run yet. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -45,7 +48,7 @@ the partitions' final layouts.
 | Partition latency window | 270 to 320 ps at SS | merge met; slice 248.2 to 299.9 ps | route-2 |
 | Hold buffers | under 7% of cell area | slice 2.93%, merge 1.59%, top 6.91% | flat-1 |
 | SLVT share | at most 28% of cells | slice 11.2%, merge 0.5%, top 21.1% | flat-1 |
-| Static IR drop | 1.7% top, 0.3% partition | merge 0.38% VDD and 0.56% VSS at a 3.84 um strap pitch, now 2.40 um and not yet judged again; top not judged | signoff-1 |
+| Static IR drop | 1.7% top, 0.3% partition | merge 0.50% VDD at an SRAM clock buffer, VSS met (straps every 2.40 um); slice and top not judged | signoff-2 |
 
 ## Building and testing
 
