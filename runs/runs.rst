@@ -45,9 +45,11 @@ route-2  oqa_slice  final      +1.2      0          +9.4       0         0      
 route-2  oqa_merge  final      +20.4     0          +9.5       0         0      n/r          006_merge_signoff
 route-2  oqa_top    placement  -51.4     -51.4      +13.1      n/r       n/r    73,881       007_top_routing
 route-2  oqa_top    routing    -37.6     n/r        -4.8       n/r       10     n/r          007_top_routing
+ci-1     oqa_top    routing    -67.8     n/r        -4.8       n/r       10     n/r          007_top_routing
 =======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. Run
-flat-1 is the flat timing of the 13:02 layouts and signoff-1 the first whole
+ci-1 is the landing script's own run on a clean checkout (with the H-tree's
+supplies connected, which moved the top's estimate). Run flat-1 is the flat timing of the 13:02 layouts and signoff-1 the first whole
 sign-off run of the merge; their records are 007_top_routing and
 006_merge_signoff.

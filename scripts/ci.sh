@@ -10,6 +10,8 @@ mkdir -p "${log_dir}"
 failed=0
 started=$(date +%s)
 
+passed=0
+
 step() {
   local name=$1
   shift
@@ -17,6 +19,7 @@ step() {
   began=$(date +%s)
   if "$@" > "${log_dir}/${name}.log" 2>&1; then
     echo "pass  ${name} ($(( $(date +%s) - began )) s)"
+    passed=$((passed + 1))
   else
     echo "FAIL  ${name} ($(( $(date +%s) - began )) s, log ${log_dir}/${name}.log)"
     tail -30 "${log_dir}/${name}.log"
@@ -31,6 +34,7 @@ step_listed() {
   shift 2
   if "$@" > "${log_dir}/${name}.log" 2>&1; then
     echo "pass  ${name}"
+    passed=$((passed + 1))
   elif grep -q "^${key}[[:space:]]" signoff/pending; then
     echo "OPEN  ${name} (listed in pending as ${key}, log ${log_dir}/${name}.log)"
   else
@@ -93,6 +97,7 @@ done
 step check_selftest tests/check_selftest.sh
 
 echo "ci took $(( $(date +%s) - started )) s"
+echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
   echo "ci: ${failed} steps failed"
   exit 1

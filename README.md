@@ -32,7 +32,7 @@ the partitions' final layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +1.2 ps, merge +20.4 ps (routed, SPEF); top -37.6 ps on port paths (routed, estimate) | route-2 |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +1.2 ps, merge +20.4 ps (routed, SPEF); top -67.8 ps on port paths (routed, estimate) | ci-1 |
 | Hold at SS and FF, 8 ps uncertainty | met | slice +9.4 ps, merge +9.5 ps at FF (routed); top -4.8 ps at FF on pipe inputs (estimate) | route-2 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid` | 26 cycles | 20 cycles | bench run `latency` |
