@@ -18,8 +18,8 @@ The design is **not signed off**. Every level is synthesized at full size,
 placed on its designed floorplan and routed; the slice and the merge reach
 GDS with no router violation and meet setup and hold at SS and FF, while the
 top's routing still has 10 router violations and its final stage stops. The
-merge's whole sign-off run ends SIGNOFF OPEN, with only its static drop (0.50%
-on VDD against 0.3%) and the first record open; the slice and the top have not
+merge's whole sign-off run leaves only its static drop open (0.50% on VDD
+against 0.3%), and its figures are recorded in `runs/signoff.csv`; the slice and the top have not
 had a whole run yet. Every open item stands in `signoff/pending` with its
 figure.
 
