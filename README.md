@@ -12,7 +12,7 @@ design is built in ASAP7 for a 1.35 GHz core clock, with 34 SRAM macros, and
 is hardened in three levels: the top (`oqa_top`), the slice (`oqa_slice`,
 placed four times) and the merge (`oqa_merge`).
 
-![Placed top level](runs/pictures/oqa_top_place.png)
+![Routed top level](runs/pictures/oqa_top_route_cells.png)
 
 The design is **not signed off**. Every level is synthesized at full size,
 placed on its designed floorplan and routed; the slice and the merge reach
