@@ -108,3 +108,11 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_layout_level,$(level))))
 # ------------------------------------------------------------------------------
 
 -include tools/pnr.mk
+
+# ------------------------------------------------------------------------------
+# Simulator scripts
+# ------------------------------------------------------------------------------
+
+# Four-state reset check of every level, and the bench in four states
+XCHECK_SIM := tools/poppy_xcheck.sh
+BENCH_SIM4 := tools/poppy_bench.sh
