@@ -26,6 +26,15 @@ test:
 test-checks:
 	tests/check_selftest.sh
 
+# Four-state reset check: no control output unknown after reset, at every
+# level, and its own test on damaged RTL copies.
+.PHONY: xcheck xcheck-selftest
+xcheck:
+	$(XCHECK_SIM) -l 8
+
+xcheck-selftest:
+	tests/xcheck/selftest.sh $(XCHECK_SIM)
+
 # ============================================================================
 # Protocol models
 # ============================================================================

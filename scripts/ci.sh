@@ -58,6 +58,7 @@ for level in oqa_top oqa_slice oqa_merge; do
 done
 
 step test make test
+step xcheck make xcheck
 step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # ----------------------------------------------------------------------------
@@ -95,6 +96,7 @@ done
 # The project's own checks, each on a damaged input
 # ----------------------------------------------------------------------------
 step check_selftest tests/check_selftest.sh
+step xcheck_selftest make xcheck-selftest
 
 echo "ci took $(( $(date +%s) - started )) s"
 echo "${passed} passed, ${failed} failed"
