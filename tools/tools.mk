@@ -113,6 +113,8 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_layout_level,$(level))))
 # Simulator scripts
 # ------------------------------------------------------------------------------
 
-# Four-state reset check of every level, and the bench in four states
+# Four-state reset check of every level
 XCHECK_SIM := tools/poppy_xcheck.sh
-BENCH_SIM4 := tools/poppy_bench.sh
+
+# Scan shift simulation of the routed netlists
+SCAN_SIM := tools/poppy_scan.sh
