@@ -35,6 +35,15 @@ xcheck:
 xcheck-selftest:
 	tests/xcheck/selftest.sh $(XCHECK_SIM)
 
+# Scan shift through every chain of the routed netlists, and its own test on
+# damaged netlist copies.
+.PHONY: scan-sim scan-selftest
+scan-sim:
+	$(SCAN_SIM)
+
+scan-selftest:
+	SCAN_SIM=$(SCAN_SIM) tests/scan/selftest.sh
+
 # ============================================================================
 # Protocol models
 # ============================================================================

@@ -68,6 +68,8 @@ step synth make synth
 step layout_partitions make -j 2 layout-oqa_slice layout-oqa_merge
 step_listed oqa_top_finish layout_top make layout-oqa_top
 
+step scan_sim make scan-sim
+
 # ----------------------------------------------------------------------------
 # Checks on each level
 # ----------------------------------------------------------------------------
@@ -96,6 +98,7 @@ done
 # The project's own checks, each on a damaged input
 # ----------------------------------------------------------------------------
 step check_selftest tests/check_selftest.sh
+step scan_selftest make scan-selftest
 step xcheck_selftest make xcheck-selftest
 
 echo "ci took $(( $(date +%s) - started )) s"
