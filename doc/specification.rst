@@ -675,18 +675,21 @@ run along x. Each chain runs out along one half of its strip and back along
 the other, so that it ends near its ports. Every scan output has a BUFx4f
 port buffer beside its pin.
 
-A partition chain can end the die's width away from the top's scan pins, so
-the top registers the 20 partition scan outputs in plain flops that belong to
-no chain. Each partition chain is therefore one bit longer at the top's
-scan_out than inside its partition, and the path from the partition pin has a
-whole shift cycle. The chain lengths after placement are given below.
+A partition chain can start and end the die's width away from the top's scan
+pins, so the top registers the 20 partition scan inputs and the 20 partition
+scan outputs in plain flops that belong to no chain. Each partition chain is
+therefore two bits longer at the top's pins than inside its partition, and
+the paths to and from the partition pins have a whole cycle. Without the
+input flops, the merge's scan_in[2] missed the func-mode budget at the top's
+placement by 51.4 ps (run route-2), since the merge's timing view keeps the
+scan input's setup check that scan_en would switch off in the flat netlist. The chain lengths after placement are given below.
 
 ==========  ========  =====  ==============================  ==================
 Level       scan_out  Clock  Flops in the chains             Bits at scan_out
 ==========  ========  =====  ==============================  ==================
-each slice  4 of      clk    1,585, 1,586, 1,585, 1,586      one more each
+each slice  4 of      clk    1,585, 1,586, 1,585, 1,586      two more each
             [15:0]
-u_merge     [19:16]   clk    958, 958, 958, 958              959 each
+u_merge     [19:16]   clk    958, 958, 958, 958              960 each
 oqa_top     [22:20]   clk    325, 325, 326                   as inside
 oqa_top     [23]      pclk   67                              67
 ==========  ========  =====  ==============================  ==================
@@ -694,7 +697,7 @@ oqa_top     [23]      pclk   67                              67
 The slice and top lengths are those of placement run place-7. The merge's are
 from its placement after the fixed AXI4 fields were registered, which added
 23 flops to the 952, 952, 952 and 953 of place-7. The longest chain at the
-pins has 1,587 bits, 15.9 us per load at 100 MHz.
+pins has 1,588 bits, 15.9 us per load at 100 MHz.
 
 11  Resets
 ==========

@@ -68,6 +68,7 @@ module oqa_top
   // scan outputs of the partitions
   logic [19:0] partition_scan_out;
   logic [19:0] scan_out_stage;
+  logic [19:0] scan_in_stage;
 
   localparam int PART_LINK_W = SLOT_W + PART_W;
   localparam int CMD_LINK_W  = 2 + SLOT_W + ADDR_W;
@@ -165,7 +166,7 @@ module oqa_top
     .err_slot    (slice_err_slot[0*21 +: 21]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (scan_in_stage[3:0]),
     .scan_out    (partition_scan_out[3:0])
   );
 
@@ -186,7 +187,7 @@ module oqa_top
     .err_slot    (slice_err_slot[1*21 +: 21]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (scan_in_stage[7:4]),
     .scan_out    (partition_scan_out[7:4])
   );
 
@@ -207,7 +208,7 @@ module oqa_top
     .err_slot    (slice_err_slot[2*21 +: 21]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (scan_in_stage[11:8]),
     .scan_out    (partition_scan_out[11:8])
   );
 
@@ -228,7 +229,7 @@ module oqa_top
     .err_slot    (slice_err_slot[3*21 +: 21]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (scan_in_stage[15:12]),
     .scan_out    (partition_scan_out[15:12])
   );
 
@@ -338,7 +339,7 @@ module oqa_top
     .sts_outstanding (merge_outstanding),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_in[19:16]),
+    .scan_in         (scan_in_stage[19:16]),
     .scan_out        (partition_scan_out[19:16])
   );
 
@@ -436,10 +437,11 @@ module oqa_top
   // held low here and scan_in[23:20] is left open.
   assign scan_out[23:20] = 4'b0000;
 
-  // Partition chains end up to the die's width away from the west pins, so
-  // each leaves through a plain flop of its own; the flop adds one bit to
-  // its chain and belongs to no chain.
+  // Partition chains start and end up to the die's width away from the west
+  // pins, so each enters and leaves through plain flops of its own. The two
+  // flops add two bits to the chain and belong to no chain.
   always_ff @(posedge clk) begin
+    scan_in_stage  <= scan_in[19:0];
     scan_out_stage <= partition_scan_out;
   end
 
