@@ -59,7 +59,9 @@ proc split_by_location { items size } {
          [split_by_location [lrange $sorted $half end] $size]
 }
 
-# Orders flops of one strip in a serpentine of horizontal bands.
+# Orders flops of one strip in a serpentine of horizontal bands. The
+# direction turns at each band that holds a flop, so that skipped bands do not
+# make the chain cross the strip twice.
 proc serpentine { items band_height upward } {
   set keyed {}
   foreach item $items {
@@ -68,12 +70,23 @@ proc serpentine { items band_height upward } {
     if { !$upward } {
       set band [expr { -$band }]
     }
-    set key_x [expr { ($band % 2) ? -$x : $x }]
-    lappend keyed [list $band $key_x $item]
+    lappend keyed [list $band $x $item]
   }
-  set ordered [lsort -integer -index 1 $keyed]
-  set ordered [lsort -integer -index 0 $ordered]
-  lmap entry $ordered { lindex $entry 2 }
+  set ordered {}
+  set rank 0
+  foreach band [lsort -integer -unique [lmap entry $keyed { lindex $entry 0 }]] {
+    set members [lsearch -all -inline -integer -index 0 $keyed $band]
+    if { $rank % 2 } {
+      set members [lsort -integer -decreasing -index 1 $members]
+    } else {
+      set members [lsort -integer -index 1 $members]
+    }
+    foreach entry $members {
+      lappend ordered [lindex $entry 2]
+    }
+    incr rank
+  }
+  return $ordered
 }
 
 proc port_net { block name } {
@@ -147,12 +160,22 @@ dict for {clock indexes} $chains_by_clock {
     } else {
       set upward [expr { [$in_box yMin] < $core_middle }]
     }
-    # Out along one half of the strip and back along the other, so that the
-    # chain ends near the edge where it starts and scan_out has a short wire.
-    set middle [expr { ($first + $last) / 2 }]
+    # Out through the even bands of the strip and back through the odd ones,
+    # so that the chain ends near the edge where it starts and scan_out has a
+    # short wire. Halves cut across the strip instead can leave all of one
+    # half far from the pins, as happened to the top's chain 22.
+    set outward_items {}
+    set return_items {}
+    foreach item [lrange $flops $first $last] {
+      if { ([lindex $item 1] / $band_height) % 2 == 0 } {
+        lappend outward_items $item
+      } else {
+        lappend return_items $item
+      }
+    }
     set chain [concat \
-      [serpentine [lrange $flops $first $middle] $band_height $upward] \
-      [serpentine [lrange $flops [expr { $middle + 1 }] $last] $band_height [expr { !$upward }]]]
+      [serpentine $outward_items $band_height $upward] \
+      [serpentine $return_items $band_height [expr { !$upward }]]]
 
     if { $in_net == "NULL" } {
       set in_net [odb::dbNet_create $block "scan_in_${index}_net"]
