@@ -107,6 +107,9 @@ export CTS_BANK_SLEW      = 60
 # to the middle of the latency window.
 export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_L
 
+# Clock buffers are centred between a power and a ground strap of this layer.
+export CTS_STRAP_LAYER  = M5
+
 # Global-route estimates and extracted wires differed by 9.6 ps of setup on
 # the routed slice, so repair keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN  = 10
@@ -132,3 +135,8 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_post.tcl
 export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 6
 export ECO_ROUNDS            = 3
+
+# The partitions trim their routed tree to the latency window in the first
+# round. The top's trunk and local trees are built to the partitions' views
+# instead, and the top turns this off.
+export ECO_CLOCK_TRIM        = 1

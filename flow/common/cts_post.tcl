@@ -77,6 +77,19 @@ dict for {name pins} $macro_pins {
   dict set ::sram_lanes $name [list $lane [[sta::sta_to_db_inst $buffer] getName] $feeds]
 }
 
+# The bank buffers start inside the macro halo, so they are legalized onto a
+# row before they are centred between straps.
+detailed_placement
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] || [string match bank_clock* [$inst getName]] } {
+    lappend clock_buffers $inst
+  }
+}
+set aligned [align_to_straps $block $clock_buffers $::env(CTS_STRAP_LAYER)]
+puts "cts_post: $aligned of [llength $clock_buffers] clock buffers centred between straps"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -126,3 +126,93 @@ proc extract_for_timing { spef_file } {
   write_spef $spef_file
   read_spef $spef_file
 }
+
+# ------------------------------------------------------------------------------
+# Clock buffers between a ground and a power strap
+# ------------------------------------------------------------------------------
+# A clock buffer draws the largest current of any cell, and the thin M1 and M2
+# rails drop several millivolts over a micron or two. A strap over a macro
+# halo has no rail under it, so a buffer at a row end next to a bank fed from
+# the strap 1.6 um away. Each buffer is moved to the nearest place where a
+# power and a ground strap both land on its own row, and centred between them.
+proc strap_lines { block layer_name } {
+  set lines {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] ne $layer_name } {
+          continue
+        }
+        lappend lines [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin] [$box yMax] [$net getSigType]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $lines]
+}
+
+proc align_to_straps { block insts layer_name } {
+  set lines [strap_lines $block $layer_name]
+  set rows [$block getRows]
+  set moved 0
+  foreach inst $insts {
+    if { [$inst getPlacementStatus] ni {PLACED} } {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [$box yMin]
+
+    set row_box ""
+    foreach row $rows {
+      set candidate [$row getBBox]
+      if { [$candidate yMin] == $y } {
+        if { [$candidate xMin] <= $centre && $centre <= [$candidate xMax] } {
+          set row_box $candidate
+          break
+        }
+      }
+    }
+    if { $row_box eq "" } {
+      continue
+    }
+
+    # straps that cross this row inside its span, in x order
+    set crossing {}
+    foreach line $lines {
+      lassign $line x low high type
+      if { $low <= $y && $y <= $high && [$row_box xMin] + $width / 2 <= $x && $x <= [$row_box xMax] - $width / 2 } {
+        lappend crossing $line
+      }
+    }
+
+    set best ""
+    set best_distance ""
+    for { set index 1 } { $index < [llength $crossing] } { incr index } {
+      set left [lindex $crossing [expr { $index - 1 }]]
+      set right [lindex $crossing $index]
+      if { [lindex $left 3] eq [lindex $right 3] } {
+        continue
+      }
+      set middle [expr { ([lindex $left 0] + [lindex $right 0]) / 2 }]
+      set distance [expr { abs($middle - $centre) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $middle
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" || $best_distance == 0 } {
+      continue
+    }
+
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set x [expr { $best - $width / 2 }]
+    set x [expr { [$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width }]
+    $inst setLocation $x $y
+    incr moved
+  }
+  return $moved
+}

@@ -6,20 +6,82 @@ source $::env(COMMON_DIR)/cts_procs.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock_port [get_property [lindex [get_property [all_clocks] sources] 0] full_name]
+set clock_port [get_property [lindex [get_property [lindex [all_clocks] 0] sources] 0] full_name]
 set spef_file $::env(RESULTS_DIR)/5_2_route_eco.spef
 
 # The port budgets take their reference register from the tree as the
 # constraints are read, so they are read again on extracted wires, as
 # sign-off does. scan_en stays free for hold repair under clk.
 proc read_extracted_timing { spef_file } {
-  extract_for_timing $spef_file
+  # Extraction stops the run on a short, so while the router leaves any
+  # violation, repair works on the global router's estimates, and the stage
+  # check counts the violations.
+  set violations [llength [violation_nets [ord::get_db_block] $::env(REPORTS_DIR)/5_route_drc.rpt]]
+  if { $violations > 0 } {
+    puts "route_post: $violations nets in router violations, repair on global-route estimates"
+    file delete -force $spef_file
+    estimate_parasitics -global_routing
+  } else {
+    extract_for_timing $spef_file
+  }
   set ::clock_tree_built 1
   set ::scan_en_free 1
   source $::env(TIMING_SDC_FILE)
   set_propagated_clock [all_clocks]
 }
 
+# Nets that the router left in a violation are routed again in the next round.
+proc violation_nets { block report } {
+  set nets {}
+  if { ![file exists $report] } {
+    return $nets
+  }
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# Extraction refuses a short, so the router's violations are routed again
+# first.
+proc reroute_violations { block drc_report passes } {
+  set before ""
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set nets [violation_nets $block $drc_report]
+    if { [llength $nets] == 0 } {
+      return
+    }
+    # a pass that mended nothing is not repeated
+    if { $before ne "" && [llength $nets] >= $before } {
+      puts [format "route_post: %d nets still in router violations" [llength $nets]]
+      return
+    }
+    set before [llength $nets]
+    puts [format "route_post: pass %d, %d nets in router violations routed again" $pass [llength $nets]]
+    global_route -start_incremental
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
+
+reroute_violations $block $drc_report 3
 read_extracted_timing $spef_file
 
 # ------------------------------------------------------------------------------
@@ -29,10 +91,11 @@ read_extracted_timing $spef_file
 # second round repairs what the first one left.
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   global_route -start_incremental
-  set touched {}
+  set touched [violation_nets $block $drc_report]
   set moved {}
+  puts [format "route_post: round %d, %d nets in router violations" $round [llength $touched]]
 
-  if { $round == 1 } {
+  if { $round == 1 && $::env(ECO_CLOCK_TRIM) } {
     source $::env(COMMON_DIR)/eco_clock.tcl
   }
   source $::env(COMMON_DIR)/eco_timing.tcl
@@ -58,7 +121,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   }
   global_route -end_incremental
   if { [llength $touched] > 0 } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
   }
 
   read_extracted_timing $spef_file
@@ -66,11 +129,13 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   set hold_slack [sta::worst_slack -min]
   puts [format "route_post: round %d, %d nets routed again, setup %.2f ps, hold %.2f ps" \
     $round [llength $touched] $setup_slack $hold_slack]
-  if { $setup_slack >= 0.0 && $hold_slack >= 0.0 } {
+  if { $setup_slack >= 0.0 && $hold_slack >= 0.0 && [llength [violation_nets $block $drc_report]] == 0 } {
     break
   }
 }
 
-lassign [latency_range [clock_sinks $block] $port_arrival] earliest latest
-puts [format "route_post: tree %.1f to %.1f ps" $earliest $latest]
+if { $::env(ECO_CLOCK_TRIM) } {
+  lassign [latency_range [clock_sinks $block] $port_arrival] earliest latest
+  puts [format "route_post: tree %.1f to %.1f ps" $earliest $latest]
+}
 report_tns

@@ -80,4 +80,7 @@ set_io_pin_constraint -pin_names [port_names err_*] \
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2
+# Pins on every other M5 track left the top's router with M6 landings too
+# close at their ends (ten violations along the slices' inner edges), so the
+# placed pins stand four tracks apart.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks

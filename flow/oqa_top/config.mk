@@ -42,9 +42,9 @@ export MAX_ROUTING_LAYER     = M7
 # Scan
 # ------------------------------------------------------------------------------
 # Reset synchronizers, clock-crossing synchronizers and the partitions' scan
-# output stages stay out of the chains.
+# input and output stages stay out of the chains.
 export SCAN_CHAINS  = 20:clk 21:clk 22:clk 23:pclk
-export SCAN_EXCLUDE = *_sync.* scan_out_stage*
+export SCAN_EXCLUDE = *_sync.* scan_in_stage* scan_out_stage*
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -86,8 +86,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cts_route_layers.tcl
 # Detailed route
 # ------------------------------------------------------------------------------
 # The partitions' trim of a routed tree aims their own window from their
-# clock pin, which the top's trunk and padded local trees do not share.
-export POST_DETAIL_ROUTE_TCL =
+# clock pin, which the top's trunk and padded local trees do not share, so
+# the top's rounds repair timing and reroute the router's violations only.
+export ECO_CLOCK_TRIM = 0
 
 # ------------------------------------------------------------------------------
 # Run control
