@@ -158,9 +158,15 @@ marker, carry a skip flag down the lane. The end marker clears the skip bit
 as it leaves the skid buffer. A skipped report is arbitrated and passes S1 to
 S3 like any other, but writes no bank entry, sets no live bit, and neither
 loads nor uses the forward. Its count is lost, and the use it belongs to is
-reported by the double begin of section 3.4. The skip flag is registered with
-the report in S1, so the lane's write enable, live bit and forward take it
-from flops.
+reported by the double begin of section 3.4.
+
+The reuse wait reads the head's slot and marker from a copy of the head entry
+that the skid buffer keeps in flops, so its lookups of the pending, ended and
+skip bits start at flops rather than behind the head select. It passes the
+skip flag to S1 in two parts, the flag from the pipe's skip bits and the
+pipe's ended bit for the slot as looked up, and S1 joins them. S2 registers
+the joined flag, so the lane's write enable, live bit and forward take it from
+flops.
 
 3.4  Marker tracker and protocol checks
 ---------------------------------------
@@ -175,7 +181,9 @@ depends on them.
 
 The update that sets the last ended bit of a slot's row sets the slot's
 pending bit, so any number of slots can become pending in one cycle, and each
-does so once per use.
+does so once per use. The lane decodes an end marker's slot in two one-hot
+halves (low three bits with the marker, upper four alone) as the report enters
+S2, so the tracker's end and row fill selects start at flops.
 
 A skipped begin raises a double begin (err_valid[0]) whatever its open bit.
 The end marker of a skipped run sets the pipe's ahead bit for the slot while
@@ -435,11 +443,11 @@ oqa_top    560.8 + 72,761.0       62%     0.667   423.360 x 280.800  427.680 x 2
 
 The slice's 8,741.5 um2 at 55% ask for 15,894 um2 of core, which rounds to
 148.608 x 105.840 um. It stands at 55% rather than the plan's 70%, because
-every net between the tracker and the lanes crosses the bank row, and at 64%
-global routing needed 3,564 nets across the middle of the row over 2,989
-tracks (run record 005). Its height of 0.72 of the width keeps the channels of
-section 7.3 wide. The merge's 3,355.9 um2 at 70% ask for 4,794 um2, and its
-aspect of 2.0 gives a column that spans the band. At the top the partitions
+the nets between the tracker and the lanes gather at the middle of the slice,
+and at 64% global routing needed 3,564 nets across the middle of the bank row
+over 2,989 tracks (run record 005). Its height of 0.72 of the width keeps the
+channels of section 7.3 wide. The merge's 3,355.9 um2 at 70% ask for 4,794
+um2, and its aspect of 2.0 gives a column that spans the band. At the top the partitions
 count at their full outline, 4 x 16,846.5 + 5,374.8 = 72,761.0 um2, beside
 560.8 um2 of the top's own cells. At 62% the die is 427.680 x 285.120 um, a
 ratio of 1.5000, and the core is filled to 61.7% (61.9% after placement).
@@ -515,10 +523,15 @@ halo of 1.08 um (four rows).
 The height of 0.72 of the width makes each lane column 15.23 um wide at
 place-7, which leaves 13.5 to 14.0 um between the pin edges of a bank pair,
 after the 0.432 um snap. The rows in those channels then keep their taps
-inside the halos. The row stands on a 2.16 um step at 0.38 of the free core
-height above the inner edge, which leaves 19.4 um of rows below it for the
-tracker and the close engine and 33.4 um above it for the skid buffers and
-popcounts.
+inside the halos. The row stands on the inner edge of the core, so no rows
+are left below it. The skid buffers and popcounts, the tracker and the close
+engine share the 73.3 um of rows above it (place-8), the skid buffers toward
+the pipe pins. The reuse wait's lookups of the pending and ended bits and the
+tracker's updates from S2 therefore stay on one side of the row. With the row
+at 0.38 of the free core height the tracker lay below it, and the lookups
+crossed the row twice within one cycle (run record 008). Pins of the inner
+edge that stand under a bank reach the logic on M5, which the banks leave
+free.
 
 The partition pins are placed as follows.
 

@@ -18,7 +18,8 @@ module oqa_lane
   input  logic [SLOT_W-1:0]      in_slot,
   input  logic [MARKER_W-1:0]    in_marker,
   input  logic [PIPE_W-1:0]      in_pipe,
-  input  logic                   in_skip,
+  input  logic                   in_run_skip,
+  input  logic                   in_ended,
   output logic                   in_accept,
 
   // close read
@@ -37,6 +38,8 @@ module oqa_lane
   output logic [PIPE_W-1:0]      update_pipe,
   output logic [SLOT_W-1:0]      update_slot,
   output logic [MARKER_W-1:0]    update_marker,
+  output logic [7:0]             update_end_low,
+  output logic [15:0]            update_slot_high,
   output logic [SLOT_W-1:0]      written_slot
 );
 
@@ -71,6 +74,8 @@ module oqa_lane
   logic [SLOT_W-1:0]   s1_slot;
   logic [MARKER_W-1:0] s1_marker;
   logic [PIPE_W-1:0]   s1_pipe;
+  logic                s1_run_skip;
+  logic                s1_ended;
   logic                s1_skip;
 
   // A close read takes the bank's read port, so S1 holds for that cycle.
@@ -85,15 +90,22 @@ module oqa_lane
     end
   end
 
+  // The data flops load whenever S1 can move, with or without a report, so
+  // the grant reaches only s1_valid. Their contents count only while s1_valid
+  // is set.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      s1_count  <= in_count;
-      s1_slot   <= in_slot;
-      s1_marker <= in_marker;
-      s1_pipe   <= in_pipe;
-      s1_skip   <= in_skip;
+    if (in_accept) begin
+      s1_count    <= in_count;
+      s1_slot     <= in_slot;
+      s1_marker   <= in_marker;
+      s1_pipe     <= in_pipe;
+      s1_run_skip <= in_run_skip;
+      s1_ended    <= in_ended;
     end
   end
+
+  // The pipe's ended bit arrives as looked up and joins the skip flag here.
+  assign s1_skip = s1_run_skip || (s1_marker[MARK_BEGIN] && s1_ended);
 
   // ==========================================================================
   // S2: bank read
@@ -141,6 +153,24 @@ module oqa_lane
   end
 
   assign s2_write = s2_valid && !s2_skip;
+
+  // An end marker's slot is decoded in two halves on its way into S2, low
+  // three bits with the marker and upper four alone, so the tracker's row
+  // fill starts at flops.
+  logic [7:0]  s2_end_low;
+  logic [15:0] s2_slot_high;
+
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      s2_end_low <= '0;
+    end else begin
+      s2_end_low <= (s1_advance && s1_marker[MARK_END]) ? (8'(1) << s1_slot[2:0]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_slot_high <= 16'(1) << s1_slot[SLOT_W-1:3];
+  end
 
   // ==========================================================================
   // S3: base select, add and write
@@ -219,12 +249,14 @@ module oqa_lane
 
   // The tracker takes the report from S2, so its bits change at the edge of
   // the bank write, and an end marker in S3 is already in the ended bits.
-  assign update_valid  = s2_valid;
-  assign update_skip   = s2_skip;
-  assign update_pipe   = s2_pipe;
-  assign update_slot   = s2_slot;
-  assign update_marker = s2_marker;
-  assign written_slot  = s3_slot;
+  assign update_valid     = s2_valid;
+  assign update_skip      = s2_skip;
+  assign update_pipe      = s2_pipe;
+  assign update_slot      = s2_slot;
+  assign update_marker    = s2_marker;
+  assign update_end_low   = s2_end_low;
+  assign update_slot_high = s2_slot_high;
+  assign written_slot     = s3_slot;
 
   assign stage_end[0]  = s1_valid && s1_marker[MARK_END];
   assign stage_end[1]  = s2_valid && s2_marker[MARK_END];

@@ -18,7 +18,8 @@ module oqa_reuse_wait
   input  logic [1:0][2:0]        stage_pipe,
   input  logic [1:0][SLOT_W-1:0] stage_slot,
   output logic                   hold,
-  output logic                   skip
+  output logic                   run_skip,
+  output logic                   ended_hit
 );
 
   logic [1:0]       own_end;
@@ -44,6 +45,9 @@ module oqa_reuse_wait
   // begin of its own. Its run is skipped up to the pipe's next end marker.
   logic              last_pop;
   logic              last_run;
+  logic              last_run_skip;
+  logic              last_begin_only;
+  logic              last_ended;
   logic              last_end;
   logic [SLOT_W-1:0] last_slot;
   logic              last_match;
@@ -51,7 +55,13 @@ module oqa_reuse_wait
   // The run bits take each pop one cycle late, which keeps the grant off
   // their inputs. The pop of the previous cycle is applied here instead.
   assign last_match = last_pop && (last_slot == head_slot);
-  assign skip       = (running[head_slot] && !(last_match && last_end)) || (last_match && last_run) || (head_marker[MARK_BEGIN] && ended[head_slot]);
+  assign run_skip   = (running[head_slot] && !(last_match && last_end)) || (last_match && last_run);
+
+  // A begin that finds its pipe's ended bit set is skipped as well. The bit
+  // leaves as looked up in the tracker, and the lane joins it to run_skip in
+  // S1 and the run bits a cycle later, which keeps the gates that follow the
+  // lookup off the path from the head's slot.
+  assign ended_hit = ended[head_slot];
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -61,13 +71,17 @@ module oqa_reuse_wait
     end
   end
 
+  // The head is taken in every cycle and counts only after a pop, which keeps
+  // the grant off these flops.
   always_ff @(posedge clk) begin
-    if (head_pop) begin
-      last_run  <= skip && !head_marker[MARK_END];
-      last_end  <= head_marker[MARK_END];
-      last_slot <= head_slot;
-    end
+    last_run_skip   <= run_skip && !head_marker[MARK_END];
+    last_begin_only <= head_marker[MARK_BEGIN] && !head_marker[MARK_END];
+    last_ended      <= ended_hit;
+    last_end        <= head_marker[MARK_END];
+    last_slot       <= head_slot;
   end
+
+  assign last_run = last_run_skip || (last_begin_only && last_ended);
 
   assign run_set   = (last_pop && last_run) ? (SLOTS'(1) << last_slot) : '0;
   assign run_clear = (last_pop && last_end) ? (SLOTS'(1) << last_slot) : '0;

@@ -121,9 +121,36 @@ module oqa_skid
   // Head
   // ==========================================================================
 
+  localparam int TAG_W = MARKER_W + SLOT_W;
+
+  logic [TAG_W-1:0] head_tag;
+  logic [TAG_W-1:0] head_tag_next;
+  logic [TAG_W-1:0] in_tag;
+  logic [TAG_W-1:0] other_tag;
+
+  // The head's slot and marker are kept in flops of their own, a copy of the
+  // entry at the read pointer, so that the slot lookups of the reuse wait
+  // start at a flop and not behind the head select. While the head entry is
+  // empty the copy follows the port, whether or not a report is taken, which
+  // keeps the port valid off its input. An empty head is never granted.
+  assign in_tag    = {in_marker, in_slot};
+  assign other_tag = entry[!read_pointer][MASK_W +: TAG_W];
+
+  always_comb begin
+    if (give) begin
+      head_tag_next = entry_valid[!read_pointer] ? other_tag : in_tag;
+    end else begin
+      head_tag_next = out_valid ? head_tag : in_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_tag <= head_tag_next;
+  end
+
   assign out_valid  = |entry_valid;
-  assign out_slot   = entry[read_pointer][MASK_W +: SLOT_W];
-  assign out_marker = entry[read_pointer][MASK_W + SLOT_W +: MARKER_W];
+  assign out_slot   = head_tag[SLOT_W-1:0];
+  assign out_marker = head_tag[SLOT_W +: MARKER_W];
   assign out_count  = entry_count[read_pointer];
 
 endmodule

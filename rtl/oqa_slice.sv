@@ -38,7 +38,7 @@ module oqa_slice
 
   localparam int PIPE_W  = $clog2(PIPES_PER_SLICE);
   localparam int TALLY_W = $clog2(MASK_W + 1);
-  localparam int ENTRY_W = 1 + PIPE_W + MARKER_W + SLOT_W + TALLY_W;
+  localparam int ENTRY_W = 2 + PIPE_W + MARKER_W + SLOT_W + TALLY_W;
 
   // ==========================================================================
   // Reset
@@ -63,7 +63,8 @@ module oqa_slice
   logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0] head_marker;
   logic [PIPES_PER_SLICE-1:0][TALLY_W-1:0]  head_count;
   logic [PIPES_PER_SLICE-1:0]               head_hold;
-  logic [PIPES_PER_SLICE-1:0]               head_skip;
+  logic [PIPES_PER_SLICE-1:0]               head_run_skip;
+  logic [PIPES_PER_SLICE-1:0]               head_ended;
   logic [PIPES_PER_SLICE-1:0]               head_pop;
 
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0]    ended;
@@ -74,8 +75,8 @@ module oqa_slice
   logic [LANES-1:0][1:0][SLOT_W-1:0]        stage_slot;
 
   // The reuse wait sits ahead of the lane arbiter, so a held begin marker
-  // never blocks another pipe that shares its lane. The skip flag travels
-  // with the report from here.
+  // never blocks another pipe that shares its lane. The run's skip flag and
+  // the pipe's ended bit travel with the report from here.
   for (genvar pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin : g_pipe
     localparam int LANE = pipe % LANES;
 
@@ -112,7 +113,8 @@ module oqa_slice
       .stage_pipe  (stage_pipe[LANE]),
       .stage_slot  (stage_slot[LANE]),
       .hold        (head_hold[pipe]),
-      .skip        (head_skip[pipe])
+      .run_skip    (head_run_skip[pipe]),
+      .ended_hit   (head_ended[pipe])
     );
   end
 
@@ -132,6 +134,8 @@ module oqa_slice
   logic [LANES-1:0][PIPE_W-1:0]   lane_update_pipe;
   logic [LANES-1:0][SLOT_W-1:0]   lane_update_slot;
   logic [LANES-1:0][MARKER_W-1:0] lane_update_marker;
+  logic [LANES-1:0][7:0]          lane_update_end_low;
+  logic [LANES-1:0][15:0]         lane_update_slot_high;
   logic [LANES-1:0][SLOT_W-1:0]   lane_written_slot;
 
   // pipe p on lane p mod LANES
@@ -149,7 +153,8 @@ module oqa_slice
       localparam int PIPE = lane + member * LANES;
 
       assign request[member] = head_valid[PIPE] && !head_hold[PIPE];
-      assign entry[member]   = {head_skip[PIPE], PIPE_W'(PIPE), head_marker[PIPE], head_slot[PIPE], head_count[PIPE]};
+      assign entry[member]   = {head_run_skip[PIPE], head_ended[PIPE], PIPE_W'(PIPE), head_marker[PIPE], head_slot[PIPE],
+                                head_count[PIPE]};
       assign head_pop[PIPE]  = grant[member];
     end
 
@@ -171,28 +176,31 @@ module oqa_slice
       .PIPE_W  (PIPE_W),
       .TALLY_W (TALLY_W)
     ) u_lane (
-      .clk           (clk),
-      .logic_reset   (logic_reset),
-      .test_mode     (test_mode),
-      .in_valid      (chosen_valid),
-      .in_count      (chosen[TALLY_W-1:0]),
-      .in_slot       (chosen[TALLY_W +: SLOT_W]),
-      .in_marker     (chosen[TALLY_W + SLOT_W +: MARKER_W]),
-      .in_pipe       (chosen[TALLY_W + SLOT_W + MARKER_W +: PIPE_W]),
-      .in_skip       (chosen[ENTRY_W-1]),
-      .in_accept     (accept),
-      .close_start   (close_start),
-      .close_slot    (close_slot),
-      .capture_count (capture_count[lane]),
-      .stage_end     (stage_end[lane]),
-      .stage_pipe    (stage_pipe[lane]),
-      .stage_slot    (stage_slot[lane]),
-      .update_valid  (lane_update_valid[lane]),
-      .update_skip   (lane_update_skip[lane]),
-      .update_pipe   (lane_update_pipe[lane]),
-      .update_slot   (lane_update_slot[lane]),
-      .update_marker (lane_update_marker[lane]),
-      .written_slot  (lane_written_slot[lane])
+      .clk              (clk),
+      .logic_reset      (logic_reset),
+      .test_mode        (test_mode),
+      .in_valid         (chosen_valid),
+      .in_count         (chosen[TALLY_W-1:0]),
+      .in_slot          (chosen[TALLY_W +: SLOT_W]),
+      .in_marker        (chosen[TALLY_W + SLOT_W +: MARKER_W]),
+      .in_pipe          (chosen[TALLY_W + SLOT_W + MARKER_W +: PIPE_W]),
+      .in_run_skip      (chosen[ENTRY_W-1]),
+      .in_ended         (chosen[ENTRY_W-2]),
+      .in_accept        (accept),
+      .close_start      (close_start),
+      .close_slot       (close_slot),
+      .capture_count    (capture_count[lane]),
+      .stage_end        (stage_end[lane]),
+      .stage_pipe       (stage_pipe[lane]),
+      .stage_slot       (stage_slot[lane]),
+      .update_valid     (lane_update_valid[lane]),
+      .update_skip      (lane_update_skip[lane]),
+      .update_pipe      (lane_update_pipe[lane]),
+      .update_slot      (lane_update_slot[lane]),
+      .update_marker    (lane_update_marker[lane]),
+      .update_end_low   (lane_update_end_low[lane]),
+      .update_slot_high (lane_update_slot_high[lane]),
+      .written_slot     (lane_written_slot[lane])
     );
   end
 
@@ -204,17 +212,32 @@ module oqa_slice
   logic [PIPES_PER_SLICE-1:0]                      update_skip;
   logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]          update_slot;
   logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0]        update_marker;
+  logic [PIPES_PER_SLICE-1:0][7:0]                 update_end_low;
+  logic [PIPES_PER_SLICE-1:0][15:0]                update_slot_high;
   logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]          written_slot;
   logic [SLICE_ERR_KINDS-1:0][PIPES_PER_SLICE-1:0] error_flags;
 
   for (genvar pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin : g_update
-    localparam int LANE = pipe % LANES;
+    localparam int LANE    = pipe % LANES;
+    localparam int MEMBERS = (PIPES_PER_SLICE - LANE + LANES - 1) / LANES;
 
-    assign update_valid[pipe]  = lane_update_valid[LANE] && (lane_update_pipe[LANE] == PIPE_W'(pipe));
-    assign update_skip[pipe]   = lane_update_skip[LANE];
-    assign update_slot[pipe]   = lane_update_slot[LANE];
-    assign update_marker[pipe] = lane_update_marker[LANE];
-    assign written_slot[pipe]  = lane_written_slot[LANE];
+    // A lane of one pipe needs no pipe compare.
+    if (MEMBERS == 1) begin : g_own
+      assign update_valid[pipe]   = lane_update_valid[LANE];
+      assign update_end_low[pipe] = lane_update_end_low[LANE];
+    end else begin : g_shared
+      logic own;
+
+      assign own                  = lane_update_pipe[LANE] == PIPE_W'(pipe);
+      assign update_valid[pipe]   = lane_update_valid[LANE] && own;
+      assign update_end_low[pipe] = own ? lane_update_end_low[LANE] : '0;
+    end
+
+    assign update_skip[pipe]      = lane_update_skip[LANE];
+    assign update_slot[pipe]      = lane_update_slot[LANE];
+    assign update_marker[pipe]    = lane_update_marker[LANE];
+    assign update_slot_high[pipe] = lane_update_slot_high[LANE];
+    assign written_slot[pipe]     = lane_written_slot[LANE];
   end
 
   oqa_tracker u_tracker (
@@ -224,6 +247,8 @@ module oqa_slice
     .update_skip       (update_skip),
     .update_slot       (update_slot),
     .update_marker     (update_marker),
+    .update_end_low    (update_end_low),
+    .update_slot_high  (update_slot_high),
     .ended             (ended),
     .pending           (pending),
     .close_credit      (close_credit),

@@ -14,6 +14,8 @@ module oqa_tracker
   input  logic [PIPES_PER_SLICE-1:0]               update_skip,
   input  logic [PIPES_PER_SLICE-1:0][SLOT_W-1:0]   update_slot,
   input  logic [PIPES_PER_SLICE-1:0][MARKER_W-1:0] update_marker,
+  input  logic [PIPES_PER_SLICE-1:0][7:0]          update_end_low,
+  input  logic [PIPES_PER_SLICE-1:0][15:0]         update_slot_high,
 
   // slot state for the reuse wait
   output logic [PIPES_PER_SLICE-1:0][SLOTS-1:0]    ended,
@@ -36,6 +38,7 @@ module oqa_tracker
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] begin_set;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] end_set;
+  logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] end_select;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] close_open;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead_set;
   logic [SLOTS-1:0]                      close_clear;
@@ -72,14 +75,20 @@ module oqa_tracker
     assign end_without_begin[pipe] = end_marker && !begin_marker && !was_open;
     assign double_end[pipe]        = end_marker && was_ended && (!update_skip[pipe] || was_ahead);
 
+    // The end marker's slot comes decoded in two halves from S2 flops, so
+    // its select of all 128 slots is one gate deep.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign end_select[pipe][slot] = update_end_low[pipe][slot % 8] && update_slot_high[pipe][slot / 8];
+    end
+
     // The ended row masks the decoded slot bit by bit, which keeps the slot
     // select of the ended bit off the row fill.
     assign begin_set[pipe] = begin_marker ? slot_select : '0;
-    assign end_set[pipe]   = (end_marker ? slot_select : '0) & ~(skip_end ? ended[pipe] : '0);
+    assign end_set[pipe]   = end_select[pipe] & ~(skip_end ? ended[pipe] : '0);
     assign ahead_set[pipe] = (skip_end ? slot_select : '0) & ended[pipe];
 
     // Every end closes the pipe's use, a skipped run's end too.
-    assign close_open[pipe] = end_marker ? slot_select : '0;
+    assign close_open[pipe] = end_select[pipe];
 
     always_ff @(posedge clk) begin
       if (logic_reset) begin
@@ -112,14 +121,16 @@ module oqa_tracker
   logic [SLOTS-1:0] row_fill;
   logic [SLOTS-1:0] waiting;
 
-  // only the update that completes a row sets its pending bit
+  // Only the update that completes a row sets its pending bit. The mask of a
+  // skipped end removes only bits whose ended bit is set, so the row fill
+  // takes the plain end select.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       row_full[slot]      = 1'b1;
       row_full_next[slot] = 1'b1;
       for (int pipe = 0; pipe < PIPES_PER_SLICE; pipe++) begin
         row_full[slot]      = row_full[slot] && ended[pipe][slot];
-        row_full_next[slot] = row_full_next[slot] && (ended[pipe][slot] || end_set[pipe][slot]);
+        row_full_next[slot] = row_full_next[slot] && (ended[pipe][slot] || end_select[pipe][slot]);
       end
     end
   end

@@ -46,6 +46,8 @@ route-2  oqa_merge  final      +20.4     0          +9.5       0         0      
 route-2  oqa_top    placement  -51.4     -51.4      +13.1      n/r       n/r    73,881       007_top_routing
 route-2  oqa_top    routing    -37.6     n/r        -4.8       n/r       10     n/r          007_top_routing
 ci-1     oqa_top    routing    -67.8     n/r        -4.8       n/r       10     n/r          007_top_routing
+place-8  oqa_slice  placement  -7.6      -12.4      -11.5      0         n/r    7,216        008_slice_lookups
+route-3  oqa_slice  final      +21.5     0          +9.7       n/r       0      n/r          008_slice_lookups
 =======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. Run

@@ -17,11 +17,12 @@ export ADDITIONAL_LIBS = $(REGFILE_LIB)
 # Floorplan
 # ------------------------------------------------------------------------------
 # Each channel between two facing banks holds both lanes' S2 and S3 logic and
-# the banks' pins, and every net between the tracker and the lanes crosses the
-# bank row. At 70% and 0.72 the channel between banks 4 and 5 needed 1,152
-# nets for 910 tracks; at 64% and 0.56 it routed until the skip and ahead bits
-# came in, when 3,564 nets had to cross the middle of the row over 2,989
-# tracks. At 55% and 0.72 the die is 24% taller and no gcell edge is short.
+# the banks' pins, and the nets between the tracker and the lanes gather at
+# the middle of the slice. With the bank row above the tracker, at 70% and
+# 0.72 the channel between banks 4 and 5 needed 1,152 nets for 910 tracks; at
+# 64% and 0.56 it routed until the skip and ahead bits came in, when 3,564
+# nets had to cross the middle of the row over 2,989 tracks. At 55% and 0.72
+# the die is 24% taller and no gcell edge is short.
 export OUTLINE_UTILIZATION  = 55
 export OUTLINE_ASPECT_RATIO = 0.72
 

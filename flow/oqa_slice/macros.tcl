@@ -14,7 +14,6 @@ set core  [$block getCoreArea]
 set core_left   [expr { double([$core xMin]) / $dbu }]
 set core_right  [expr { double([$core xMax]) / $dbu }]
 set core_bottom [expr { double([$core yMin]) / $dbu }]
-set core_top    [expr { double([$core yMax]) / $dbu }]
 
 proc snap { value grid } {
   expr { round($value / $grid) * $grid }
@@ -42,11 +41,12 @@ set bank_height [expr { double([$bank_master getHeight]) / $dbu }]
 # ------------------------------------------------------------------------------
 # Row height
 # ------------------------------------------------------------------------------
-# The lanes' skid buffers and popcounts fill the rows above the banks and the
-# tracker and close engine the rows below. The row sits on a 2.16 um step,
-# which is on the cell rows and on the M4 tracks of the bank pins.
-set row_fraction 0.38
-set row_y [snap [expr { $core_bottom + $row_fraction * ($core_top - $core_bottom - $bank_height) }] 2.16]
+# The row stands on the inner edge of the core. The tracker and the close
+# engine then sit above it beside the skid buffers and popcounts, so the
+# reuse wait's lookups of the pending and ended bits never cross the row.
+# Nets to the inner edge's pins pass over the banks on M5, since the banks
+# block only M1 to M4.
+set row_y $core_bottom
 
 # ------------------------------------------------------------------------------
 # Placement
