@@ -103,6 +103,7 @@ module oqa_tb;
   logic                        apb_pslverr;
 
   logic [23:0]                 scan_out;
+  logic                        test_mode = 1'b0;
 
   oqa_top dut (
     .clk         (clk),
@@ -148,7 +149,7 @@ module oqa_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (24'h0),
     .scan_out    (scan_out)
   );
@@ -216,6 +217,7 @@ module oqa_tb;
   int       core_low_edges  = 0;
   int       core_high_edges = 1000;
   bit       core_reset_long = 1'b0;
+  bit       reset_bypassed  = 1'b0;
   bit       cmd_up          = 1'b0;
   logic [PIPES-1:0] pipes_up = '0;
   bit       checks_on       = 1'b0;
@@ -245,7 +247,7 @@ module oqa_tb;
       cmd_up          <= 1'b0;
       pipes_up        <= '0;
     end else begin
-      if (core_reset_long) begin
+      if (core_reset_long && !reset_bypassed) begin
         if (core_high_edges <= 6 && cmd_ready !== 1'b0)
           fail($sformatf("cmd_ready high %0d edges after rst_n release", core_high_edges));
         if (core_high_edges <= 7 && pipe_ready !== '0)
@@ -1127,6 +1129,7 @@ module oqa_tb;
     int        started;
     longint    start_cycle;
     int        post_slot;
+    int        released [2];
 
     // both together in mid-traffic
     for (int round = 0; round < 2; round++) begin
@@ -1233,6 +1236,33 @@ module oqa_tb;
     wait_quiet();
     expect_no_flags();
     check_registers();
+
+    // In test mode the pin bypasses the reset synchronizer, so cmd_ready
+    // rises two edges sooner than after the same reset in the functional mode
+    for (int mode = 0; mode < 2; mode++) begin
+      reset_bypassed = 1'(mode);
+      test_mode      = 1'(mode);
+      pulse_core_reset(core_reset_ns);
+      released[mode] = 0;
+      while (cmd_ready !== 1'b1 && released[mode] < 12) begin
+        @(posedge clk);
+        released[mode]++;
+      end
+      if (cmd_ready !== 1'b1) fail($sformatf("cmd_ready not raised 12 edges after rst_n release, test_mode %0d", mode));
+      wait_cycles(8);
+    end
+    note($sformatf("cmd_ready rises %0d edges after rst_n release, %0d in test mode", released[0], released[1]));
+    if (released[1] > released[0] - 2)
+      fail($sformatf("cmd_ready rises %0d edges after rst_n release in test mode, %0d in the functional mode",
+                     released[1], released[0]));
+    test_mode      = 1'b0;
+    wait_cycles(20);
+    reset_bypassed = 1'b0;
+    read_after_core_reset(REG_CONFIG, 32'h0000_0030, "CONFIG after a reset in test mode");
+    traffic.push_query(72, 4);
+    wait_quiet();
+    expect_no_flags();
+    check_registers();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1242,6 +1272,8 @@ module oqa_tb;
   task automatic test_reuse();
     longint expected;
     int     slot_q;
+    int     written_before [SLOTS];
+    longint first_use [SLOTS];
 
     // R7 and the next use of its slot B
     run_case_file("tests/cases/r7_early_partial.txt");
@@ -1424,8 +1456,33 @@ module oqa_tb;
     expect_no_flags();
     check_registers();
 
-    // Slice 0 sends an early partial to every slot whose bit 2 equals the
-    // pass while slot 127 holds the head. Each slot is read out after its
+    // Every slot twice in a row. The second BEGIN arrives while the first
+    // use is in flight and must wait at the head of the command path, and the
+    // second use must start from an empty mask once the first is read out.
+    for (int t = 0; t < SLOTS; t++) written_before[t] = written_count[t];
+    for (int t = 0; t < SLOTS; t++) begin
+      traffic.push_begin(t, t % 3 == 1);
+      traffic.push_begin(t, t % 5 == 2);
+      wait_cycles(12);
+      traffic.slot_busy[t] = 1'b1;
+      traffic.push_all_one(t);
+      for (int i = 0; i < 2000 && traffic.slot_busy[t]; i++) @(posedge clk);
+      if (traffic.slot_busy[t]) begin
+        fail($sformatf("slot %0d: first of two uses never written", t));
+        dump_state();
+        break;
+      end
+      traffic.push_all_one(t);
+    end
+    wait_quiet();
+    for (int t = 0; t < SLOTS; t++)
+      if (written_count[t] != written_before[t] + 2)
+        fail($sformatf("slot %0d: %0d results for two uses", t, written_count[t] - written_before[t]));
+    expect_no_flags();
+    check_registers();
+
+    // Slice t mod 4 sends an early partial to every slot t whose bit 2 equals
+    // the pass while slot 127 holds the head. Each slot is read out after its
     // partner (slot ^ 4), and its next use then comes from the slices still
     // due. Its readout must repeat kind 2 for exactly the slots that had one.
     // The pipes of a slice start a cycle apart, in the opposite order in the
@@ -1442,7 +1499,7 @@ module oqa_tb;
           traffic.push_all_one(slot_q);
         end
       end
-      for (int t = 0; t < 127; t++) if (t[2] == pass[0]) traffic.push_slice_one(0, t, traffic.random_mask());
+      for (int t = 0; t < 127; t++) if (t[2] == pass[0]) traffic.push_slice_one(t % SLICES, t, traffic.random_mask());
       wait_pipes();
       wait_cycles(300);
       clear_errors();
@@ -1452,13 +1509,83 @@ module oqa_tb;
       check_registers();
       for (int t = 0; t < 127; t++) begin
         traffic.push_begin(t);
-        for (int s = (t[2] == pass[0]) ? 1 : 0; s < SLICES; s++) traffic.push_slice_one(s, t, traffic.random_mask());
+        for (int s = 0; s < SLICES; s++)
+          if (t[2] != pass[0] || s != t % SLICES) traffic.push_slice_one(s, t, traffic.random_mask());
         wait_quiet();
         if (t[2] == pass[0]) expect_flag(ERR_EARLY_PARTIAL, t);
         check_error_registers(8'h04);
         if (model.err_flags != 8'h00) clear_errors();
       end
     end
+    check_registers();
+
+    // Every slot fails while its use waits for three slices. Slice t mod 4
+    // closes three uses of slot t ahead of the others, the second an early
+    // partial and the third failing the slot. Which slot ERR_SLOT_2 and
+    // ERR_SLOT_3 record is free here, so only ERR_STATUS is compared.
+    clear_errors();
+    for (int t = 0; t < SLOTS; t++) begin
+      for (int s = 0; s < SLICES; s++) traffic.pushed_count[t][s] = 0;
+      traffic.push_begin(t);
+    end
+    for (int use_index = 0; use_index < 3; use_index++) begin
+      for (int t = 0; t < SLOTS; t++) traffic.push_slice_one(t % SLICES, t, traffic.random_mask());
+      wait_pipes();
+      wait_cycles(300);
+      if (use_index == 0)
+        for (int t = 0; t < SLOTS; t++) first_use[t] = traffic.pushed_count[t][t % SLICES];
+    end
+    if (model.err_flags != 8'h0C) fail($sformatf("reference model: flags %b with every slot failing", model.err_flags));
+    reg_expect(REG_ERR_STATUS, model.reg_read(REG_ERR_STATUS), '1, "ERR_STATUS with every slot failing");
+    clear_errors();
+
+    // the uses in flight complete with their own sums and no flag
+    for (int t = 0; t < SLOTS; t++) begin
+      for (int s = 0; s < SLICES; s++) if (s != t % SLICES) traffic.push_slice_one(s, t, traffic.random_mask());
+    end
+    wait_quiet(40000);
+    for (int t = 0; t < SLOTS; t++) begin
+      expected = first_use[t];
+      for (int s = 0; s < SLICES; s++) if (s != t % SLICES) expected += traffic.pushed_count[t][s];
+      expect_written(t, 64'(expected));
+    end
+    expect_no_flags();
+    check_registers();
+
+    // each BEGIN to a failed slot is written as 0 with kind 3 and its slot
+    for (int t = 0; t < SLOTS; t++) begin
+      written_before[t] = written_count[t];
+      traffic.push_begin(t, t % 2 == 1);
+      for (int i = 0; i < 400 && written_count[t] == written_before[t]; i++) @(posedge clk);
+      if (written_count[t] == written_before[t]) begin
+        fail($sformatf("BEGIN to failed slot %0d not written", t));
+        dump_state();
+        break;
+      end
+      expect_written(t, 64'd0);
+      reg_expect(REG_ERR_SLOT + 12'(4 * ERR_FAILED_SLOT), 32'h8000_0000 | 32'(t), '1, "ERR_SLOT_3");
+      reg_write(REG_ERR_STATUS, 32'h0000_0008);
+    end
+    expect_no_flags();
+
+    // partials to failed slots are dropped with kind 3 alone
+    for (int t = 0; t < SLOTS; t++) traffic.push_slice_one(t % SLICES, t, traffic.random_mask());
+    wait_quiet();
+    expect_no_flags(8'h08);
+    reg_expect(REG_ERR_STATUS, model.reg_read(REG_ERR_STATUS), '1, "ERR_STATUS after partials to failed slots");
+    clear_errors();
+
+    // only rst_n clears the failed slots
+    pulse_core_reset(core_reset_ns, 0.5);
+    wait_cycles(20);
+    for (int t = 0; t < SLOTS; t++) begin
+      for (int s = 0; s < SLICES; s++) traffic.pushed_count[t][s] = 0;
+      traffic.push_begin(t, t % 4 == 3);
+      traffic.push_all_one(t);
+    end
+    wait_quiet(40000);
+    for (int t = 0; t < SLOTS; t++) if (t % 4 != 3) expect_written(t, 64'(traffic.pushed_total(t)));
+    expect_no_flags();
     check_registers();
   endtask
 
@@ -1470,6 +1597,9 @@ module oqa_tb;
     int        slot;
     int        skipped;
     int        next_use;
+    int        owner;
+    int        skipped_run [PIPES_PER_SLICE];
+    int        run_gaps [5] = '{0, 0, 2, 0, 3};
     bit [63:0] mask;
 
     // R6: end then begin on one pipe at gaps 0 to 3, the rest of its slice
@@ -1515,6 +1645,62 @@ module oqa_tb;
       check_registers();
       clear_errors();
     end
+
+    // Early reuse on every local pipe at once, pipes 0 and 1 in slice 0, 2
+    // and 3 in slice 1 and so on, each on its own slot. The skipped run has a
+    // report right behind its begin and others after gaps, so that both the
+    // pop of the last cycle and the stored run bit decide the skip.
+    for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+      slot  = 64 + l;
+      owner = (l / 2) * PIPES_PER_SLICE + l;
+      traffic.push_begin(slot);
+      for (int p = 0; p < PIPES; p++) begin
+        if (p / PIPES_PER_SLICE == l / 2 && p != owner) traffic.push_use(p, slot, 3, 0, 1'b1, 1'b0);
+        else traffic.push_use(p, slot, 3);
+      end
+    end
+    wait_pipes();
+    wait_cycles(30);
+
+    for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+      slot  = 64 + l;
+      owner = (l / 2) * PIPES_PER_SLICE + l;
+      skipped_run[l] = 0;
+      for (int i = 0; i < 5; i++) begin
+        mask = traffic.random_mask() | 64'h1;
+        skipped_run[l] += $countones(mask);
+        traffic.push_report(owner, slot, (i == 0) ? 2'b01 : (i == 4) ? 2'b10 : 2'b00, mask, run_gaps[i]);
+      end
+    end
+    wait_pipes();
+    wait_cycles(40);
+    expect_flag(ERR_DOUBLE_BEGIN, 64, 0);
+    expect_no_flags(8'h20);
+    check_error_registers(8'hE0);
+    clear_errors();
+
+    for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+      slot  = 64 + l;
+      owner = (l / 2) * PIPES_PER_SLICE + l;
+      for (int p = (l / 2) * PIPES_PER_SLICE; p < (l / 2 + 1) * PIPES_PER_SLICE; p++)
+        if (p != owner) traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+    end
+    wait_quiet();
+    for (int l = 0; l < PIPES_PER_SLICE; l++) expect_written(64 + l, 64'(traffic.pushed_total(64 + l) - skipped_run[l]), 1);
+    expect_no_flags();
+
+    // the next use closes with the owner's end already kept
+    for (int l = 0; l < PIPES_PER_SLICE; l++) begin
+      slot  = 64 + l;
+      owner = (l / 2) * PIPES_PER_SLICE + l;
+      for (int t = 0; t < SLICES; t++) traffic.pushed_count[slot][t] = 0;
+      traffic.push_begin(slot);
+      for (int p = 0; p < PIPES; p++) if (p != owner) traffic.push_use(p, slot, 2);
+    end
+    wait_quiet();
+    for (int l = 0; l < PIPES_PER_SLICE; l++) expect_written(64 + l, 64'(traffic.pushed_total(64 + l)), 2);
+    expect_no_flags();
+    check_registers();
 
     // S3: pipe 0 ends slot 5 and begins its next use before pipe 4, which
     // shares lane 0 with it at four lanes, has ended. That use is skipped.
@@ -1744,6 +1930,26 @@ module oqa_tb;
     reg_write(REG_CONFIG, 32'h0000_93F5);
     wait_cycles(20);
     for (int i = 0; i < 4; i++) traffic.push_query(80 + i, 1, i % 2 == 1);
+    wait_quiet();
+    check_registers();
+    reg_write(REG_CONFIG, 32'h0000_0030);
+    wait_cycles(20);
+
+    // A CONFIG write while a write waits for awready must not reach that
+    // write, which keeps its AW fields until its handshake. The write after
+    // it carries the new attributes.
+    config_stable = 1'b0;
+    axi.aw_ready_percent = 0;
+    traffic.push_query(84, 1);
+    for (int i = 0; i < 400 && axi_awvalid !== 1'b1; i++) @(posedge clk);
+    if (axi_awvalid !== 1'b1) fail("no write waiting for awready");
+    reg_write(REG_CONFIG, 32'h0000_5A6C);
+    wait_cycles(20);
+    if (axi_awvalid !== 1'b1) fail("the waiting write left without awready");
+    axi.aw_ready_percent = 100;
+    wait_quiet();
+    config_stable = 1'b1;
+    traffic.push_query(85, 1, 1'b1);
     wait_quiet();
     check_registers();
     reg_write(REG_CONFIG, 32'h0000_0030);

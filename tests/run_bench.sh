@@ -3,17 +3,19 @@
 # run_bench.sh : build the testbench at one LANES and run it
 # ============================================================================
 #
-# usage: tests/run_bench.sh [-l LANES] [-s SEED] ["+test=NAME +seed=N" ...]
+# usage: tests/run_bench.sh [-l LANES] [-s SEED] [-b BUILD] ["+test=NAME +seed=N" ...]
 
 set -euo pipefail
 
 lanes=8
 start_seed=1
-while getopts "l:s:" option; do
+build_root=build/tb
+while getopts "l:s:b:" option; do
   case "${option}" in
     l) lanes="${OPTARG}" ;;
     s) start_seed="${OPTARG}" ;;
-    *) echo "usage: $0 [-l LANES] [-s SEED] [RUN ...]" >&2; exit 2 ;;
+    b) build_root="${OPTARG}" ;;
+    *) echo "usage: $0 [-l LANES] [-s SEED] [-b BUILD] [RUN ...]" >&2; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -40,7 +42,7 @@ fi
 # Build
 # ============================================================================
 
-build="build/tb/lanes${lanes}"
+build="${build_root}/lanes${lanes}"
 mkdir -p "${build}/logs"
 
 # the clock gate wrapper instantiates a kit cell, whose model comes from the platform
