@@ -177,6 +177,24 @@ dict for {clock indexes} $chains_by_clock {
       [serpentine $outward_items $band_height $upward] \
       [serpentine $return_items $band_height [expr { !$upward }]]]
 
+    # The strip's last band can end far along the edge from scan_out, which
+    # left the slice's scan_out[3] 37.8 ps short of its budget at placement,
+    # so the flop nearest the pin is moved to the end of the chain.
+    set out_box [$out_port getBBox]
+    set out_x [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }]
+    set out_y [expr { ([$out_box yMin] + [$out_box yMax]) / 2 }]
+    set nearest 0
+    set nearest_distance ""
+    for { set position 0 } { $position < [llength $chain] } { incr position } {
+      lassign [item_center [lindex $chain $position 2]] x y
+      set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
+      if { $nearest_distance eq "" || $distance < $nearest_distance } {
+        set nearest $position
+        set nearest_distance $distance
+      }
+    }
+    set chain [concat [lreplace $chain $nearest $nearest] [list [lindex $chain $nearest]]]
+
     if { $in_net == "NULL" } {
       set in_net [odb::dbNet_create $block "scan_in_${index}_net"]
       $in_port connect $in_net
