@@ -645,7 +645,12 @@ total, limit 640                       640        total, limit 120        110
 Each partition has M1 and M2 followpins and M5 vertical straps at a pitch of
 at most 4 um over its whole outline, banks included. The banks' power pins
 are M4 stripes across the macro, so the M5 straps cross them. A partition's
-supply pins are its M5 straps. The top has the same rails and straps in its
+supply pins are its M5 straps. Both partitions place their straps every
+2.40 um, power and ground 1.20 um apart, and every clock buffer is centred
+between a power and a ground strap on its own row, because a clock buffer
+draws the largest current of any cell and the 18 nm rails drop millivolts
+over a micron or two. In the merge the straps start 0.84 um into the core,
+so that a power strap lands on the ends of the rows beside the store. The top has the same rails and straps in its
 own rows, and an M8 horizontal and M9 vertical mesh over the whole die,
 stacked down to the M5 straps of both levels.
 

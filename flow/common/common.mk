@@ -107,6 +107,9 @@ export CTS_BANK_SLEW      = 60
 # to the middle of the latency window.
 export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_L
 
+# Partition power straps start this far into the core.
+export PDN_STRAP_OFFSET ?= 0.96
+
 # Clock buffers are centred between a power and a ground strap of this layer.
 export CTS_STRAP_LAYER  = M5
 

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # straps alternate at half the pitch.
 set strap_pitch $::env(PDN_STRAP_PITCH)
 set strap_spacing [expr { $strap_pitch / 2.0 - 0.120 }]
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing $strap_spacing -pitch $strap_pitch -offset 0.96
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing $strap_spacing -pitch $strap_pitch -offset $::env(PDN_STRAP_OFFSET)
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -32,6 +32,12 @@ export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
 # 0.3% share (sign-off run of 12:45), so its straps stand at 2.40 um.
 export PDN_STRAP_PITCH     = 2.40
 
+# At an offset of 0.96 um the power strap beside the store stood 0.02 um past
+# the end of its rows, so the rails there ended 1.6 um from their last via and
+# the store's clock buffer read 0.316% of drop (run 009). At 0.84 um that
+# strap lands on the rows' ends.
+export PDN_STRAP_OFFSET    = 0.84
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5

@@ -31,10 +31,13 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
 
 # Power straps
-# At 3.84 um the merge read 0.38% of drop on VDD and 0.56% on VSS against the
-# 0.3% share. The slice keeps 3.84 um, because its bank row needs the M5
-# tracks, and its drop is judged by its own sign-off run.
-export PDN_STRAP_PITCH     = 3.84
+# At 3.84 um the slice's bank clock buffers read 0.76% of drop on each net
+# (run signoff-slice-1), and 0.38% on VDD and 0.40% on VSS once centred
+# between straps, against the 0.3% share: the rows in the channels between
+# banks are short and few straps cross them. The bank row no longer sits in
+# the middle of the core, whose M5 tracks it needed, so the slice takes the
+# merge's 2.40 um.
+export PDN_STRAP_PITCH     = 2.40
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
