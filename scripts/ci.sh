@@ -27,23 +27,6 @@ step() {
   fi
 }
 
-# A step that the pending list names by KEY may fail without failing the
-# landing, as for a level that has not yet reached its last stage.
-step_listed() {
-  local key=$1 name=$2
-  shift 2
-  if "$@" > "${log_dir}/${name}.log" 2>&1; then
-    echo "pass  ${name}"
-    passed=$((passed + 1))
-  elif grep -q "^${key}[[:space:]]" signoff/pending; then
-    echo "OPEN  ${name} (listed in pending as ${key}, log ${log_dir}/${name}.log)"
-  else
-    echo "FAIL  ${name} (log ${log_dir}/${name}.log)"
-    tail -30 "${log_dir}/${name}.log"
-    failed=$((failed + 1))
-  fi
-}
-
 results() {
   echo "build/$1/flow/results/asap7/$1/base"
 }
@@ -66,22 +49,17 @@ step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do py
 # ----------------------------------------------------------------------------
 step synth make synth
 step layout_partitions make -j 2 layout-oqa_slice layout-oqa_merge
-step_listed oqa_top_finish layout_top make layout-oqa_top
+step layout_top make layout-oqa_top
 
 step scan_sim make scan-sim
 
 # ----------------------------------------------------------------------------
 # Checks on each level
 # ----------------------------------------------------------------------------
-# The top is judged at its routed stage and its placed netlist until it
-# finishes; the partitions at their final stage.
+# Every level is judged after placement and at its final stage.
 for level in oqa_slice oqa_merge oqa_top; do
   last=finish
   netlist=final
-  if [ "${level}" = oqa_top ]; then
-    last=route
-    netlist=place
-  fi
   for stage in place "${last}"; do
     step "check_${stage}_${level}" make "pnr-${level}-check-${stage}"
     step "gate_${stage}_${level}" scripts/gate_stage.sh "${level}" "${stage}" \
