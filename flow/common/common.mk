@@ -139,6 +139,11 @@ export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 6
 export ECO_ROUNDS            = 3
 
+# A hold miss that repair leaves gets this buffer at its data pin, where the
+# pin has this much setup slack (ps).
+export ECO_MEND_BUFFER       = BUFx2_ASAP7_75t_R
+export ECO_MEND_SETUP        = 15
+
 # The partitions trim their routed tree to the latency window in the first
 # round. The top's trunk and local trees are built to the partitions' views
 # instead, and the top turns this off.

@@ -100,6 +100,37 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   }
   source $::env(COMMON_DIR)/eco_timing.tcl
 
+  # Repair leaves a hold miss where the same cone is close on setup. A delay
+  # buffer at the flop's own data pin mends it when that pin has setup to
+  # spare, as on the slices' skid head flops, whose slot comes from a pin.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] || [get_property $pin slack_max] < $::env(ECO_MEND_SETUP) } {
+      continue
+    }
+    set name [get_full_name $pin]
+    set buffer [insert_buffer -buffer_cell $::env(ECO_MEND_BUFFER) -load_pins [list $pin] \
+      -buffer_name hold_mend -net_name hold_mend]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend moved [$buffer getName]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend touched [$iterm getNet]
+      }
+    }
+    incr mended
+  }
+  puts "route_post: $mended hold misses mended at their data pins"
+
+  # Repair can rewire a net without changing a cell, which leaves the net
+  # without its detailed wires; those nets are routed again too.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      lappend touched $net
+    }
+  }
+
   # Only new, resized and moved cells may move now, so other wires stay sound.
   set touched [lsort -unique $touched]
   set locked {}
