@@ -147,6 +147,15 @@ if { [file exists $spef] } {
 } else {
   estimate_parasitics -placement
 }
+
+# After the tree the constraints are read again on these parasitics, as
+# sign-off reads them: the port budgets take their reference from the built
+# tree, which the saved constraints hold only as it stood when written.
+if { [string index $stage 0] >= 4 } {
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -scene $corner]
   set hold [sta::worst_slack -min -scene $corner]
