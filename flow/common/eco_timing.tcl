@@ -20,6 +20,11 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
+# Setup repair rebuffers without regard to slew: on the slice's scan_en it
+# left an INVx1 driving nine loads over 46 um, 376 ps of slew against 320
+# (sign-off run of route-11), so the limits are repaired last.
+repair_design
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
