@@ -16,14 +16,45 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Hold padding can take a little setup slack back.
+# Setup repair rebuffers without regard to slew: on the slice's scan_en it
+# left an INVx1 driving nine loads over 46 um, 376 ps of slew against 320 in
+# sign-off (route-11), where the router's own timer read 55 ps. The smallest
+# inverters and buffers on wide nets of several loads are therefore sized up
+# by rule, and the limits repaired after it.
+set sized 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getITermCount] < 7 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if { ![regexp {^(INVx1|BUFx2)_ASAP7_75t_(.*)$} $master - kind vt] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $span < 20 * [$block getDbUnitsPerMicron] } {
+    continue
+  }
+  set bigger [expr { $kind eq "INVx1" ? "INVx3" : "BUFx4" }]_ASAP7_75t_$vt
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $bigger]
+  incr sized
+}
+puts "eco_timing: $sized small drivers of wide nets sized up"
+repair_design
+
+# Hold padding and the limits' buffers can take a little setup slack back.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
-
-# Setup repair rebuffers without regard to slew: on the slice's scan_en it
-# left an INVx1 driving nine loads over 46 um, 376 ps of slew against 320
-# (sign-off run of route-11), so the limits are repaired last.
-repair_design
 
 set changed 0
 foreach inst [$block getInsts] {
