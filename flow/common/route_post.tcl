@@ -110,6 +110,25 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
       continue
     }
     set name [get_full_name $pin]
+    set inst_name [string range $name 0 [expr { [string last / $name] - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]]
+    }
+    if { $inst eq "NULL" } {
+      puts "route_post: no instance $inst_name for a hold miss"
+      continue
+    }
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr { [string last / $name] + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch] } {
+      continue
+    }
     set buffer [insert_buffer -buffer_cell $::env(ECO_MEND_BUFFER) -load_pins [list $pin] \
       -buffer_name hold_mend -net_name hold_mend]
     set buffer [sta::sta_to_db_inst $buffer]
@@ -164,6 +183,9 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     break
   }
 }
+
+# The last round's routing can leave a violation of its own.
+reroute_violations $block $drc_report 3
 
 if { $::env(ECO_CLOCK_TRIM) } {
   lassign [latency_range [clock_sinks $block] $port_arrival] earliest latest

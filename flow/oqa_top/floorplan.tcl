@@ -87,6 +87,46 @@ utl::info FLW 853 [format "Top floorplan: band %.2f um tall, west column %.2f um
   $band_height $west_width $channel]
 
 # ------------------------------------------------------------------------------
+# Command station beside the merge
+# ------------------------------------------------------------------------------
+# The station's output side loads its 57 data flops from the merge's
+# cmd_ready. Placed freely it sat in the west column, and cmd_ready crossed
+# the band to 64 enables, 38.0 ps short at placement (run place-12). In the
+# band's east end the long wire is on the command inputs, which arrive from
+# flops outside and feed one flop each.
+set station_region [odb::dbRegion_create $block cmd_station_region]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBox_create $station_region \
+  [expr { round(($merge_x - $channel - 30.0) * $dbu) }] [expr { round(($south_y + $slice_height) * $dbu) }] \
+  [expr { round(($merge_x - $channel) * $dbu) }] [expr { round(($south_y + $slice_height + $band_height) * $dbu) }]
+set station_group [odb::dbGroup_create $station_region cmd_station_group]
+set station_cells 0
+foreach inst [$block getInsts] {
+  if { [string match u_cmd_station.* [$inst getName]] } {
+    $station_group addInst $inst
+    incr station_cells
+  }
+}
+utl::info FLW 856 "Top floorplan: $station_cells command station cells held beside the merge."
+
+# ------------------------------------------------------------------------------
+# Pipe links left as wires
+# ------------------------------------------------------------------------------
+# A pipe pin faces its slice pin across the 2.16 um edge margin, which has no
+# rows. Hold repair at the top put buffers on these nets inward of the slices'
+# edge rows: one HB1xp67 added 166 ps and 294 ps of slew on pipe_mask[977]
+# (-100.2 ps at SS, run route-12). The slices pad their own pipe inputs for
+# hold, so the top leaves these nets alone.
+set pipe_nets 0
+foreach bterm [$block getBTerms] {
+  if { [string match pipe_* [$bterm getName]] && [$bterm getNet] ne "NULL" } {
+    [$bterm getNet] setDoNotTouch 1
+    incr pipe_nets
+  }
+}
+utl::info FLW 857 "Top floorplan: $pipe_nets pipe nets kept as plain wires."
+
+# ------------------------------------------------------------------------------
 # Pins over partition pins
 # ------------------------------------------------------------------------------
 # Pipe and AXI ports stand straight across the die edge from the partition
