@@ -17,41 +17,53 @@ the placed level. Later runs are read at their last stage: routed runs with
 the final SPEF where it exists, and the top with global-route estimates. The
 record of each run is named in the last column.
 
-=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
-Run      Level      Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Record
-=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
-synth-1  oqa_slice  synthesis  -39.2     n/r        n/r        n/r       n/r    6,104        001_trial_synthesis
-synth-1  oqa_merge  synthesis  +15.9     n/r        n/r        n/r       n/r    2,647        001_trial_synthesis
-synth-1  oqa_top    synthesis  -0.2      n/r        n/r        n/r       n/r    459          001_trial_synthesis
-place-1  oqa_slice  placement  -86.0     -5,445     n/r        18        n/r    7,248        002_first_placement
-place-2  oqa_slice  placement  -99.2     -4,223     n/r        88        n/r    7,241        002_first_placement
-place-2  oqa_merge  placement  +40.4     0          -4.9       0         n/r    3,390        002_first_placement
-place-2  oqa_top    placement  -356.9    -149,027   n/r        n/r       n/r    n/r          002_first_placement
-place-3  oqa_top    placement  -14.5     -433       n/r        n/r       n/r    49,815       002_first_placement
-place-4  oqa_slice  placement  -0.1      n/r        -11.8      n/r       n/r    7,241        003_scan_out_paths
-place-4  oqa_merge  placement  +2.8      n/r        -3.1       n/r       n/r    3,390        003_scan_out_paths
-place-4  oqa_top    placement  -53.4     n/r        +0.9       n/r       n/r    51,939       003_scan_out_paths
-place-5  oqa_slice  placement  -81.7     n/r        -12.2      57        n/r    7,477        003_scan_out_paths
-place-5  oqa_merge  placement  +36.6     n/r        -2.9       n/r       n/r    n/r          003_scan_out_paths
-place-5  oqa_top    placement  -26.7     n/r        +0.2       n/r       n/r    n/r          003_scan_out_paths
-place-6  oqa_top    placement  -73.9     n/r        +1.2       n/r       n/r    n/r          003_scan_out_paths
-place-7  oqa_slice  placement  +5.0      0          -12.0      56        n/r    7,477        003_scan_out_paths
-place-7  oqa_merge  placement  +35.9     0          -9.5       0         n/r    3,492        003_scan_out_paths
-place-7  oqa_top    placement  +21.6     0          -2.7       0         n/r    51,939       003_scan_out_paths
-route-1  oqa_slice  final      +4.5      0          +9.8       0         0      7,789        004_partition_routing
-route-1  oqa_merge  final      +16.7     0          +10.8      0         0      3,561        004_partition_routing
-route-2  oqa_slice  placement  -80.8     n/r        -7.4       0         n/r    n/r          005_reuse_skip
-route-2  oqa_slice  final      +1.2      0          +9.4       0         0      n/r          005_reuse_skip
-route-2  oqa_merge  final      +20.4     0          +9.5       0         0      n/r          006_merge_signoff
-route-2  oqa_top    placement  -51.4     -51.4      +13.1      n/r       n/r    73,881       007_top_routing
-route-2  oqa_top    routing    -37.6     n/r        -4.8       n/r       10     n/r          007_top_routing
-ci-1     oqa_top    routing    -67.8     n/r        -4.8       n/r       10     n/r          007_top_routing
-place-8  oqa_slice  placement  -7.6      -12.4      -11.5      0         n/r    7,216        008_slice_lookups
-route-3  oqa_slice  final      +21.5     0          +9.7       n/r       0      n/r          008_slice_lookups
-=======  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+Run       Level      Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)   Record
+========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
+synth-1   oqa_slice  synthesis  -39.2     n/r        n/r        n/r       n/r    6,104        001_trial_synthesis
+synth-1   oqa_merge  synthesis  +15.9     n/r        n/r        n/r       n/r    2,647        001_trial_synthesis
+synth-1   oqa_top    synthesis  -0.2      n/r        n/r        n/r       n/r    459          001_trial_synthesis
+place-1   oqa_slice  placement  -86.0     -5,445     n/r        18        n/r    7,248        002_first_placement
+place-2   oqa_slice  placement  -99.2     -4,223     n/r        88        n/r    7,241        002_first_placement
+place-2   oqa_merge  placement  +40.4     0          -4.9       0         n/r    3,390        002_first_placement
+place-2   oqa_top    placement  -356.9    -149,027   n/r        n/r       n/r    n/r          002_first_placement
+place-3   oqa_top    placement  -14.5     -433       n/r        n/r       n/r    49,815       002_first_placement
+place-4   oqa_slice  placement  -0.1      n/r        -11.8      n/r       n/r    7,241        003_scan_out_paths
+place-4   oqa_merge  placement  +2.8      n/r        -3.1       n/r       n/r    3,390        003_scan_out_paths
+place-4   oqa_top    placement  -53.4     n/r        +0.9       n/r       n/r    51,939       003_scan_out_paths
+place-5   oqa_slice  placement  -81.7     n/r        -12.2      57        n/r    7,477        003_scan_out_paths
+place-5   oqa_merge  placement  +36.6     n/r        -2.9       n/r       n/r    n/r          003_scan_out_paths
+place-5   oqa_top    placement  -26.7     n/r        +0.2       n/r       n/r    n/r          003_scan_out_paths
+place-6   oqa_top    placement  -73.9     n/r        +1.2       n/r       n/r    n/r          003_scan_out_paths
+place-7   oqa_slice  placement  +5.0      0          -12.0      56        n/r    7,477        003_scan_out_paths
+place-7   oqa_merge  placement  +35.9     0          -9.5       0         n/r    3,492        003_scan_out_paths
+place-7   oqa_top    placement  +21.6     0          -2.7       0         n/r    51,939       003_scan_out_paths
+route-1   oqa_slice  final      +4.5      0          +9.8       0         0      7,789        004_partition_routing
+route-1   oqa_merge  final      +16.7     0          +10.8      0         0      3,561        004_partition_routing
+route-2   oqa_slice  placement  -80.8     n/r        -7.4       0         n/r    n/r          005_reuse_skip
+route-2   oqa_slice  final      +1.2      0          +9.4       0         0      n/r          005_reuse_skip
+route-2   oqa_merge  final      +20.4     0          +9.5       0         0      n/r          006_merge_signoff
+route-2   oqa_top    placement  -51.4     -51.4      +13.1      n/r       n/r    73,881       007_top_routing
+route-2   oqa_top    routing    -37.6     n/r        -4.8       n/r       10     n/r          007_top_routing
+ci-1      oqa_top    routing    -67.8     n/r        -4.8       n/r       10     n/r          007_top_routing
+place-8   oqa_slice  placement  -7.6      -12.4      -11.5      0         n/r    7,216        008_slice_lookups
+route-3   oqa_slice  final      +21.5     0          +9.7       n/r       0      n/r          008_slice_lookups
+place-9   oqa_top    placement  +51.4     0          -11.4      n/r       n/r    n/r          009_top_finish
+route-4   oqa_top    routing    n/r       n/r        n/r        n/r       10     n/r          009_top_finish
+route-5   oqa_top    final      -8.9      n/r        -20.2      n/r       0      n/r          009_top_finish
+place-10  oqa_slice  placement  -2.4      -46.6      -11.2      n/r       n/r    n/r          009_top_finish
+place-10  oqa_merge  placement  +37.3     0          -8.8       n/r       n/r    n/r          009_top_finish
+route-10  oqa_merge  final      +12.9     0          +11.7      n/r       0      2,915        009_top_finish
+route-11  oqa_slice  final      +4.5      0          +6.1       n/r       0      7,561        009_top_finish
+place-11  oqa_top    placement  -5.7      n/r        -10.5      n/r       n/r    n/r          009_top_finish
+route-11  oqa_top    final      +1.5      0          +0.1       n/r       0      877          009_top_finish
+========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. Run
 ci-1 is the landing script's own run on a clean checkout (with the H-tree's
 supplies connected, which moved the top's estimate). Run flat-1 is the flat timing of the 13:02 layouts and signoff-1 the first whole
 sign-off run of the merge; their records are 007_top_routing and
-006_merge_signoff.
+006_merge_signoff. From route-10 on, the final figures are read with the
+constraints read again on the final SPEF, as sign-off reads them, and the
+top's area is its own cells alone. Run flat-2 is the flat timing of the
+route-10 and route-11 layouts (record 009).
