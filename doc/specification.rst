@@ -429,32 +429,32 @@ Every level's outline is sized from its own scan netlist, cells and macros
 together, at a set utilization and aspect ratio (height over width). The core
 keeps a margin of 2.16 um to the die edge. Heights step by 2.16 um, which holds
 whole rows and M4 tracks, and widths by 0.432 um, which holds whole sites and
-M5 tracks. The outlines of the routed run route-2 (see the run table) are
+M5 tracks. The outlines of the routed run route-10 (see the run table) are
 derived below.
 
 =========  =====================  ======  ======  =================  =================  ======
 Level      Cells and macros       Target  Aspect  Core (um)          Die (um)           Filled
            (um2)
 =========  =====================  ======  ======  =================  =================  ======
-oqa_slice  6,494.3 + 2,247.2      55%     0.72    148.608 x 105.840  152.928 x 110.160  55.6%
+oqa_slice  6,907.4 + 2,247.2      55%     0.72    151.632 x 108.000  155.952 x 112.320  55.9%
 oqa_merge  2,713.9 + 642.0        70%     2.0     47.520 x 99.360    51.840 x 103.680   71.1%
-oqa_top    560.8 + 72,761.0       62%     0.667   423.360 x 280.800  427.680 x 285.120  61.7%
+oqa_top    567.4 + 75,440.9       62%     0.667   429.840 x 285.120  434.160 x 289.440  62.0%
 =========  =====================  ======  ======  =================  =================  ======
 
-The slice's 8,741.5 um2 at 55% ask for 15,894 um2 of core, which rounds to
-148.608 x 105.840 um. It stands at 55% rather than the plan's 70%, because
+The slice's 9,154.6 um2 at 55% ask for 16,645 um2 of core, which rounds to
+151.632 x 108.000 um. It stands at 55% rather than the plan's 70%, because
 the nets between the tracker and the lanes gather at the middle of the slice,
 and at 64% global routing needed 3,564 nets across the middle of the bank row
 over 2,989 tracks (run record 005). Its height of 0.72 of the width keeps the
 channels of section 7.3 wide. The merge's 3,355.9 um2 at 70% ask for 4,794
 um2, and its aspect of 2.0 gives a column that spans the band. At the top the partitions
-count at their full outline, 4 x 16,846.5 + 5,374.8 = 72,761.0 um2, beside
-560.8 um2 of the top's own cells. At 62% the die is 427.680 x 285.120 um, a
-ratio of 1.5000, and the core is filled to 61.7% (61.9% after placement).
+count at their full outline, 4 x 17,516.5 + 5,374.8 = 75,440.9 um2, beside
+567.4 um2 of the top's own cells. At 62% the die is 434.160 x 289.440 um, a
+ratio of 1.5000, and the core is filled to 62.0%.
 
-After routing, the worst setup slack at SS is +1.2 ps in the slice and
-+20.4 ps in the merge, read with the final SPEF. The top's figure is an
-estimate from its routed database, -37.6 ps on port paths.
+After routing, the worst setup slack at SS is +4.9 ps in the slice, +13.2 ps
+in the merge and +25.5 ps at the top, read with the final SPEF (runs route-11
+to route-13 of the run table).
 
 7.2  Top level
 --------------
@@ -482,13 +482,13 @@ the south edge, so that every slice has its pipe pins on a die edge and its
 clock and link pins on the band. The partitions lie 2.16 um apart. These
 channels carry no rows, only the top's routing on M6 and M7, and are well
 inside the limit of 12 um. The sizes that follow from the outlines are given
-below (route-2).
+below (route-10).
 
 =====================  =========  ===============================================
 Area                   Size (um)  Derivation
 =====================  =========  ===============================================
-band                   60.48      280.800 - 2 x 110.160, between the slice rows
-west column            61.34      423.360 - 51.840 - 2 x 152.928 - 2 x 2.16
+band                   60.48      285.120 - 2 x 112.320, between the slice rows
+west column            61.78      429.840 - 51.840 - 2 x 155.952 - 2 x 2.16
 channels               2.16       between neighbouring partitions
 =====================  =========  ===============================================
 
@@ -705,17 +705,15 @@ scan input's setup check that scan_en would switch off in the flat netlist. The 
 ==========  ========  =====  ==============================  ==================
 Level       scan_out  Clock  Flops in the chains             Bits at scan_out
 ==========  ========  =====  ==============================  ==================
-each slice  4 of      clk    1,585, 1,586, 1,585, 1,586      two more each
+each slice  4 of      clk    2,193, 2,194, 2,193, 2,194      two more each
             [15:0]
 u_merge     [19:16]   clk    958, 958, 958, 958              960 each
 oqa_top     [22:20]   clk    325, 325, 326                   as inside
 oqa_top     [23]      pclk   67                              67
 ==========  ========  =====  ==============================  ==================
 
-The slice and top lengths are those of placement run place-7. The merge's are
-from its placement after the fixed AXI4 fields were registered, which added
-23 flops to the 952, 952, 952 and 953 of place-7. The longest chain at the
-pins has 1,588 bits, 15.9 us per load at 100 MHz.
+The lengths are those of placement run place-10 and, at the top, place-13.
+The longest chain at the pins has 2,196 bits, 22.0 us per load at 100 MHz.
 
 11  Resets
 ==========

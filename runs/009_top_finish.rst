@@ -92,38 +92,36 @@ cross the short rows between banks.
 
 Both partitions were laid out again with all of the above (place-10, then
 route-10 for the merge and route-11 for the slice), and the top on their
-views (place-11, route-11). The final stages are read with the constraints
-read again on the final SPEF, as sign-off reads them.
+views. The final stages are read with the constraints read again on the
+final SPEF, as sign-off reads them. The slice's routed ECO then met hold at
+FF with a buffer at one skid head flop's data pin, and sign-off's electrical
+check found 376 ps of slew (limit 320) on an INVx1 that setup repair had left
+driving nine loads of scan_en over 46 um, which the router's timer read as
+55 ps. The ECO now sizes the smallest inverters and buffers of wide nets with
+seven or more loads up (325 in the slice), repairs the limits and repairs
+setup last, and the slice's electrical check then passed.
+
+On those views the top read -38.0 ps at placement (place-12): the command
+station sat in the west column, and the merge's cmd_ready crossed the band to
+64 enables. Held in a region at the band's east end it read +22.1 ps
+(place-13). Its routed ECO then thrashed on the pipe links: hold repair put
+buffers inward of the slices' edge rows, one HB1xp67 adding 166 ps and 294 ps
+of slew on pipe_mask[977] (-100.2 ps at SS). The top now keeps the 2,400
+pipe nets as plain wires (route-13).
 
 ==========  ==========  ==========  ==========  ==========  ==============
 Level       Placement   Final SS    Final FF    Router      Tree at SS
             setup (ps)  setup (ps)  hold (ps)   violations  (ps)
 ==========  ==========  ==========  ==========  ==========  ==============
-oqa_slice   -2.4        +4.5        +6.1        0           277.6 to 313.0
-oqa_merge   +37.3       +12.9       +11.7       0           283.6 to 298.9
-oqa_top     -5.7        +1.5        +0.1        0           taps 6.4 apart
+oqa_slice   -2.4        +4.9        +6.2        0           277.6 to 313.0
+oqa_merge   +37.3       +13.2       +11.6       0           283.6 to 298.9
+oqa_top     +22.1       +25.5       -5.0        0           taps 6.4 apart
 ==========  ==========  ==========  ==========  ==========  ==============
 
-The slice's tree is inside the window of 270 to 320 ps, with its port
-registers within 12.2 ps of their mean; between layouts of this run it came
-out as deep as 318.9 to 356.5 ps, one level more, with only the placement
-changed. The banks still run -19.8 to +29.3 ps ahead of their lanes, and the
-merge's store -7.0 to +3.7 ps, against 0 to 20 ps.
-
-Flat timing of these layouts (flat-2, excerpts in runs/excerpts) reads:
-
-==============================  ================  ================
-Figure                          SS                FF
-==============================  ================  ================
-Setup WNS                       -11.7 ps          +174.5 ps
-Hold WNS                        +25.4 ps          +8.6 ps
-Insertion delay                 496.0 to 539.6    297.4 to 333.6
-Skew                            43.6 ps           36.2 ps
-Tap spread                      6.3 ps            4.9 ps
-Cross-partition hold misses     0                 0
-==============================  ================  ================
-
-The setup miss is on pipe inputs that pass a top hold buffer into a slice's
-skid head flops, where the slices' views read +1.5 ps. Hold buffers take
-3.91% of the slice's cell area, 1.78% of the merge's and 8.57% of the top's
-own, against under 7%, and SLVT cells are 5.97%, 0.73% and 13.03%.
+The top's hold miss is on about 70 pipe inputs, where the slices' pad of
+20 ps falls 5 ps short. The slice's tree is inside the window of 270 to
+320 ps, with its port registers within 12.2 ps of their mean; between
+layouts of this run it came out as deep as 318.9 to 356.5 ps, one level
+more, with only the placement changed. The banks still run -19.8 to
++29.3 ps ahead of their lanes, and the merge's store -7.0 to +3.7 ps,
+against 0 to 20 ps.

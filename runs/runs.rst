@@ -53,10 +53,13 @@ route-4   oqa_top    routing    n/r       n/r        n/r        n/r       10    
 route-5   oqa_top    final      -8.9      n/r        -20.2      n/r       0      n/r          009_top_finish
 place-10  oqa_slice  placement  -2.4      -46.6      -11.2      n/r       n/r    n/r          009_top_finish
 place-10  oqa_merge  placement  +37.3     0          -8.8       n/r       n/r    n/r          009_top_finish
-route-10  oqa_merge  final      +12.9     0          +11.7      n/r       0      2,915        009_top_finish
-route-11  oqa_slice  final      +4.5      0          +6.1       n/r       0      7,561        009_top_finish
+route-10  oqa_merge  final      +13.2     0          +11.6      n/r       0      2,915        009_top_finish
+route-11  oqa_slice  final      +4.9      0          +6.2       n/r       0      7,561        009_top_finish
 place-11  oqa_top    placement  -5.7      n/r        -10.5      n/r       n/r    n/r          009_top_finish
 route-11  oqa_top    final      +1.5      0          +0.1       n/r       0      877          009_top_finish
+place-12  oqa_top    placement  -38.0     n/r        -10.1      n/r       n/r    n/r          009_top_finish
+place-13  oqa_top    placement  +22.1     n/r        -1.6       n/r       n/r    n/r          009_top_finish
+route-13  oqa_top    final      +25.5     0          -5.0       n/r       0      n/r          009_top_finish
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. Run
