@@ -125,3 +125,26 @@ layouts of this run it came out as deep as 318.9 to 356.5 ps, one level
 more, with only the placement changed. The banks still run -19.8 to
 +29.3 ps ahead of their lanes, and the merge's store -7.0 to +3.7 ps,
 against 0 to 20 ps.
+
+6  Flat timing
+==============
+
+Flat timing of these layouts (flat-3, excerpts in runs/excerpts) reads:
+
+==============================  ================  ================
+Figure                          SS                FF
+==============================  ================  ================
+Setup WNS                       +13.7 ps          +184.7 ps
+Hold WNS                        +25.4 ps          +4.9 ps
+Insertion delay                 500.4 to 542.2    300.0 to 335.8
+Skew                            41.8 ps           35.8 ps
+Tap spread                      6.6 ps            6.4 ps
+Cross-partition hold misses     0                 0
+==============================  ================  ================
+
+Flat timing meets hold at FF on the pipe links (+4.9 ps) where the top,
+timed by the slices' views, reads -5.0 ps. An earlier flat run (flat-2, on
+the views before the pipe links were kept as wires) read -11.7 ps of setup
+at SS on pipe inputs through the top's hold buffers. Hold buffers take 3.91%
+of the slice's cell area, 1.78% of the merge's and 3.24% of the top's own,
+against under 7%, and SLVT cells are 5.97%, 0.73% and 9.99%.

@@ -68,5 +68,6 @@ supplies connected, which moved the top's estimate). Run flat-1 is the flat timi
 sign-off run of the merge; their records are 007_top_routing and
 006_merge_signoff. From route-10 on, the final figures are read with the
 constraints read again on the final SPEF, as sign-off reads them, and the
-top's area is its own cells alone. Run flat-2 is the flat timing of the
-route-10 and route-11 layouts (record 009).
+top's area is its own cells alone. Runs flat-2 and flat-3 are the flat
+timing of the partitions' route-10 and route-11 layouts with the top's
+route-11 and route-13 (record 009).

@@ -12,43 +12,50 @@ design is built in ASAP7 for a 1.35 GHz core clock, with 34 SRAM macros, and
 is hardened in three levels: the top (`oqa_top`), the slice (`oqa_slice`,
 placed four times) and the merge (`oqa_merge`).
 
-![Routed top level](runs/pictures/oqa_top_route_cells.png)
+![Routed top level](runs/pictures/oqa_top_finish_cells.png)
 
 The design is **not signed off**. Every level is synthesized at full size,
-placed on its designed floorplan and routed; the slice and the merge reach
-GDS with no router violation and meet setup and hold at SS and FF, while the
-top's routing still has 10 router violations and its final stage stops. The
-merge's whole sign-off run leaves only its static drop open (0.50% on VDD
-against 0.3%), and its figures are recorded in `runs/signoff.csv`; the slice and the top have not
-had a whole run yet. Every open item stands in `signoff/pending` with its
-figure.
+placed on its designed floorplan, routed with no router violation and carried
+to GDS and SPEF. After placement the worst setup slack at SS is -2.4 ps in the
+slice, +37.3 ps in the merge and +22.1 ps at the top, within the 37 ps of the
+specification. After routing every level meets setup at SS and hold at FF
+except 5.0 ps of hold at the top's pipe inputs, read against the slices'
+timing views; flat timing of all levels meets both. The partitions' clock
+trees meet their latency window, while the banks' advance over their lanes
+does not. Every open item stands in `signoff/pending` with its figure, and the
+whole sign-off runs and their verdicts are in the run records and in
+`runs/signoff.csv`.
 
 ## Targets and results
 
 The table gives each target of the specification beside the figure measured
-and the run that gave it (`runs/runs.rst` lists the runs). Figures marked
-*estimate* come from estimated parasitics or from partition views taken before
-the partitions' final layouts.
+and the run that gave it (`runs/runs.rst` lists the runs and
+`runs/009_top_finish.rst` describes the latest ones).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +1.2 ps, merge +20.4 ps (routed, SPEF); top -67.8 ps on port paths (routed, estimate) | ci-1 |
-| Hold at SS and FF, 8 ps uncertainty | met | slice +9.4 ps, merge +9.5 ps at FF (routed); top -4.8 ps at FF on pipe inputs (estimate) | route-2 |
+| Setup at SS after placement | within 37 ps (5%) | slice -2.4 ps, merge +37.3 ps, top +22.1 ps | place-10, place-13 |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +4.9 ps, merge +13.2 ps, top +25.5 ps (routed, final SPEF) | route-11, route-10, route-13 |
+| Hold at SS and FF, 8 ps uncertainty | met | slice +6.2 ps, merge +11.6 ps at FF; top -5.0 ps at FF on about 70 pipe inputs | route-11, route-10, route-13 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid` | 26 cycles | 20 cycles | bench run `latency` |
-| Cells | about 260,000 as placed | 155,103 synthesized at the first synthesis; the slice then grew to about 44,800 with the reuse fix | runs 001, 005 |
+| Cells | about 260,000 as placed | 55,186 a slice, 19,614 merge, 6,488 top after routing (246,846 in all) | flat-3 cell check |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
-| Outline | 3:2 at 62% | 427.680 x 285.120 um (1.5000), 61.9% after placement | floorplan check |
+| Outline | 3:2 at 62% | 434.160 x 289.440 um (1.5000), 62.0% | place-13 |
 | Channels between partitions | at most 12 um | 2.16 um | floorplan check |
 | Routing layers | partitions M1 to M5, top M1 to M7 | held by every level's flow | floorplan check |
-| Insertion delay across both levels | 640 ps | 499.0 to 547.9 ps at SS (estimate: 13:02 layouts) | flat-1 |
-| Skew across both levels | 120 ps | 49.0 ps at SS, 41.6 ps at FF (estimate: 13:02 layouts) | flat-1 |
-| H-tree tap spread | 15 ps at SS and FF | 7.6 ps at SS, 6.1 ps at FF (estimate: 13:02 layouts) | flat-1 |
-| Hold on cross-partition paths | met | register to register met (+61.4 ps at FF); 6 pipe input ports miss by up to 3.2 ps at FF | flat-1 |
-| Partition latency window | 270 to 320 ps at SS | merge met; slice 248.2 to 299.9 ps | route-2 |
-| Hold buffers | under 7% of cell area | slice 2.93%, merge 1.59%, top 6.91% | flat-1 |
-| SLVT share | at most 28% of cells | slice 11.2%, merge 0.5%, top 21.1% | flat-1 |
-| Static IR drop | 1.7% top, 0.3% partition | merge 0.50% VDD at an SRAM clock buffer, VSS met (straps every 2.40 um); slice and top not judged | signoff-2 |
+| Insertion delay across both levels | 640 ps | 500.4 to 542.2 ps at SS | flat-3 |
+| Skew across both levels | 120 ps | 41.8 ps at SS, 35.8 ps at FF | flat-3 |
+| H-tree tap spread | 15 ps at SS and FF | 6.6 ps at SS, 6.4 ps at FF | flat-3 |
+| Hold on cross-partition paths | met | met, +4.9 ps at FF (flat) | flat-3 |
+| Partition latency window | 270 to 320 ps at SS | slice 277.6 to 313.0 ps, merge 283.6 to 298.9 ps | route-11, route-10 |
+| Port registers to their mean | 25 ps | slice 12.2 ps, merge 5.5 ps | route-11, route-10 |
+| Bank clock 0 to 20 ps ahead of its lane | met | slice -19.8 to +29.3 ps, merge -7.0 to +3.7 ps | route-11, route-10 |
+| Hold buffers | under 7% of cell area | slice 3.91%, merge 1.78%, top 3.24% | flat-3 |
+| SLVT share | at most 28% of cells | slice 5.97%, merge 0.73%, top 9.99% | flat-3 |
+| Static IR drop | 0.3% partition | merge met on both nets; slice and top in their whole sign-off runs | merge_ir3, record 009 |
+| Mutants | 26 of 30, 14 of 20 | slice 29/30 and 19/20, merge 29/30 and 20/20, top 30/30 and 20/20 | function-2 |
+| Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
 
@@ -65,6 +72,8 @@ is never committed.
 | `make synth` | synthesis of every level at full size |
 | `make layout` | every level to its final stage: partitions side by side, their abstracts, then the top |
 | `make views` | the hand-off views of every level under `build/views` |
+| `make xcheck` | the four-state reset check: no control output unknown after reset, at every level |
+| `make scan-sim` | a pattern shifted through every scan chain of the routed netlists |
 | `make ci` | the landing checks (`.ci/run` calls it) |
 | `make signoff` | the layout, the sign-off command at every level, then the project's target scripts |
 
