@@ -144,7 +144,8 @@ section 12.2.
      - medium
      - Port registers of each level within 25 ps of their mean.
      - sign-off clock check on each partition at SS and FF after its tree
-     - merge passed, slice not run
+     - closed: slice 12.2 ps and merge 5.5 ps from their means at SS (route-11,
+       route-10); the slice's clock check passed in signoff-slice-2
    * - R13
      - A slice tree at 260 to 320 ps and a shallower merge tree at 200 to 260
        ps each meet the 320 ps budget, yet give 135 ps of flat skew with the
@@ -153,7 +154,8 @@ section 12.2.
      - One latency window of 270 to 320 ps for both partition types, merge
        padded at its root, top local trees built to the window.
      - latency window script after each tree, flat timing script at SS and FF
-     - open, slice window missed
+     - closed: slice 277.6 to 313.0 ps, merge 283.6 to 298.9 ps (route-11,
+       route-10), flat skew 41.8 ps at SS (flat-3)
    * - R14
      - The throughput target asked for four reports per lane per cycle, which
        a lane cannot take, and a 99% goal needs long queries because each close
