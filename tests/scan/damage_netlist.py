@@ -111,7 +111,8 @@ def main():
         print(f"exchanged {first} and {second} in chain 3")
 
     else:
-        # a link buffer in chain 0 becomes an inverter
+        # a link buffer becomes an inverter, in the second half of chain 0
+        # if one stands there, else in the first chain that has one
         library = netlist.Library()
         library.read_kit(options.kit)
         for path in options.macro:
@@ -120,17 +121,19 @@ def main():
         module = next(iter(modules.values()))
         drivers = netlist.build_drivers(module, library)
         by_name = {name: pins for _, name, pins in module.instances}
-        flops = chains[0]["flops"]
-        for name in flops[len(flops) // 2:]:
+        candidates = [(0, name) for name in chains[0]["flops"][len(chains[0]["flops"]) // 2:]]
+        for index, chain in sorted(chains.items()):
+            candidates += [(index, name) for name in chain["flops"]]
+        for index, name in candidates:
             source = drivers.get(by_name[name]["SI"][0])
             if source and source[0] == "cell":
                 cell, buffer, _ = module.instances[source[1]]
                 if cell.startswith("BUFx"):
                     editor.set_cell(buffer, "INVx2_ASAP7_75t_R")
-                    print(f"buffer {buffer} ({cell}) before {name} in chain 0 is now INVx2")
+                    print(f"buffer {buffer} ({cell}) before {name} in chain {index} is now INVx2")
                     break
         else:
-            raise netlist.NetlistError("no buffer drives an SI pin in the second half of chain 0")
+            raise netlist.NetlistError("no buffer drives an SI pin in any chain")
 
     with open(options.out, "w") as handle:
         handle.write(editor.text)
