@@ -78,7 +78,8 @@ section 12.2.
        over its pad footprint, straps sized for SRAM and logic power, split
        changed to 1.7% top and 0.3% partition.
      - IR check of the top grid as soon as it exists, then IR at each level
-     - open, not run
+     - open: the top reads 2.93% on VDD and 8.33% on VSS (signoff-top-1), the
+       slice 0.330% on VDD, the merge passes
    * - R6
      - The begin wait missed an end marker still in S3 or the tracker update.
        End then begin on consecutive cycles overwrote the pipe's partial

@@ -77,9 +77,10 @@ merge, straps every 2.40 um (signoff-2)             0.502%     passed
 merge, buffers centred before legalizing            0.464%     passed
 merge, buffers centred after legalizing             0.316%     passed
 merge, straps offset 0.84 um (merge_ir3)            passed     passed
+merge, present layout route-10 (merge_ir4)          passed     passed
 slice, straps every 3.84 um (signoff-slice-1)       0.764%     0.769%
 slice, buffers centred (slice_ir2)                  0.380%     0.405%
-slice, straps every 2.40 um (slice_ir3)             see below  see below
+slice, straps every 2.40 um (signoff-slice-2)       0.330%     passed
 ==================================================  =========  =========
 
 In the merge the power strap beside the store stood 0.02 um past its rows'
@@ -148,3 +149,29 @@ the views before the pipe links were kept as wires) read -11.7 ps of setup
 at SS on pipe inputs through the top's hold buffers. Hold buffers take 3.91%
 of the slice's cell area, 1.78% of the merge's and 3.24% of the top's own,
 against under 7%, and SLVT cells are 5.97%, 0.73% and 9.99%.
+
+7  Whole sign-off runs
+======================
+
+The slice's run on route-11 (signoff-slice-2, 31.5 minutes at -j 6, written
+to runs/signoff.csv with --record) passes 26 checks, among them slack (+5.7
+ps of setup, +5.2 ps of hold in sign-off's own timing), electrical, clocks,
+drc, lvs, gatesim, coverage and mutants, and fails only ir: 0.330% on VDD at
+one bank clock buffer against 0.3%.
+
+The top's first whole run (signoff-top-1, on route-13) passes lock, size,
+placement, design, equiv, rtl, crossings, grid, parasitics, corners, bench,
+coverage, power, routing, clocks, exceptions, constrained, sdc, macros, lvs
+and gatesim. It fails:
+
+- structure: 17 unread inputs, apb_pwdata[11] and [31:16], which no
+  writable register holds, and an allowance for axi_bid, which the merge's
+  pin reads at the top. The allowance now names the write data bits, and the
+  structure check alone then passes (run top_struct).
+- slack: hold at FF -5.4 ps on 81 of 4,842 endpoints, all pipe links.
+- electrical: 2,481 ports run straight to partition pins with no top buffer.
+- ir: 2.93% on VDD at slice 3 and 8.33% on VSS at slice 1 against 1.7%.
+
+The merge's present layout (route-10) had no whole run; its drop check
+passes on both nets there (merge_ir4), and its last whole runs (signoff-2
+and signoff-3) were made on route-2.

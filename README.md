@@ -22,9 +22,12 @@ specification. After routing every level meets setup at SS and hold at FF
 except 5.0 ps of hold at the top's pipe inputs, read against the slices'
 timing views; flat timing of all levels meets both. The partitions' clock
 trees meet their latency window, while the banks' advance over their lanes
-does not. Every open item stands in `signoff/pending` with its figure, and the
-whole sign-off runs and their verdicts are in the run records and in
-`runs/signoff.csv`.
+does not. The slice's whole sign-off run on its present layout passes every
+check but its static drop (0.330% against 0.3%); the top's first whole run
+leaves its drop (8.33% against 1.7%), the pipe links' hold at FF (-5.4 ps)
+and the buffers at its ports open. The merge's whole runs were made on an
+earlier layout. Every open item stands in `signoff/pending` with its figure,
+and the verdicts are in `runs/009_top_finish.rst` and `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ and the run that gave it (`runs/runs.rst` lists the runs and
 | Bank clock 0 to 20 ps ahead of its lane | met | slice -19.8 to +29.3 ps, merge -7.0 to +3.7 ps | route-11, route-10 |
 | Hold buffers | under 7% of cell area | slice 3.91%, merge 1.78%, top 3.24% | flat-3 |
 | SLVT share | at most 28% of cells | slice 5.97%, merge 0.73%, top 9.99% | flat-3 |
-| Static IR drop | 0.3% partition | merge met on both nets; slice and top in their whole sign-off runs | merge_ir3, record 009 |
+| Static IR drop | 1.7% top, 0.3% partition | merge met on both nets; slice 0.330% on VDD (VSS met); top 2.93% on VDD and 8.33% on VSS | merge_ir4, signoff-slice-2, signoff-top-1 |
 | Mutants | 26 of 30, 14 of 20 | slice 29/30 and 19/20, merge 29/30 and 20/20, top 30/30 and 20/20 | function-2 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
