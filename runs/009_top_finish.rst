@@ -175,3 +175,14 @@ and gatesim. It fails:
 The merge's present layout (route-10) had no whole run; its drop check
 passes on both nets there (merge_ir4), and its last whole runs (signoff-2
 and signoff-3) were made on route-2.
+
+8  Landing run
+==============
+
+The landing script (run ci-2) on a clean checkout with an empty HOME passed
+all 34 of its steps in 2,070 s: the function checks of every level, the
+bench at LANES 8, 4 and 3, the four-state reset check, the documents,
+synthesis, every level's layout to its final stage, the scan shift
+simulation, the stage gates after placement and at the final stage, the
+floorplan checks, the early sign-off runs, equivalence of every level's final
+netlist and the self-tests of the project's checks.
