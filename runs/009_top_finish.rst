@@ -172,6 +172,9 @@ and gatesim. It fails:
 - electrical: 2,481 ports run straight to partition pins with no top buffer.
 - ir: 2.93% on VDD at slice 3 and 8.33% on VSS at slice 1 against 1.7%.
 
+Its mutant check passed; its DRC check was still running after 66 minutes
+when this record was written, so the run has no verdict here.
+
 The merge's present layout (route-10) had no whole run; its drop check
 passes on both nets there (merge_ir4), and its last whole runs (signoff-2
 and signoff-3) were made on route-2.

@@ -25,8 +25,9 @@ trees meet their latency window, while the banks' advance over their lanes
 does not. The slice's whole sign-off run on its present layout passes every
 check but its static drop (0.330% against 0.3%); the top's first whole run
 leaves its drop (8.33% against 1.7%), the pipe links' hold at FF (-5.4 ps)
-and the buffers at its ports open. The merge's whole runs were made on an
-earlier layout. Every open item stands in `signoff/pending` with its figure,
+and the buffers at its ports open, and its DRC check had not finished when
+these figures were taken. The merge's whole runs were made on an earlier
+layout. Every open item stands in `signoff/pending` with its figure,
 and the verdicts are in `runs/009_top_finish.rst` and `runs/signoff.csv`.
 
 ## Targets and results
