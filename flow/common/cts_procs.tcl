@@ -135,6 +135,9 @@ proc extract_for_timing { spef_file } {
 # halo has no rail under it, so a buffer at a row end next to a bank fed from
 # the strap 1.6 um away. Each buffer is moved to the nearest place where a
 # power and a ground strap both land on its own row, and centred between them.
+# A gap at a row end has a strap of each net on one side only, and a bank
+# clock buffer there read 0.330% on VDD (run signoff-slice-2), so gaps with
+# a further strap of each net beyond them come first.
 proc strap_lines { block layer_name } {
   set lines {}
   foreach net [$block getNets] {
@@ -199,6 +202,9 @@ proc align_to_straps { block insts layer_name } {
       }
       set middle [expr { ([lindex $left 0] + [lindex $right 0]) / 2 }]
       set distance [expr { abs($middle - $centre) }]
+      if { $index < 2 || $index > [llength $crossing] - 2 } {
+        set distance [expr { $distance + 1000 * [$block getDbUnitsPerMicron] }]
+      }
       if { $best eq "" || $distance < $best_distance } {
         set best $middle
         set best_distance $distance
