@@ -133,6 +133,31 @@ check-early:
 	done
 
 # ============================================================================
+# Bump feed points of the top
+# ============================================================================
+
+# The drop check at the top takes its sources from signoff/oqa_top.power.toml,
+# which follows the top's die. power-sources writes it again from the routed
+# top, and check-power-sources fails when the committed copy differs.
+TOP_RESULTS   := build/oqa_top/flow/results/asap7/oqa_top/base
+SOURCES_LEFS  := build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice.lef \
+                 build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge.lef
+
+.PHONY: power-sources check-power-sources
+build/oqa_top/power_sources.toml: $(TOP_RESULTS)/6_final.odb.def scripts/power_sources.tcl
+	SOURCES_DESIGN=$< SOURCES_LEFS="$(SOURCES_LEFS)" SOURCES_OUTPUT=$@ \
+	  openroad -exit -no_splash -threads 2 scripts/power_sources.tcl > build/oqa_top/power_sources.log 2>&1 \
+	  || { rm -f $@; tail -20 build/oqa_top/power_sources.log; exit 1; }
+	grep "^power_sources:" build/oqa_top/power_sources.log
+
+power-sources: build/oqa_top/power_sources.toml
+	cp $< signoff/oqa_top.power.toml
+
+check-power-sources: build/oqa_top/power_sources.toml
+	cmp $< signoff/oqa_top.power.toml \
+	  || { echo "signoff/oqa_top.power.toml does not match the routed top: run make power-sources"; exit 1; }
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -157,6 +182,7 @@ targets:
 	$(MAKE) flat-timing-fast || status=1; \
 	$(MAKE) check-cells || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-power-sources || status=1; \
 	tests/check_selftest.sh || status=1; \
 	exit $$status
 

@@ -52,6 +52,7 @@ step layout_partitions make -j 2 layout-oqa_slice layout-oqa_merge
 step layout_top make layout-oqa_top
 
 step scan_sim make scan-sim
+step power_sources make check-power-sources
 
 # ----------------------------------------------------------------------------
 # Checks on each level
