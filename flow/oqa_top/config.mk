@@ -51,10 +51,9 @@ export SCAN_EXCLUDE = *_sync.* scan_in_stage* scan_out_stage*
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
 
-# Pipe and AXI pins stand 2 um from their partition pins across a margin
-# without rows, so a port buffer lands in the band and the net detours
-# through it. The partitions register every port, so no port gets a buffer.
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer. Those of the pipe and AXI ports stand in the
+# rows between the die edge and their partition.
+export DONT_BUFFER_PORTS = 0
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -55,14 +55,18 @@ set merge_height [um [[$merge getMaster] getHeight]]
 # on M6 and M7 over them.
 set channel 2.16
 
-set merge_x [expr { $core_right - $merge_width }]
+# The partitions stand back from the north, south and east core edges, so
+# that rows between them and the die's pins take the port buffers.
+set edge_rows 4.32
+
+set merge_x [expr { $core_right - $edge_rows - $merge_width }]
 set merge_y [snap [expr { ($core_bottom + $core_top - $merge_height) / 2 }] 2.16]
 place_macro -macro_name [$merge getName] -location [list $merge_x $merge_y] -orientation R0 -exact
 
 set east_x  [expr { $merge_x - $channel - $slice_width }]
 set west_x  [expr { $east_x - $channel - $slice_width }]
-set north_y [expr { $core_top - $slice_height }]
-set south_y $core_bottom
+set north_y [expr { $core_top - $edge_rows - $slice_height }]
+set south_y [expr { $core_bottom + $edge_rows }]
 
 set band_height [expr { $north_y - $south_y - $slice_height }]
 set west_width  [expr { $west_x - $core_left }]
@@ -108,23 +112,6 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 856 "Top floorplan: $station_cells command station cells held beside the merge."
-
-# ------------------------------------------------------------------------------
-# Pipe links left as wires
-# ------------------------------------------------------------------------------
-# A pipe pin faces its slice pin across the 2.16 um edge margin, which has no
-# rows. Hold repair at the top put buffers on these nets inward of the slices'
-# edge rows: one HB1xp67 added 166 ps and 294 ps of slew on pipe_mask[977]
-# (-100.2 ps at SS, run route-12). The slices pad their own pipe inputs for
-# hold, so the top leaves these nets alone.
-set pipe_nets 0
-foreach bterm [$block getBTerms] {
-  if { [string match pipe_* [$bterm getName]] && [$bterm getNet] ne "NULL" } {
-    [$bterm getNet] setDoNotTouch 1
-    incr pipe_nets
-  }
-}
-utl::info FLW 857 "Top floorplan: $pipe_nets pipe nets kept as plain wires."
 
 # ------------------------------------------------------------------------------
 # Pins over partition pins
