@@ -158,6 +158,48 @@ check-power-sources: build/oqa_top/power_sources.toml
 	  || { echo "signoff/oqa_top.power.toml does not match the routed top: run make power-sources"; exit 1; }
 
 # ============================================================================
+# Top supply drop with partition current spread out
+# ============================================================================
+
+# The sign-off drop check puts each partition's current at the middle of its
+# supply straps, so the top's own analysis cuts the straps into 4 um pieces.
+# The top's cells take the power of the last whole top run, and each partition
+# the power of its own last run. The self-test feeds it from the first eight
+# points of each rail, which must fail.
+TOP_DROP_DIR    := build/oqa_top/drop
+TOP_DROP_POWER  ?= build/signoff/oqa_top/power/instances.tsv
+TOP_DROP_LIMIT  := 1.7
+block_power_w    = $$(python3 -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['figures']['power_mw'] / 1000)")
+
+.PHONY: top-drop top-drop-selftest
+define split_lef
+$(TOP_DROP_DIR)/$(1).lef: build/$(1)/flow/results/asap7/$(1)/base/$(1).lef scripts/split_supply_pins.py
+	@mkdir -p $(TOP_DROP_DIR)
+	python3 scripts/split_supply_pins.py $$< $$@ 4.0
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call split_lef,$(level))))
+
+top_drop = DROP_DEF=$(TOP_RESULTS)/6_final.odb.def \
+	DROP_LEFS="$(TOP_DROP_DIR)/oqa_slice.lef $(TOP_DROP_DIR)/oqa_merge.lef" \
+	DROP_SOURCES=$(1) DROP_CELL_POWER=$(TOP_DROP_POWER) DROP_LIMIT=$(TOP_DROP_LIMIT) DROP_OUTPUT=$(2) \
+	DROP_BLOCK_POWER="oqa_slice $(call block_power_w,oqa_slice) oqa_merge $(call block_power_w,oqa_merge)" \
+	openroad -exit -no_splash -threads 4 scripts/top_drop.tcl
+
+top-drop: $(TOP_DROP_DIR)/oqa_slice.lef $(TOP_DROP_DIR)/oqa_merge.lef
+	$(call top_drop,signoff/oqa_top.power.toml,$(TOP_DROP_DIR)) > $(TOP_DROP_DIR)/top_drop.log 2>&1; \
+	  status=$$?; grep "^TOP_DROP" $(TOP_DROP_DIR)/top_drop.log; exit $$status
+
+top-drop-selftest: $(TOP_DROP_DIR)/oqa_slice.lef $(TOP_DROP_DIR)/oqa_merge.lef
+	python3 -c "import re, sys; text = open('signoff/oqa_top.power.toml').read(); \
+	  print(re.sub(r'(sources\.\w+ = \[\n(?:.*\n){8})(?:  \[.*\n)*', r'\1', text), end='')" \
+	  > $(TOP_DROP_DIR)/few_sources.toml
+	if $(call top_drop,$(TOP_DROP_DIR)/few_sources.toml,$(TOP_DROP_DIR)/selftest) \
+	  > $(TOP_DROP_DIR)/selftest.log 2>&1; then \
+	  echo "top-drop-selftest: eight feed points a rail passed"; exit 1; fi
+	grep "^TOP_DROP" $(TOP_DROP_DIR)/selftest.log
+	grep -q "^TOP_DROP FAIL V" $(TOP_DROP_DIR)/selftest.log
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -183,6 +225,8 @@ targets:
 	$(MAKE) check-cells || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-power-sources || status=1; \
+	$(MAKE) top-drop || status=1; \
+	$(MAKE) top-drop-selftest || status=1; \
 	tests/check_selftest.sh || status=1; \
 	exit $$status
 
