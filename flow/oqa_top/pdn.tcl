@@ -27,9 +27,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0 -offs
 
 # pdngen's default cut arrays break the deck's V6 spacing and the V8 wires,
 # so the stacks from M5 to M8 and the M8 to M9 vias get wider cut pitches.
+# A stack under a 1.6 um M8 strap also left M6 pads 1.536 um tall, over the
+# deck's 0.64 um for M6 across its direction, and one row of V7 cuts outside
+# its M7 pad (run signoff-top-2), so the stacks keep to eight rows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
@@ -39,4 +42,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # through the same stacks, and the top's own M5 straps stay off them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells {oqa_slice oqa_merge} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
