@@ -73,11 +73,11 @@ set clk_outside [at_mean_arrival clk]
 set_input_delay  {*}$clk_outside -max 450 [all_inputs -no_clocks]
 set_input_delay  {*}$clk_outside -min 0   [all_inputs -no_clocks]
 
-# The pipe inputs come straight from the die's pins across the 2.16 um edge
-# margin, where the top has no room for a hold buffer. Against the top's pipe
-# budget, which counts from the early-derated mean of the top's registers,
-# they read -12.9 ps of hold at FF (run 009), so the slice pads them for
-# 20 ps more than its other inputs.
+# The pipe inputs come from the die's pins through one port buffer each.
+# Against the top's pipe budget, which counts from the early-derated mean of
+# the top's registers, they read -12.9 ps of hold at FF when they had no
+# buffer (run 009), so the slice pads them for 20 ps more than its other
+# inputs.
 set_input_delay  {*}$clk_outside -min -20 [get_ports -filter "direction == input" pipe_*]
 
 set_output_delay {*}$clk_outside -max 450 [all_outputs]
