@@ -78,8 +78,11 @@ section 12.2.
        over its pad footprint, straps sized for SRAM and logic power, split
        changed to 1.7% top and 0.3% partition.
      - IR check of the top grid as soon as it exists, then IR at each level
-     - open: the top reads 2.93% on VDD and 8.33% on VSS (signoff-top-1), the
-       slice 0.330% on VDD, the merge passes
+     - open: the sign-off check reads 3.81% on VDD and 4.33% on VSS at the top
+       with each partition's current at the middle of its straps
+       (signoff-top-3); spread along the straps, the top reads 0.436% and
+       0.420% (drop-3); the slice (signoff-slice-3) and the merge
+       (signoff-merge-5) pass their own checks
    * - R6
      - The begin wait missed an end marker still in S3 or the tracker update.
        End then begin on consecutive cycles overwrote the pipe's partial

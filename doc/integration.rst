@@ -61,7 +61,9 @@ The external delays at the top ports are those of the Interface
 specification, section 2, measured from the mean clock arrival at the port
 registers. Inside the block, each partition port has a budget of 0.45 ns
 outside the partition, each way, on the same reference. Every top output is
-driven by a flop, the top's own scan outputs through a port buffer.
+driven by a flop, and every top port has a buffer beside its pin. Those of
+the pipe and AXI ports stand in the rows between the die edge and their
+partition.
 
 5  Test
 =======

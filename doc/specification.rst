@@ -475,21 +475,24 @@ The plan view is shown below.
   +------+-------------+-------------+---------+
    south edge: pipes 16-23 under slice 2, pipes 24-31 under slice 3
 
-The merge stands R0 against the east core edge, centred on the band. The
-slices form a 2 x 2 block west of it. The northern two stand R0 against the
-north core edge and the southern two are mirrored about the x axis against
-the south edge, so that every slice has its pipe pins on a die edge and its
+The merge stands R0 near the east core edge, centred on the band. The
+slices form a 2 x 2 block west of it. The northern two stand R0 near the
+north core edge and the southern two are mirrored about the x axis near the
+south edge, so that every slice has its pipe pins on a die edge and its
 clock and link pins on the band. The partitions lie 2.16 um apart. These
 channels carry no rows, only the top's routing on M6 and M7, and are well
-inside the limit of 12 um. The sizes that follow from the outlines are given
-below (route-10).
+inside the limit of 12 um. Between the partitions and the north, south and
+east core edges, 4.32 um of rows (a whole number of M3, M4 and M5 tracks)
+hold the buffers of the pipe and AXI ports beside their pins. The sizes that
+follow from the outlines are given below (route-14).
 
 =====================  =========  ===============================================
 Area                   Size (um)  Derivation
 =====================  =========  ===============================================
-band                   60.48      285.120 - 2 x 112.320, between the slice rows
-west column            61.78      429.840 - 51.840 - 2 x 155.952 - 2 x 2.16
+band                   51.84      285.120 - 2 x 112.320 - 2 x 4.32
+west column            57.46      429.840 - 51.840 - 2 x 155.952 - 2 x 2.16 - 4.32
 channels               2.16       between neighbouring partitions
+edge rows              4.32       north, south and east of the partitions
 =====================  =========  ===============================================
 
 The band is a placement region. It holds the stations, the H-tree trunk, the

@@ -60,6 +60,11 @@ route-11  oqa_top    final      +1.5      0          +0.1       n/r       0     
 place-12  oqa_top    placement  -38.0     n/r        -10.1      n/r       n/r    n/r          009_top_finish
 place-13  oqa_top    placement  +22.1     n/r        -1.6       n/r       n/r    n/r          009_top_finish
 route-13  oqa_top    final      +25.5     0          -5.0       n/r       0      n/r          009_top_finish
+route-12  oqa_slice  final      +8.0      0          +4.4       n/r       0      7,557        010_port_buffers
+place-14  oqa_top    placement  -3.9      -5.3       +10.0      n/r       n/r    n/r          010_port_buffers
+route-14  oqa_top    final      +33.3     0          +10.4      n/r       0      1,079        010_port_buffers
+place-15  oqa_top    placement  -1.7      n/r        +9.7       n/r       n/r    n/r          010_port_buffers
+route-15  oqa_top    final      +62.0     0          +10.4      n/r       0      1,075        010_port_buffers
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. Run
@@ -70,4 +75,6 @@ sign-off run of the merge; their records are 007_top_routing and
 constraints read again on the final SPEF, as sign-off reads them, and the
 top's area is its own cells alone. Runs flat-2 and flat-3 are the flat
 timing of the partitions' route-10 and route-11 layouts with the top's
-route-11 and route-13 (record 009).
+route-11 and route-13 (record 009), and flat-4 and flat-5 that of the slice's
+route-12 and the merge's route-10 with the top's route-14 and route-15
+(record 010).

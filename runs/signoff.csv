@@ -5,33 +5,53 @@ oqa_merge,bench_lanes,8
 oqa_merge,bench_reports_per_cycle,31.988
 oqa_merge,bench_workload_end_ns,6447.3
 oqa_merge,bench_workload_start_ns,524.1
-oqa_merge,cell_area_um2,2897.31
+oqa_merge,cell_area_um2,2915.45
 oqa_merge,core_area_um2,4721.59
 oqa_merge,die_area_um2,5374.77
 oqa_merge,excepted_endpoints,0
 oqa_merge,exceptions,2
-oqa_merge,hold_slack_ns,0.009912
+oqa_merge,hold_slack_ns,0.01156
 oqa_merge,period_ns,0.7407
-oqa_merge,power_mw,23.7348
-oqa_merge,setup_slack_ns,0.024635
+oqa_merge,power_mw,23.7585
+oqa_merge,setup_slack_ns,0.016517
 oqa_merge,synth_cells,17463
 oqa_merge,timed_endpoints,15962
-oqa_merge,wire_length_um,116036
+oqa_merge,wire_length_um,118081
 oqa_slice,bench_cycles,9404
 oqa_slice,bench_end_to_write_cycles,20
 oqa_slice,bench_lanes,8
 oqa_slice,bench_reports_per_cycle,31.988
 oqa_slice,bench_workload_end_ns,6447.3
 oqa_slice,bench_workload_start_ns,524.1
-oqa_slice,cell_area_um2,7570.3
+oqa_slice,cell_area_um2,7556.89
 oqa_slice,core_area_um2,16376.3
 oqa_slice,die_area_um2,17516.5
 oqa_slice,excepted_endpoints,0
 oqa_slice,exceptions,2
-oqa_slice,hold_slack_ns,0.005235
+oqa_slice,hold_slack_ns,0.004009
 oqa_slice,period_ns,0.7407
-oqa_slice,power_mw,106.414
-oqa_slice,setup_slack_ns,0.005687
+oqa_slice,power_mw,106.431
+oqa_slice,setup_slack_ns,0.010475
 oqa_slice,synth_cells,47210
 oqa_slice,timed_endpoints,36382
-oqa_slice,wire_length_um,356433
+oqa_slice,wire_length_um,355578
+oqa_top,bench_cycles,9404
+oqa_top,bench_end_to_write_cycles,20
+oqa_top,bench_lanes,8
+oqa_top,bench_reports_per_cycle,31.988
+oqa_top,bench_workload_end_ns,6447.3
+oqa_top,bench_workload_start_ns,524.1
+oqa_top,cell_area_um2,1078.88
+oqa_top,core_area_um2,122556
+oqa_top,die_area_um2,125663
+oqa_top,excepted_endpoints,280
+oqa_top,exceptions,8
+oqa_top,hold_slack_ns,0.010338
+oqa_top,max_delays_ns,0.7407
+oqa_top,period_ns,0.7407
+oqa_top,power_mw,27.4856
+oqa_top,setup_slack_ns,0.035152
+oqa_top,synth_cells,3148
+oqa_top,throughput_over_lanes,3.9985
+oqa_top,timed_endpoints,10188
+oqa_top,wire_length_um,146032
