@@ -145,3 +145,25 @@ The merge's first whole run on its present layout (signoff-merge-5, route-10)
 and the slice's on route-12 (signoff-slice-3) both end in SIGNOFF PASS. The
 slice reads +10.5 ps of setup, +4.0 ps of hold and 106.4 mW, the merge
 +16.5 ps, +11.6 ps and 23.8 mW.
+
+The top's whole run on route-15 (signoff-top-3) ends in SIGNOFF OPEN, with 27
+checks passed and two open on the pending list: the drop check (3.81% on
+VDD, 4.33% on VSS) and the merge's six M4.S.2 markers. It reads +61.0 ps of
+setup at SS and +10.4 ps of hold at FF in both modes, and its port, crossing,
+bench, mutant (30 of 30 and 20 of 20), gate-level simulation and LVS checks
+pass. Its DRC check took 80 minutes on 256 windows. The excerpt is in
+``runs/excerpts/signoff_top_3.txt``.
+
+=========================  ==================  ==================
+Top, sign-off              signoff-top-1       signoff-top-3
+=========================  ==================  ==================
+layout                     route-13            route-15
+verdict                    FAIL                OPEN
+hold at FF                 -5.4 ps             +10.4 ps
+port buffers               2,481 missing       passed
+drop, VDD and VSS          2.93%, 8.33%        3.81%, 4.33%
+drc                        not finished        M4.S.2 open
+=========================  ==================  ==================
+
+Not run in this record: a second drc check of the merge and the slice over
+all their windows, and any repair of the merge's three line ends.

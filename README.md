@@ -23,8 +23,8 @@ and flat timing of all levels meets both. The partitions' clock trees meet
 their latency window, while the banks' advance over their lanes does not.
 The slice (signoff-slice-3) and the merge (signoff-merge-5) each end their
 whole sign-off run on their present layout in SIGNOFF PASS. The top's whole
-run (signoff-top-3) passes its timing, port, crossing, bench, mutant, LVS and
-the other checks. Its drop check, which puts each partition's current at the
+run (signoff-top-3) ends in SIGNOFF OPEN: it passes 27 checks, among them
+timing, ports, crossings, bench, mutants and LVS, and leaves two open. Its drop check, which puts each partition's current at the
 middle of its straps, reads 3.81% on VDD and 4.33% on VSS against 1.7%; the
 project's own analysis with that current spread along the straps reads
 0.436% and 0.420% (`make top-drop`), so the row is held as a tool item. Its
@@ -60,7 +60,7 @@ and the run that gave it (`runs/runs.rst` lists the runs and
 | Hold buffers | under 7% of cell area | slice 3.79%, merge 1.78%, top 3.84% | flat-5 |
 | SLVT share | at most 28% of cells | slice 6.30%, merge 0.73%, top 8.42% | flat-5 |
 | Static IR drop | 1.7% top, 0.3% partition | slice and merge met on both nets; top 3.81% on VDD and 4.33% on VSS in the sign-off check, 0.436% and 0.420% with partition current spread along the straps | signoff-slice-3, signoff-merge-5, signoff-top-3, drop-3 |
-| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 29/30 and 20/20, top 30/30 and 20/20 | signoff-slice-3, signoff-merge-5, function-2 |
+| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 29/30 and 20/20, top 30/30 and 20/20 | signoff-slice-3, signoff-merge-5, signoff-top-3 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
