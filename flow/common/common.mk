@@ -117,7 +117,9 @@ export CTS_PAD_BUFFER   = BUFx4_ASAP7_75t_L
 export PDN_STRAP_OFFSET ?= 0.96
 
 # Clock buffers are centred between a power and a ground strap of this layer.
+# With CTS_CLOCK_SPREAD = 1, no two of them share a strap's stack on one rail.
 export CTS_STRAP_LAYER  = M5
+export CTS_CLOCK_SPREAD ?= 0
 
 # Global-route estimates and extracted wires differed by 9.6 ps of setup on
 # the routed slice, so repair keeps 10 ps in hand.

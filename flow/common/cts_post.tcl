@@ -92,14 +92,20 @@ dict for {name pins} $macro_pins {
 # row before they are centred between straps.
 detailed_placement
 
+# The bank buffers stand first, since they must stay by their macro's clock
+# pins when the rails' stacks are shared out (CTS_CLOCK_SPREAD).
+set bank_buffers {}
 set clock_buffers {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_* [$inst getName]] || [string match bank_clock* [$inst getName]]
+  if { [string match bank_clock* [$inst getName]] && ![string match bank_clock_lead* [$inst getName]] } {
+    lappend bank_buffers $inst
+  } elseif { [string match clkbuf_* [$inst getName]] || [string match bank_clock* [$inst getName]]
        || [string match lane_clock* [$inst getName]] } {
     lappend clock_buffers $inst
   }
 }
-set aligned [align_to_straps $block $clock_buffers $::env(CTS_STRAP_LAYER)]
+set clock_buffers [concat $bank_buffers $clock_buffers]
+set aligned [align_to_straps $block $clock_buffers $::env(CTS_STRAP_LAYER) $::env(CTS_CLOCK_SPREAD)]
 puts "cts_post: $aligned of [llength $clock_buffers] clock buffers centred between straps"
 
 detailed_placement

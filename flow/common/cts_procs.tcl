@@ -280,6 +280,13 @@ proc extract_for_timing { spef_file } {
 # A gap at a row end has a strap of each net on one side only, and a bank
 # clock buffer there read 0.330% on VDD (run signoff-slice-2), so gaps with
 # a further strap of each net beyond them come first.
+#
+# With spread set, each rail's via stack under a strap serves one clock
+# buffer at most: a buffer takes the nearest gap whose two straps no other
+# clock buffer uses on its row's two rails. On the slice, a BUFx16f leaf and
+# a bank buffer shared one gap beside bank 0, and their 110 uA through the
+# single-cut stacks of that rail read 0.326% on VSS (run signoff-slice-5).
+# The insts are taken in the order given, so the bank buffers go first.
 proc strap_lines { block layer_name } {
   set lines {}
   foreach net [$block getNets] {
@@ -298,10 +305,11 @@ proc strap_lines { block layer_name } {
   return [lsort -integer -index 0 $lines]
 }
 
-proc align_to_straps { block insts layer_name } {
+proc align_to_straps { block insts layer_name { spread 0 } } {
   set lines [strap_lines $block $layer_name]
   set rows [$block getRows]
   set moved 0
+  set taken [dict create]
   foreach inst $insts {
     if { [$inst getPlacementStatus] ni {PLACED} } {
       continue
@@ -336,21 +344,40 @@ proc align_to_straps { block insts layer_name } {
 
     set best ""
     set best_distance ""
+    set best_keys {}
     for { set index 1 } { $index < [llength $crossing] } { incr index } {
       set left [lindex $crossing [expr { $index - 1 }]]
       set right [lindex $crossing $index]
       if { [lindex $left 3] eq [lindex $right 3] } {
         continue
       }
+      set keys {}
+      foreach rail [list [$row_box yMin] [$row_box yMax]] {
+        foreach strap [list [lindex $left 0] [lindex $right 0]] {
+          lappend keys "$rail,$strap"
+        }
+      }
       set middle [expr { ([lindex $left 0] + [lindex $right 0]) / 2 }]
       set distance [expr { abs($middle - $centre) }]
       if { $index < 2 || $index > [llength $crossing] - 2 } {
         set distance [expr { $distance + 1000 * [$block getDbUnitsPerMicron] }]
       }
+      if { $spread } {
+        foreach key $keys {
+          if { [dict exists $taken $key] } {
+            set distance [expr { $distance + 100 * [$block getDbUnitsPerMicron] }]
+            break
+          }
+        }
+      }
       if { $best eq "" || $distance < $best_distance } {
         set best $middle
         set best_distance $distance
+        set best_keys $keys
       }
+    }
+    foreach key $best_keys {
+      dict set taken $key 1
     }
     if { $best eq "" || $best_distance == 0 } {
       continue

@@ -185,6 +185,9 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   }
 }
 
+# The last setup misses are taken by threshold flavour, which moves no wire.
+source $::env(COMMON_DIR)/eco_vt.tcl
+
 # The last round's routing can leave a violation of its own.
 reroute_violations $block $drc_report 3
 

@@ -69,3 +69,8 @@ export PLACE_DENSITY = 0.62
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx16f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
                   -max_skew 20 -max_slew 60
+
+# The BUFx16f leaves draw enough that two clock buffers on one rail's stack
+# broke the slice's VSS drop share (signoff-slice-5), so each takes a stack of
+# its own.
+export CTS_CLOCK_SPREAD = 1
