@@ -160,3 +160,6 @@ export ECO_MEND_HOLD         = 3
 # instead, and the top turns this off.
 export ECO_CLOCK_TRIM        = 1
 export ECO_CLOCK_TREE_LEAVES ?= 0
+# After the rounds, the bank legs and the first pad are set once more among
+# their flavours (eco_vt.tcl) where a level turns this on.
+export ECO_CLOCK_FLAVOURS    ?= 0

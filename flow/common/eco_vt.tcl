@@ -112,7 +112,8 @@ proc vt_trim { block target hold_margin passes } {
 # buffer, and the first root pad, are therefore set once more among the
 # flavours of their own size, which moves no wire, toward the same aims as
 # the clock trim: the bank midway in its advance over the lane, the tree
-# nearest the window's middle and inside it.
+# nearest the window's middle and inside it. ECO_CLOCK_FLAVOURS turns this
+# on; the merge's legs stayed inside their window without it (signoff-merge-7).
 proc vt_flavours { master } {
   if { ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] - base flavour] } {
     return [list $master]
@@ -127,7 +128,7 @@ proc vt_flavours { master } {
   return $masters
 }
 
-if { $::env(ECO_CLOCK_TRIM) } {
+if { $::env(ECO_CLOCK_TRIM) && $::env(ECO_CLOCK_FLAVOURS) } {
   foreach macro [$block getInsts] {
     if { ![[$macro getMaster] isBlock] } {
       continue

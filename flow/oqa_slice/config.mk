@@ -74,3 +74,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # broke the slice's VSS drop share (signoff-slice-5), so each takes a stack of
 # its own.
 export CTS_CLOCK_SPREAD = 1
+
+# The ECO rounds moved the lanes up to 8 ps against their banks (route-28), so
+# the bank legs and the first root pad are set again among their flavours
+# after the rounds, which routes nothing.
+export ECO_CLOCK_FLAVOURS = 1
