@@ -252,11 +252,14 @@ flat-timing:
 
 # Every level is judged, partitions first, even where an earlier one fails,
 # and then the project's own scripts measure what the command does not.
+# SIGNOFF_FLAGS passes options to every run, such as --release for the
+# release bars, under which nothing may stand open.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff targets
 signoff: layout
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) targets || status=1; \
 	exit $$status
