@@ -712,6 +712,13 @@ The merge sizes the tree's own leaves as well. The slice's tree is built of
 BUFx16f cells, because with the tracker's excluded bits (9,798 sinks) a
 BUFx12 tree needed a tenth level and came out past 320 ps (run record 011).
 
+The timing rounds that follow route about 2,000 nets again, which moved the
+slice's lanes up to 8 ps later against 1.5 ps for their banks (run route-28).
+After the rounds the slice therefore sets each bank's lead and bank buffer,
+and the first root pad, once more among the threshold flavours of their own
+size, toward the same aims. The flavours of a cell share footprint and pins,
+so this moves no wire and nothing is routed after it (run record 012).
+
 Tap arrivals must agree within 15 ps at SS and at FF. In flat timing of the
 routed levels (run flat-5: slice route-12, merge route-10, top route-15) the
 taps arrive from 225.0 to 230.4 ps at SS and from 139.5 to 144.4 ps at FF,
@@ -743,7 +750,11 @@ supply pins are its M5 straps. Both partitions place their straps every
 2.40 um, power and ground 1.20 um apart, and every clock buffer is centred
 between a power and a ground strap on its own row, because a clock buffer
 draws the largest current of any cell and the 18 nm rails drop millivolts
-over a micron or two. In the merge the straps start 0.84 um into the core,
+over a micron or two. In the slice no two clock buffers share a strap's via
+stack on one rail: a BUFx16f leaf and a bank buffer in one gap beside bank 0
+drew about 110 uA through the single-cut M2 to M5 stacks there and read
+0.326% on VSS against the slice's 0.3% (signoff-slice-5); each now takes the
+nearest gap whose stacks are free (run record 012). In the merge the straps start 0.84 um into the core,
 so that a power strap lands on the ends of the rows beside the store. The top has the same rails and straps in its
 own rows, and an M8 horizontal and M9 vertical mesh over the whole die,
 stacked down to the M5 straps of both levels.

@@ -25,18 +25,18 @@ oqa_slice,bench_lanes,8
 oqa_slice,bench_reports_per_cycle,31.988
 oqa_slice,bench_workload_end_ns,6447.3
 oqa_slice,bench_workload_start_ns,524.1
-oqa_slice,cell_area_um2,8363.67
+oqa_slice,cell_area_um2,8352.05
 oqa_slice,core_area_um2,16376.3
 oqa_slice,die_area_um2,17516.5
 oqa_slice,excepted_endpoints,0
 oqa_slice,exceptions,2
-oqa_slice,hold_slack_ns,0.002252
+oqa_slice,hold_slack_ns,0.003994
 oqa_slice,period_ns,0.7407
-oqa_slice,power_mw,85.4763
-oqa_slice,setup_slack_ns,-0.001989
+oqa_slice,power_mw,85.558
+oqa_slice,setup_slack_ns,0.005694
 oqa_slice,synth_cells,52276
 oqa_slice,timed_endpoints,40478
-oqa_slice,wire_length_um,444412
+oqa_slice,wire_length_um,443609
 oqa_top,bench_arbiter_wait_cycles,2
 oqa_top,bench_cycles,9404
 oqa_top,bench_end_to_write_cycles,20
