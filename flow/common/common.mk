@@ -163,3 +163,6 @@ export ECO_CLOCK_TREE_LEAVES ?= 0
 # After the rounds, the bank legs and the first pad are set once more among
 # their flavours (eco_vt.tcl) where a level turns this on.
 export ECO_CLOCK_FLAVOURS    ?= 0
+# The scan-enable tree's slew is repaired with scan_en free where a level
+# turns this on (eco_timing.tcl).
+export ECO_SCAN_SLEW         ?= 0

@@ -52,6 +52,17 @@ foreach net [$block getNets] {
 puts "eco_timing: $sized small drivers of wide nets sized up"
 repair_design
 
+# The synthesis constraints hold scan_en at 0, and every later stage reads
+# them, so the flow computes no slew on the scan-enable tree while sign-off
+# does: on the top of route-29 a BUFx2 drove 44 station flops' SE pins at
+# 390 ps against 320 (signoff-top-5). Where ECO_SCAN_SLEW is set, the tree is
+# repaired once more with scan_en free, and then held at 0 again.
+if { $::env(ECO_SCAN_SLEW) } {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Hold padding and the limits' buffers can take a little setup slack back.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp

@@ -89,6 +89,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/cts_route_layers.tcl
 # the top's rounds repair timing and reroute the router's violations only.
 export ECO_CLOCK_TRIM = 0
 
+# The top's scan-enable tree reaches the stations' flops, whose slew the flow
+# does not see with scan_en held at 0 (eco_timing.tcl). The partitions' trees
+# met the limit in their signed runs and keep the flow they were signed with.
+export ECO_SCAN_SLEW = 1
+
 # ------------------------------------------------------------------------------
 # Run control
 # ------------------------------------------------------------------------------
