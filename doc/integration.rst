@@ -11,7 +11,7 @@ slice ``oqa_slice`` and one of the hardened merge ``oqa_merge``. The top
 module is instantiated with no parameter override (LANES = 8).
 
 Every instance has the same pins, on the edges listed below. The counts and
-layers are read from the top's LEF view of run route-25. An instance mirrored
+layers are read from the top's LEF view of run route-30. An instance mirrored
 about the x axis swaps its north and south edges.
 
 =====  ======================================  =====  ======  ==========================
@@ -62,17 +62,19 @@ registers, so a neighbour whose registers are clocked later than that mean
 takes the difference from the block's input budget and gives it to the
 output budget.
 
-The insertion and skew below come from flat timing of route-25 of every
-level (run flat-7), and the mean register clock arrivals from the top's whole
-sign-off run on the same layout (signoff-top-4).
+The insertion and skew below come from flat timing of the slice's route-29,
+the merge's route-25 and the top's route-30 (run flat-9). The mean register
+clock arrivals were computed on the top's route-30 by the sign-off
+constraints' own mean (mean_clock_arrival), with the partitions' Liberty
+views and the final SPEF, one corner a session.
 
 ======  ============  ============  =========  ====================  ====================
 Corner  Insertion     Insertion     Skew (ps)  Mean register         Mean pclk register
         minimum (ps)  maximum (ps)             arrival, clk (ps)     arrival (ps)
 ======  ============  ============  =========  ====================  ====================
-SS      504.8         542.6         37.8       486.4                 132.5
-TT      not run       not run       not run    364.1                 95.1
-FF      304.9         340.1         35.2       294.1                 73.7
+SS      503.3         544.8         41.4       484.4                 128.7
+TT      not run       not run       not run    362.6                 92.6
+FF      306.5         343.9         37.4       293.1                 72.2
 ======  ============  ============  =========  ====================  ====================
 
 The limit is 640 ps of insertion and 120 ps of skew across both levels.
@@ -152,7 +154,7 @@ The block expects VDD and VSS bumps, each on a 40 um square grid and offset
 from each other by half a pitch. Each bump must connect to the block's M9
 straps over its whole pad footprint (16 um). The drop check of the top takes
 its feed points from the routed die, written by ``make power-sources``: 77
-VDD and 70 VSS bumps on route-25. A chip bump map that differs from this
+VDD and 70 VSS bumps on route-30 (as on route-25). A chip bump map that differs from this
 pattern needs the top's drop run again.
 
 The static IR drop limit of 2% per rail is shared between the levels, since
@@ -162,18 +164,19 @@ drops are given below.
 =========  =====  =======================================  ===================
 Level      Share  Measured                                 Run
 =========  =====  =======================================  ===================
-oqa_top    1.7%   2.10% VDD, 2.43% VSS, by the sign-off    signoff-top-4
+oqa_top    1.7%   2.10% VDD, 2.44% VSS, by the sign-off    signoff-top-6
                   check (open, a tool item)
-oqa_top    1.7%   0.431% VDD, 0.317% VSS, with the         drop-4
+oqa_top    1.7%   0.432% VDD, 0.320% VSS, with the         drop-5
                   partition current spread along the
                   straps (``make top-drop``)
-oqa_slice  0.3%   0.234% VDD, 0.326% VSS                   signoff-slice-4
+oqa_slice  0.3%   0.298% VDD, 0.25% VSS                    signoff-slice-6
 oqa_merge  0.3%   0.257% VDD, 0.185% VSS                   signoff-merge-7
 =========  =====  =======================================  ===================
 
-The slice's VSS drop is over its share, with 2.28 mV at a leaf clock buffer
-in the channel beside bank 0 (signoff-slice-4), and stands in the project's
-pending list.
+The slice's VDD drop lies 0.002 points under its share: 2.09 mV at the bank
+buffer of bank 0, which the check reports as 0.30% and passes
+(signoff-slice-6). A slice whose clock legs or power grow needs its drop run
+again.
 
 5  Timing budgets
 =================
@@ -191,8 +194,8 @@ between the die edge and their partition.
 ---------
 
 The partition pins are listed below by interface and side, in each
-partition's own orientation, from the LEF views of route-25, which the top
-of route-25 was built with. The southern slices are placed
+partition's own orientation, from the LEF views of the slice's route-29 and
+the merge's route-25, which the top of route-30 was built with. The southern slices are placed
 mirrored about the x axis, so their outer edge faces the die's south edge.
 
 =========  ======  =========================================  =====  =====  ======
@@ -253,19 +256,20 @@ largest offset of a port register from the mean are given below.
 =========  ======================  =====================  =====================
 Partition  Latency at SS           Port register offset   Run
 =========  ======================  =====================  =====================
-oqa_slice  279.6 to 316.4 ps       20.8 ps                route-25
+oqa_slice  276.6 to 316.5 ps       18.9 ps                route-29
 oqa_merge  288.1 to 310.0 ps       8.2 ps                 route-25
 =========  ======================  =====================  =====================
 
-Each bank's clock pins lead the S2 and S3 flops of its lane by 4.4 to
-17.3 ps in the slice and by 9.2 to 18.6 ps in the merge at SS, and by 4.5 to
-18.8 ps and 5.5 to 15.8 ps at TT (route-25), within the 0 to 20 ps of the
-Specification, section 8.2.
+Each bank's clock pins lead the S2 and S3 flops of its lane by 0.9 to
+17.4 ps in the slice (route-29) and by 9.2 to 18.6 ps in the merge (route-25)
+at SS, within the 0 to 20 ps of the Specification, section 8.2. At TT they
+lead by 2.6 to 20.0 ps in the slice and 5.5 to 15.8 ps in the merge; the
+window is held at SS, and the slice's bank 6 reaches its edge at TT.
 
 The top reads the window from the clock-tree arcs of both partitions'
-Liberty views, 244.2 to 308.1 ps at SS and 147.2 to 191.2 ps at FF, and pads
-its local trees below the taps toward the middle, 276.2 ps at SS and
-169.2 ps at FF (the tree step of route-25). Each partition tap is one leg of
+Liberty views, 242.4 to 308.7 ps at SS and 147.0 to 194.2 ps at FF, and pads
+its local trees below the taps toward the middle, 275.5 ps at SS and
+170.6 ps at FF (the tree step of the top's route-29, which route-30 keeps). Each partition tap is one leg of
 the H-tree, whose construction is given in the Specification, section 8.2.
 
 6.4  Supply pins and straps
@@ -274,8 +278,8 @@ the H-tree, whose construction is given in the Specification, section 8.2.
 The supply pins of each partition are its M5 straps, which run vertically
 over the whole core height. The top's grid stacks down onto them from M8.
 Over each partition its M8 mesh gives way to pairs of 1.0 um straps on a
-4.4 um pitch, with one pair astride the partition's centre line (route-25).
-The straps in the LEF views of route-25 are given below.
+4.4 um pitch, with one pair astride the partition's centre line (route-30).
+The straps in the LEF views that the top of route-30 read are given below.
 
 =========  ========  ========  =====  =========  ===========  =================
 Partition  VDD pins  VSS pins  Layer  Width      Pitch        First strap (x)
@@ -285,7 +289,8 @@ oqa_merge  19        20        M5     0.12 um    2.40 um      VSS 2.94, VDD 4.14
 =========  ========  ========  =====  =========  ===========  =================
 
 Power and ground straps stand 1.20 um apart, and every clock buffer stands
-between a pair of them.
+between a pair of them. In the slice no two clock buffers share a strap's via
+stack on one rail (the Specification, section 9).
 
 6.5  Power
 ----------
@@ -298,14 +303,14 @@ table at its Liberty power plus 3 mW.
 ===========  ==========  ===========  ============  ===============
 Level        Power (mW)  Macros (mW)  Leakage (mW)  Run
 ===========  ==========  ===========  ============  ===============
-oqa_slice    85.5        59.2         1.10          signoff-slice-4
+oqa_slice    85.6        59.2         1.10          signoff-slice-6
 oqa_merge    20.9        14.2         0.27          signoff-merge-7
-oqa_top      366.7       362.8        0.01          signoff-top-4
+oqa_top      367.0       363.2        0.01          signoff-top-6
 ===========  ==========  ===========  ============  ===============
 
 The macros of the slice and the merge are their SRAMs, and those of the top
 are its five partitions, each at the power of its own run. The top's own
-cells draw 3.8 mW.
+cells draw 3.9 mW.
 
 7  Test
 =======
@@ -406,20 +411,19 @@ The TT Liberty views of the partitions are not read by the top's timing,
 which runs at SS and FF. They are checked for equality with the partitions'
 results and for their date only.
 
-On the present results (route-25 of every level) the check passes all 73
-items. The partitions' clock-tree arcs give the window that the top's tree
-step read, 244.2 to 308.1 ps at SS and 147.2 to 191.2 ps at FF.
+On the present results (the slice's route-29, the merge's route-25 and the
+top's route-30) the check passes all 73 items. The partitions' clock-tree
+arcs give the window that the top's tree step read, 242.4 to 308.7 ps at SS
+and 147.0 to 194.2 ps at FF.
 
 9  Status and open items
 ========================
 
-The block is not signed off. The merge ends in SIGNOFF PASS
-(signoff-merge-7, route-25). The slice ends in SIGNOFF FAIL (signoff-slice-4,
-route-25), because its VSS drop of 0.326% is over its 0.3% share, and its
-slack check stays open on one setup endpoint at SS, 2.0 ps short from
-pipe_valid[6] into the skid's in_ready flop. A second whole run of the slice
-on the same layout (signoff-slice-5) had not ended when these figures were
-read. The top has had no whole sign-off run on route-25.
+The slice ends in SIGNOFF PASS (signoff-slice-6, route-29), and so does the
+merge (signoff-merge-7, route-25). The top ends in SIGNOFF OPEN
+(signoff-top-6, route-30) on its drop check alone, a tool item whose
+stand-in, ``make top-drop``, passes at 0.432% and 0.320% (drop-5). Release 1.0
+and its verdicts are described in the Release notes.
 
 The following were not checked, or rest on models that limit them.
 
@@ -437,7 +441,11 @@ The following were not checked, or rest on models that limit them.
   set of RC rules.
 * The views were not read into a chip-level flow, and the top's LEF and
   Liberty were not timed against the flat reference.
-* The items of the project's pending list stay open: the slice's setup at SS
-  (2.0 ps short in sign-off, 4.7 ps in the router's own timing), the slice's
-  VSS drop, the surviving mutant of the slice, the top's drop check, and the
-  placement estimates of slack.
+* The items of the project's pending list stay open: the surviving mutant of
+  the slice, the top's drop check, and the placement estimates of slack.
+* The flow reads the synthesis constraints, which hold scan_en at 0, so its
+  own timer computes no slew on a scan-enable tree. The top repairs its tree
+  once more with scan_en free; the partitions do not, and their trees were
+  judged only by sign-off's electrical check, which they pass.
+* The slice's VDD drop lies 0.002 points under its 0.3% share
+  (signoff-slice-6).

@@ -479,9 +479,9 @@ count at their full outline, 4 x 17,516.5 + 5,374.8 = 75,440.9 um2, beside
 ratio of 1.5000, and the core is filled to 62.0%.
 
 After routing, the worst setup slack at SS read by the stage check with the
-final SPEF is -4.7 ps in the slice, +10.6 ps in the merge and +42.1 ps at the
-top (run route-25 of the run table). The slice's miss lies on one input path
-into a skid flop, which sign-off reads at -2.0 ps.
+final SPEF is +5.0 ps in the slice (run route-29), +10.6 ps in the merge
+(route-25) and +55.7 ps at the top (route-30); sign-off reads +5.7, +11.5 and
++55.4 ps (signoff-slice-6, signoff-merge-7, signoff-top-6).
 
 7.2  Top level
 --------------

@@ -81,6 +81,10 @@ place-25  oqa_top    placement  +1.3      0          +10.3      n/r       n/r   
 route-25  oqa_slice  final      -4.7      -9.2       +3.0       1,142     0      8,364        011_closure
 route-25  oqa_merge  final      +10.6     0          +11.5      84        0      2,911        011_closure
 route-25  oqa_top    final      +42.1     0          +12.7      0         0      1,050        011_closure
+route-28  oqa_slice  final      +5.0      0          +0.8       1,002     0      n/r          012_slice_closure
+route-29  oqa_slice  final      +5.0      0          +1.0       1,002     0      8,352        012_slice_closure
+route-29  oqa_top    final      +57.9     0          +11.8      0         0      n/r          012_slice_closure
+route-30  oqa_top    final      +55.7     0          +10.2      0         0      n/r          012_slice_closure
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. The
@@ -98,3 +102,8 @@ route-12 and the merge's route-10 with the top's route-14 and route-15
 (record 010). Runs flat-6 and flat-7 are the flat timing of route-20 and
 route-25 of all three levels (record 011). Route-16 of the slice reproduced
 route-12, and route-23 of the slice, a step toward route-24, is not listed.
+Runs flat-8 and flat-9 are the flat timing of the slice's route-29 and the
+merge's route-25 with the top's route-29 and route-30, and cells-9 the cell
+count of the latter (record 012). Route-29 of the top was laid out anew
+from its netlist on the slice's route-29 views, and route-30 of the top ran
+its routing and final stages again with the scan-enable repair.

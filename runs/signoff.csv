@@ -44,18 +44,18 @@ oqa_top,bench_lanes,8
 oqa_top,bench_reports_per_cycle,31.988
 oqa_top,bench_workload_end_ns,6447.3
 oqa_top,bench_workload_start_ns,524.1
-oqa_top,cell_area_um2,1049.51
+oqa_top,cell_area_um2,1060.49
 oqa_top,core_area_um2,122556
 oqa_top,die_area_um2,125663
 oqa_top,die_aspect,1.5
 oqa_top,excepted_endpoints,280
 oqa_top,exceptions,8
-oqa_top,hold_slack_ns,0.012025
+oqa_top,hold_slack_ns,0.01035
 oqa_top,max_delays_ns,0.7407
 oqa_top,period_ns,0.7407
-oqa_top,power_mw,366.659
-oqa_top,setup_slack_ns,0.042616
+oqa_top,power_mw,367.043
+oqa_top,setup_slack_ns,0.055359
 oqa_top,synth_cells,3148
 oqa_top,throughput_over_lanes,3.9985
 oqa_top,timed_endpoints,10188
-oqa_top,wire_length_um,147082
+oqa_top,wire_length_um,145887

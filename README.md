@@ -14,58 +14,53 @@ placed four times) and the merge (`oqa_merge`).
 
 ![Routed top level](runs/pictures/oqa_top_finish_cells.png)
 
-The design is **not signed off**. Every level is synthesized at full size,
-placed on its designed floorplan, routed with no router violation and carried
-to GDS and SPEF (run route-25 of every level). The merge ends its whole
-sign-off run in SIGNOFF PASS (signoff-merge-7). The slice ends in SIGNOFF OPEN
-(signoff-slice-5): its setup at SS misses by 2.0 ps on one input path into a
-skid flop, and its VSS drop reads 0.326% against its 0.3% share at one leaf
-clock buffer, since the tracker's excluded bits (the fix of review finding M2)
-brought 1,024 flops and a BUFx16f tree. The top ends in SIGNOFF OPEN
-(signoff-top-4): it passes 27 checks, among them timing at SS, TT and FF, DRC
-on 256 sampled windows of the die, LVS, crossings, bench, mutants and the
-outline goals, and leaves two open. Its drop check, which feeds each partition
-strap at one node at its middle, reads 2.10% on VDD and 2.43% on VSS against
-1.7%, where the project's own analysis with the current spread along the
-straps reads 0.431% and 0.317% (`make top-drop`, run drop-4), so the row is
-held as a tool item. Its levels check is open because the slice is. Flat
-timing of all three levels meets setup at SS and hold at FF, every
-cross-partition path included (flat-7), and the partitions' clock trees meet
-their latency window with every bank 0 to 20 ps ahead of its lane. Every open
-item stands in `signoff/pending` with its figure and cause, and the runs that
-decided them are described in `runs/011_closure.rst`. Release 1.0 has not been
-cut: its `--release` runs need a level with nothing open.
+The slice and the merge are **signed off**, and the top is not. Every level
+is synthesized at full size, placed on its designed floorplan, routed with no
+router violation and carried to GDS and SPEF (the slice's route-29, the
+merge's route-25 and the top's route-30). The slice ends its whole sign-off
+run in SIGNOFF PASS (signoff-slice-6), and so does the merge
+(signoff-merge-7). The top ends in SIGNOFF OPEN (signoff-top-6) on one item:
+its drop check, which feeds each partition strap at one node at its middle,
+reads 2.10% on VDD and 2.44% on VSS against 1.7%, where the project's own
+analysis with the current spread along the straps reads 0.432% and
+0.320% (`make top-drop`, run drop-5). The row is held as a tool item, and
+`make top-drop` stands in for the check. Flat timing of all three levels
+meets setup at SS and hold at FF, every cross-partition path included
+(flat-9), and the partitions' clock trees meet their latency window with
+every bank 0 to 20 ps ahead of its lane. Every open item stands in
+`signoff/pending` with its figure and cause; the runs that decided them are
+described in `runs/011_closure.rst` and `runs/012_slice_closure.rst`, and
+release 1.0 in `doc/release.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification beside the figure measured
-and the run that gave it (`runs/runs.rst` lists the runs and
-`runs/011_closure.rst` describes the latest ones).
+and the run that gave it (`runs/runs.rst` lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement | within 37 ps (5%) | slice -32.6 ps, merge +37.3 ps, top +1.3 ps | place-25 |
-| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice -2.0 ps on one input path (open), merge +11.5 ps, top +42.6 ps | signoff-slice-5, signoff-merge-7, signoff-top-4 |
-| Hold at SS and FF, 8 ps uncertainty | met | slice +2.3 ps, merge +10.8 ps, top +12.0 ps, all at FF | signoff-slice-5, signoff-merge-7, signoff-top-4 |
+| Setup at SS after placement | within 37 ps (5%) | slice -32.6 ps (open, own gate), merge +37.3 ps, top +1.3 ps | place-25 |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +5.7 ps, merge +11.5 ps, top +55.4 ps | signoff-slice-6, signoff-merge-7, signoff-top-6 |
+| Hold at SS and FF, 8 ps uncertainty | met | slice +4.0 ps, merge +10.8 ps, top +10.4 ps, all at FF | signoff-slice-6, signoff-merge-7, signoff-top-6 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid` | 26 cycles | 20 cycles | bench run `latency` |
-| Cells | about 260,000 as placed | 61,940 a slice, 19,702 merge, 9,073 top after routing (276,535 in all) | flat-7 cell check |
+| Cells | about 260,000 as placed | 61,443 a slice, 19,702 merge, 9,337 top after routing (274,811 in all) | cells-9 |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
 | Outline | 3:2 at 62% | 434.160 x 289.440 um (1.5000), 62.4% | place-25 |
 | Channels between partitions | at most 12 um | 2.16 um | floorplan check |
 | Routing layers | partitions M1 to M5, top M1 to M7 | held by every level's flow | floorplan check |
-| Insertion delay across both levels | 640 ps | 504.8 to 542.6 ps at SS | flat-7 |
-| Skew across both levels | 120 ps | 37.8 ps at SS, 35.2 ps at FF | flat-7 |
-| H-tree tap spread | 15 ps at SS and FF | 5.5 ps at SS, 4.9 ps at FF | flat-7 |
-| Hold on cross-partition paths | met | met, +25.0 ps at FF (flat) | flat-7 |
-| Setup and hold across all levels | met | setup +14.7 ps at SS, hold +9.7 ps at FF | flat-7 |
-| Partition latency window | 270 to 320 ps at SS | slice 279.6 to 316.4 ps, merge 288.1 to 310.0 ps | route-25 |
-| Port registers to their mean | 25 ps | slice 20.8 ps, merge 8.2 ps | route-25 |
-| Bank clock 0 to 20 ps ahead of its lane | met | slice 4.4 to 17.3 ps, merge 9.2 to 18.6 ps at SS | route-25 |
-| Hold buffers | under 7% of cell area | slice 3.92%, merge 2.24%, top 4.66% | flat-7 |
-| SLVT share | at most 28% of cells | slice 6.45%, merge 1.27%, top 6.16% | flat-7 |
-| Static IR drop | 1.7% top, 0.3% partition | slice 0.234% VDD and 0.326% VSS (open), merge 0.257% and 0.185%; top 2.10% on VDD and 2.43% on VSS in the sign-off check (a tool item), 0.431% and 0.317% with partition current spread along the straps | signoff-slice-5, signoff-merge-7, signoff-top-4, drop-4 |
-| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 30/30 and 20/20, top 30/30 and 20/20 | signoff-slice-5, signoff-merge-7, signoff-top-4 |
+| Insertion delay across both levels | 640 ps | 503.3 to 544.8 ps at SS | flat-9 |
+| Skew across both levels | 120 ps | 41.4 ps at SS, 37.4 ps at FF | flat-9 |
+| H-tree tap spread | 15 ps at SS and FF | 6.8 ps at SS, 5.5 ps at FF | flat-9 |
+| Hold on cross-partition paths | met | met, +22.4 ps at FF (flat) | flat-9 |
+| Setup and hold across all levels | met | setup +15.5 ps at SS, hold +9.8 ps at FF | flat-9 |
+| Partition latency window | 270 to 320 ps at SS | slice 276.6 to 316.5 ps, merge 288.1 to 310.0 ps | route-29, route-25 |
+| Port registers to their mean | 25 ps | slice 18.9 ps, merge 8.2 ps | route-29, route-25 |
+| Bank clock 0 to 20 ps ahead of its lane | met | slice 0.9 to 17.4 ps, merge 9.2 to 18.6 ps at SS | route-29, route-25 |
+| Hold buffers | under 7% of cell area | slice 4.16%, merge 2.24%, top 6.04% | cells-9 |
+| SLVT share | at most 28% of cells | slice 7.43%, merge 1.27%, top 6.22% | cells-9 |
+| Static IR drop | 1.7% top, 0.3% partition | slice 0.298% VDD and 0.25% VSS, merge 0.257% and 0.185%; top 2.10% on VDD and 2.44% on VSS in the sign-off check (a tool item), 0.432% and 0.320% with partition current spread along the straps | signoff-slice-6, signoff-merge-7, signoff-top-6, drop-5 |
+| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 30/30 and 20/20, top 30/30 and 20/20 | signoff-slice-6, signoff-merge-7, signoff-top-6 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
@@ -99,4 +94,5 @@ is never committed.
 - `doc/design_review.rst`: the review findings and their fixes and tests.
 - `doc/protocol_models.rst`: the Murphi models and what they found.
 - `doc/integration.rst`: notes for the chip team.
+- `doc/release.rst`: release 1.0, its verdicts and open items.
 - `runs/runs.rst`: the table of layout runs, with a record of each.
