@@ -106,4 +106,6 @@ Runs flat-8 and flat-9 are the flat timing of the slice's route-29 and the
 merge's route-25 with the top's route-29 and route-30, and cells-9 the cell
 count of the latter (record 012). Route-29 of the top was laid out anew
 from its netlist on the slice's route-29 views, and route-30 of the top ran
-its routing and final stages again with the scan-enable repair.
+its routing and final stages again with the scan-enable repair. Run
+release-1 is release 1.0, built from a clean checkout; it rebuilt those
+layouts file for file (record 013).

@@ -1,0 +1,144 @@
+..
+   ============================================================================
+   release.rst : release 1.0 of the block
+   ============================================================================
+
+==========================
+Botein-OQA Release Notes
+==========================
+
+1  Release 1.0
+==============
+
+======================  ======================================================
+Item                    Value
+======================  ======================================================
+Version                 1.0
+Commit of the figures   dad66c1 (the project's main line)
+Made by                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                        checkout of that commit, with an empty build folder
+                        (run release-1, run record 013): synthesis and layout of every level,
+                        the sign-off command with its release bars at every
+                        level, partitions first, then the project's target
+                        scripts
+Threads                 8 for every layout stage (NUM_CORES in the flow's
+                        settings), so the layouts repeat exactly
+Tools                   the versions in the tools' README (tools/README.rst),
+                        and the ``signoff`` command 1.6d
+Signed off              oqa_slice and oqa_merge are signed off (SIGNOFF PASS under
+                        the release bars); oqa_top is not (section 2)
+======================  ======================================================
+
+2  Verdicts
+===========
+
+Under ``--release`` nothing may stand open: an item of the pending list
+counts as a failure. The verdict of each level, and the time of its run, are
+given below.
+
+=========  ==================  ========================  ==================  ==============================
+Level      Verdict             Checks                    Run time            Open
+=========  ==================  ========================  ==================  ==============================
+oqa_slice  SIGNOFF PASS        28 passed, 6 not          1,464 s (11:28:44   none
+                               applicable                to 11:53:08)
+oqa_merge  SIGNOFF PASS        28 passed, 6 not          704 s (11:53:15     none
+                               applicable                to 12:04:59)
+oqa_top    SIGNOFF FAIL        29 passed, 1 failed,      3,041 s (12:05:20   drop check, a tool item
+                               4 not applicable          to 12:56:01)        (section 4)
+=========  ==================  ========================  ==================  ==============================
+
+The slice and the merge are signed off at release 1.0. The top is not: its
+drop check fails at 2.0977% on VDD and 2.4359% on VSS against 1.7%, the item
+that the pending list holds as a tool item, and which counts as a failure
+under the release bars. Every other check of the top passed, its timing, DRC
+on 256 of the die's 1,276 windows, LVS, crossings, bench, mutants, coverage,
+levels, goals and record among them. The whole command, synthesis and
+layout included, ran from 11:15:51 to 13:04:37 on 26 December 2026, and the
+project's target scripts all passed after it.
+
+3  Targets
+==========
+
+The release's layouts are the same, file for file, as those of the last
+whole runs: the final netlist and DEF of every level built on the clean
+checkout equal those of the slice's route-29, the merge's route-25 and the
+top's route-30. The figures below come from those runs and from the release
+run, as named.
+
+==================================  ========================  ==========================================  ======================
+Target                              Limit                     Measured                                    Run
+==================================  ========================  ==========================================  ======================
+Setup at SS (5% OCV, 22 ps          met                       slice +5.7 ps, merge +11.5 ps,              signoff-slice-6,
+uncertainty, 740.7 ps)                                        top +55.4 ps                                signoff-merge-7,
+                                                                                                          signoff-top-6
+Hold at FF (8 ps uncertainty)       met                       slice +4.0 ps, merge +10.8 ps,              same
+                                                              top +10.4 ps
+Setup and hold across all levels    met                       +15.5 ps at SS, +9.8 ps at FF               flat-9
+Cross-partition hold                met                       +22.4 ps at FF                              flat-9
+Insertion delay                     640 ps                    503.3 to 544.8 ps at SS                     flat-9
+Skew across both levels             120 ps                    41.4 ps at SS, 37.4 ps at FF                flat-9
+H-tree tap spread                   15 ps                     6.8 ps at SS, 5.5 ps at FF                  flat-9
+Partition latency window at SS      270 to 320 ps             slice 276.6 to 316.5 ps,                    route-29, route-25
+                                                              merge 288.1 to 310.0 ps
+Bank clock ahead of its lane        0 to 20 ps                slice 0.9 to 17.4 ps,                       route-29, route-25
+                                                              merge 9.2 to 18.6 ps
+Throughput                          3.96 reports a lane       3.999 a lane (31.988 a cycle)               bench run workload
+Last end marker to axi_awvalid      26 cycles                 20 cycles                                   bench run latency
+Hold buffers                        under 7% of cell area     slice 4.16%, merge 2.24%, top 6.04%         cells-9
+SLVT share                          at most 28% of cells      slice 7.43%, merge 1.27%, top 6.22%         cells-9
+Static IR drop, partitions          0.3%                      slice 0.298% VDD, 0.25% VSS;                signoff-slice-6,
+                                                              merge 0.257% VDD, 0.185% VSS                signoff-merge-7
+Static IR drop, top                 1.7%                      2.10% VDD, 2.44% VSS by the sign-off        signoff-top-6, drop-5
+                                                              check (tool item); 0.432% and 0.320%
+                                                              with the current spread along the straps
+Power at the sustained workload     none                      slice 85.6 mW, merge 20.9 mW, top 367.0 mW  same as setup
+Outline                             3:2 at 62%                434.160 x 289.440 um (1.5000), 62.4%        place-25
+Mutants                             26 of 30, 14 of 20        slice 30/30 and 19/20, merge and top        same as setup
+                                                              30/30 and 20/20
+Coverage                            90%                       100% of lines and branches, every level     same as setup
+==================================  ========================  ==========================================  ======================
+
+4  Open items
+=============
+
+Every open item stands in the project's pending list with its figure and
+cause. Those of the release are given below.
+
+===================================  =========================================================
+Item                                 Figure and cause
+===================================  =========================================================
+oqa_top, drop check (a tool item)    2.0977% on VDD at u_slice1 and 2.4359% on VSS at
+                                     u_slice3 against 1.7% (signoff-top-6). The check puts
+                                     each partition's whole current at one node at the
+                                     middle of each supply strap; its own current file
+                                     shows 1.2 mA entering one strap at one point and one
+                                     8-cut via stack, and its log reads an average drop of
+                                     0.29 mV. ``make top-drop``, with the current spread
+                                     along the straps in 4 um pieces, stands in for it and
+                                     reads 0.432% and 0.320% (drop-5).
+slice mutant 97                      survives (19 of 20 control mutants killed, bar 14): lane
+                                     5 reads its bank in every cycle, and no port shows the
+                                     extra reads; a monitor at the macro is refused by the
+                                     design check as reaching inside the design.
+placement estimates                  the project's own gate at placement reads -32.6 ps of
+                                     setup in the slice (place-25), with ideal clocks and
+                                     estimated wires; the routed slice meets setup.
+===================================  =========================================================
+
+The following are weaknesses rather than misses, and are listed in the
+Integration notes, section 9: the slice's VDD drop lies 0.002 points under its
+share; the SRAMs have a typical Liberty view only, so every path through them
+at SS and FF is an estimate with a 10% derate each way; and the partitions'
+flow does not see the slew of their scan-enable trees, which sign-off's
+electrical check passes.
+
+5  What the release holds
+=========================
+
+``make views`` on the same commit gathers the hand-off set of every level
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)
+under build/views; the Integration notes, section 8, list the files and the
+check that compares them with what the top was built with. Nothing built is
+committed. The figures of this release come from the commit named above; a
+later commit that changes the RTL, the constraints or the flow needs a new
+release run.

@@ -29,8 +29,15 @@ meets setup at SS and hold at FF, every cross-partition path included
 (flat-9), and the partitions' clock trees meet their latency window with
 every bank 0 to 20 ps ahead of its lane. Every open item stands in
 `signoff/pending` with its figure and cause; the runs that decided them are
-described in `runs/011_closure.rst` and `runs/012_slice_closure.rst`, and
-release 1.0 in `doc/release.rst`.
+described in `runs/011_closure.rst` and `runs/012_slice_closure.rst`.
+
+Release 1.0 was cut from a clean checkout of commit dad66c1 with
+`make signoff SIGNOFF_FLAGS=--release` (run release-1, `doc/release.rst` and
+`runs/013_release.rst`). It rebuilt the same layouts file for file, and its
+release bars give SIGNOFF PASS for the slice and the merge, which are signed
+off at 1.0, and SIGNOFF FAIL for the top, which is not: under the release bars
+the top's drop tool item counts as a failure, and all its other 29 checks
+pass. The project's target scripts all passed in that run.
 
 ## Targets and results
 
@@ -84,7 +91,7 @@ is never committed.
 | `make power-sources` | writes the bump feed points of the top's drop check from the routed top (`check-power-sources` compares them) |
 | `make top-drop` | the top's own drop analysis, with each partition's current spread along its straps (`top-drop-selftest` feeds it too few bumps) |
 | `make ci` | the landing checks (`.ci/run` calls it) |
-| `make signoff` | the layout, the sign-off command at every level, then the project's target scripts |
+| `make signoff` | the layout, the sign-off command at every level, then the project's target scripts; `SIGNOFF_FLAGS=--release` runs the release bars |
 
 ## Documents
 
