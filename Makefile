@@ -206,7 +206,7 @@ TOP_DROP_POWER  ?= build/signoff/oqa_top/power/instances.tsv
 TOP_DROP_LIMIT  := 1.7
 block_power_w    = $$(python3 -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['figures']['power_mw'] / 1000)")
 
-.PHONY: top-drop top-drop-selftest
+.PHONY: top-drop top-drop-selftest top-drop-probe
 define split_lef
 $(TOP_DROP_DIR)/$(1).lef: build/$(1)/flow/results/asap7/$(1)/base/$(1).lef scripts/split_supply_pins.py
 	@mkdir -p $(TOP_DROP_DIR)
@@ -223,6 +223,36 @@ top_drop = DROP_DEF=$(TOP_RESULTS)/6_final.odb.def \
 top-drop: $(TOP_DROP_DIR)/oqa_slice.lef $(TOP_DROP_DIR)/oqa_merge.lef
 	$(call top_drop,signoff/oqa_top.power.toml,$(TOP_DROP_DIR)) > $(TOP_DROP_DIR)/top_drop.log 2>&1; \
 	  status=$$?; grep "^TOP_DROP" $(TOP_DROP_DIR)/top_drop.log; exit $$status
+
+# The probe reads the partitions' straps as one piece each, which is the
+# sign-off check's own model, and cuts the resistance of some layers to show
+# where that model's drop lies. Three probes run side by side, and a probe
+# without both rails' lines fails.
+TOP_DROP_PROBES := one_piece= top_metal=M8:0.01,M9:0.01 m8=M8:0.01 m9=M9:0.01 \
+	m9_widest=M9:0.8 vias=V5:0.01,V6:0.01,V7:0.01 m5_v8=M5:0.01,V8:0.01 \
+	m5_half=M5:0.5 m5_third=M5:0.333
+top_drop_one_piece = DROP_DEF=$(TOP_RESULTS)/6_final.odb.def \
+	DROP_LEFS="$(call level_results,oqa_slice)/oqa_slice.lef $(call level_results,oqa_merge)/oqa_merge.lef" \
+	DROP_SOURCES=signoff/oqa_top.power.toml DROP_CELL_POWER=$(TOP_DROP_POWER) DROP_LIMIT=$(TOP_DROP_LIMIT) \
+	DROP_OUTPUT=$(1) DROP_SCALE=$(2) \
+	DROP_BLOCK_POWER="oqa_slice $(call block_power_w,oqa_slice) oqa_merge $(call block_power_w,oqa_merge)" \
+	openroad -exit -no_splash -threads 4 scripts/top_drop.tcl
+
+top-drop-probe:
+	mkdir -p $(TOP_DROP_DIR)/probe
+	for probe in $(TOP_DROP_PROBES); do \
+	  name=$${probe%%=*}; scale=$${probe#*=}; \
+	  ( $(call top_drop_one_piece,$(TOP_DROP_DIR)/probe/$$name,$$scale) \
+	    > $(TOP_DROP_DIR)/probe/$$name.log 2>&1 ) & \
+	  while [ $$(jobs -r | wc -l) -ge 3 ]; do sleep 5; done; \
+	done; wait
+	status=0; \
+	for probe in $(TOP_DROP_PROBES); do \
+	  name=$${probe%%=*}; log=$(TOP_DROP_DIR)/probe/$$name.log; \
+	  lines=$$(grep -cE "^TOP_DROP (PASS|FAIL) V(DD|SS) " $$log); \
+	  if [ "$$lines" != 2 ]; then echo "top-drop-probe: $$name gave $$lines rail lines"; status=1; fi; \
+	  grep -E "^TOP_DROP (PASS|FAIL) V" $$log | sed "s/^/$$name /"; \
+	done; exit $$status
 
 top-drop-selftest: $(TOP_DROP_DIR)/oqa_slice.lef $(TOP_DROP_DIR)/oqa_merge.lef
 	python3 -c "import re, sys; text = open('signoff/oqa_top.power.toml').read(); \

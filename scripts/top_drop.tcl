@@ -15,6 +15,8 @@
 #   DROP_BLOCK_POWER  master and watts pairs of the partitions
 #   DROP_LIMIT        largest drop in percent of the supply
 #   DROP_OUTPUT       folder for the voltage files
+#   DROP_SCALE        optional LAYER:FACTOR list (M8:0.01,M9:0.01) that
+#                     multiplies those layers' resistance, for probes only
 
 foreach variable {DROP_DEF DROP_LEFS DROP_SOURCES DROP_CELL_POWER DROP_BLOCK_POWER DROP_LIMIT DROP_OUTPUT} {
   if { ![info exists ::env($variable)] } {
@@ -50,7 +52,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # width, and ohms a cut. M8 and M9 have no value there and take M7's.
 set sheet_ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401}
 set cut_ohms   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+set scale [dict create]
+if { [info exists ::env(DROP_SCALE)] && $::env(DROP_SCALE) ne "" } {
+  foreach pair [split $::env(DROP_SCALE) ","] {
+    if { ![regexp {^(M[1-9]|V[1-8]):([0-9.]+)$} $pair -> layer factor] } {
+      puts "TOP_DROP FAIL DROP_SCALE entry '$pair' is not LAYER:FACTOR"
+      exit 1
+    }
+    dict set scale $layer $factor
+  }
+  puts "TOP_DROP resistance scaled: $::env(DROP_SCALE)"
+}
 foreach {layer ohms} [concat $sheet_ohms $cut_ohms] {
+  if { [dict exists $scale $layer] } {
+    set ohms [expr { $ohms * [dict get $scale $layer] }]
+  }
   [$tech findLayer $layer] setResistance $ohms
 }
 
