@@ -53,6 +53,12 @@ model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	formal/run_models.sh
 
+# Slice mutant 97 reads a lane's bank in every cycle. The proof shows that no
+# port of the lane sees those reads in function mode.
+.PHONY: mutant-proof
+mutant-proof:
+	formal/mutant_read/run_proof.sh
+
 # ============================================================================
 # Layout, level by level
 # ============================================================================

@@ -42,6 +42,7 @@ done
 
 step test make test
 step xcheck make xcheck
+step mutant_proof make mutant-proof
 step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # ----------------------------------------------------------------------------
