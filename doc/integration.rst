@@ -422,8 +422,11 @@ and 147.0 to 194.2 ps at FF.
 The slice ends in SIGNOFF PASS (signoff-slice-6, route-29), and so does the
 merge (signoff-merge-7, route-25). The top ends in SIGNOFF OPEN
 (signoff-top-6, route-30) on its drop check alone, a tool item whose
-stand-in, ``make top-drop``, passes at 0.432% and 0.320% (drop-5). Release 1.0
-and its verdicts are described in the Release notes.
+stand-in, ``make top-drop``, passes at 0.432% and 0.320% (drop-5). The
+check's own model, each partition strap fed at one point, passes only with
+partition straps three times as conductive or top metal without resistance
+(drop-probe-1). Release 1.0 and its verdicts are described in the Release
+notes.
 
 The following were not checked, or rest on models that limit them.
 
@@ -442,7 +445,9 @@ The following were not checked, or rest on models that limit them.
 * The views were not read into a chip-level flow, and the top's LEF and
   Liberty were not timed against the flat reference.
 * The items of the project's pending list stay open: the surviving mutant of
-  the slice, the top's drop check, and the placement estimates of slack.
+  the slice, the top's drop check, and the placement estimates of slack. The
+  mutant is proved to change no port in function mode (proof-1); with
+  test_mode at 1 a scan capture can see it.
 * The flow reads the synthesis constraints, which hold scan_en at 0, so its
   own timer computes no slew on a scan-enable tree. The top repairs its tree
   once more with scan_en free; the partitions do not, and their trees were

@@ -115,11 +115,16 @@ oqa_top, drop check (a tool item)    2.0977% on VDD at u_slice1 and 2.4359% on V
                                      8-cut via stack, and its log reads an average drop of
                                      0.29 mV. ``make top-drop``, with the current spread
                                      along the straps in 4 um pieces, stands in for it and
-                                     reads 0.432% and 0.320% (drop-5).
+                                     reads 0.432% and 0.320% (drop-5). Run again on
+                                     route-30 (top-ir4), the check read the same, and its
+                                     strap model passes only with partition straps three
+                                     times as conductive (drop-probe-1, record 014).
 slice mutant 97                      survives (19 of 20 control mutants killed, bar 14): lane
                                      5 reads its bank in every cycle, and no port shows the
                                      extra reads; a monitor at the macro is refused by the
-                                     design check as reaching inside the design.
+                                     design check as reaching inside the design. A later
+                                     proof shows that no port of the lane changes in
+                                     function mode (proof-1, record 015).
 placement estimates                  the project's own gate at placement reads -32.6 ps of
                                      setup in the slice (place-25), with ideal clocks and
                                      estimated wires; the routed slice meets setup.
@@ -138,7 +143,8 @@ electrical check passes.
 ``make views`` on the same commit gathers the hand-off set of every level
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)
 under build/views; the Integration notes, section 8, list the files and the
-check that compares them with what the top was built with. Nothing built is
-committed. The figures of this release come from the commit named above; a
-later commit that changes the RTL, the constraints or the flow needs a new
-release run.
+check that compares them with what the top was built with. It ran on the
+release checkout after the release run (run views-release-1, record 014),
+and its check passed all 73 items. Nothing built is committed. The figures
+of this release come from the commit named above; a later commit that
+changes the RTL, the constraints or the flow needs a new release run.

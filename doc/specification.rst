@@ -975,5 +975,12 @@ flat timing script across the levels at SS and FF (insertion delay, skew, tap
 spread and cross-partition hold), checks after each tree of the latency
 window and port register spread, and checks of the floorplan, of hold
 buffers (under 7% of cell area) and of the SLVT share (at most 28% of
-cells). None of these runs has taken place yet, and their results
-will be kept in the run records.
+cells). Their results are kept in the run records.
+
+One slice mutant survives: a lane's bank read enable held at 1, so that the
+lane reads its bank in every cycle. No port shows those reads, and
+``make mutant-proof`` proves it on a miter of the lane and the mutant with
+the bank's read cut out of both. The mutant's word is that of the design
+after any edge at which the design read, and free after any other. The
+proof holds in function mode only, since with test_mode at 1 the capture
+register loads at every edge and takes the extra word.

@@ -108,4 +108,9 @@ count of the latter (record 012). Route-29 of the top was laid out anew
 from its netlist on the slice's route-29 views, and route-30 of the top ran
 its routing and final stages again with the scan-enable repair. Run
 release-1 is release 1.0, built from a clean checkout; it rebuilt those
-layouts file for file (record 013).
+layouts file for file (record 013). Runs top-ir4, drop-probe-1 and
+views-release-1 made no layout. They are the drop check run again on the
+top's route-30, the probe of that check's strap model on the same layout,
+and the hand-off views of the release checkout (record 014). Run proof-1
+is the proof that slice mutant 97 changes no lane port in function mode
+(record 015).

@@ -24,7 +24,10 @@ its drop check, which feeds each partition strap at one node at its middle,
 reads 2.10% on VDD and 2.44% on VSS against 1.7%, where the project's own
 analysis with the current spread along the straps reads 0.432% and
 0.320% (`make top-drop`, run drop-5). The row is held as a tool item, and
-`make top-drop` stands in for the check. Flat timing of all three levels
+`make top-drop` stands in for the check. Run with the straps as one piece,
+which is the check's own model, that analysis passes only with partition
+straps three times as conductive or top metal without resistance
+(`make top-drop-probe`, run drop-probe-1, `runs/014_drop_model.rst`). Flat timing of all three levels
 meets setup at SS and hold at FF, every cross-partition path included
 (flat-9), and the partitions' clock trees meet their latency window with
 every bank 0 to 20 ps ahead of its lane. Every open item stands in
@@ -67,7 +70,7 @@ and the run that gave it (`runs/runs.rst` lists the runs).
 | Hold buffers | under 7% of cell area | slice 4.16%, merge 2.24%, top 6.04% | cells-9 |
 | SLVT share | at most 28% of cells | slice 7.43%, merge 1.27%, top 6.22% | cells-9 |
 | Static IR drop | 1.7% top, 0.3% partition | slice 0.298% VDD and 0.25% VSS, merge 0.257% and 0.185%; top 2.10% on VDD and 2.44% on VSS in the sign-off check (a tool item), 0.432% and 0.320% with partition current spread along the straps | signoff-slice-6, signoff-merge-7, signoff-top-6, drop-5 |
-| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 30/30 and 20/20, top 30/30 and 20/20 | signoff-slice-6, signoff-merge-7, signoff-top-6 |
+| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 30/30 and 20/20, top 30/30 and 20/20; the slice's survivor is proved to change no port in function mode | signoff-slice-6, signoff-merge-7, signoff-top-6, proof-1 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
@@ -90,6 +93,8 @@ is never committed.
 | `make scan-sim` | a pattern shifted through every scan chain of the routed netlists |
 | `make power-sources` | writes the bump feed points of the top's drop check from the routed top (`check-power-sources` compares them) |
 | `make top-drop` | the top's own drop analysis, with each partition's current spread along its straps (`top-drop-selftest` feeds it too few bumps) |
+| `make top-drop-probe` | the same analysis with each strap as one piece, with some layers' resistance cut, to show where that model's drop lies (outside CI) |
+| `make mutant-proof` | the proof that the slice's surviving mutant, a bank read in every cycle, changes no lane port in function mode |
 | `make ci` | the landing checks (`.ci/run` calls it) |
 | `make signoff` | the layout, the sign-off command at every level, then the project's target scripts; `SIGNOFF_FLAGS=--release` runs the release bars |
 
