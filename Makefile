@@ -199,11 +199,12 @@ check-power-sources: build/oqa_top/power_sources.toml
 	  || { echo "signoff/oqa_top.power.toml does not match the routed top: run make power-sources"; exit 1; }
 
 # ============================================================================
-# Top supply drop with partition current spread out
+# Top supply drop with partition straps in pieces
 # ============================================================================
 
-# The sign-off drop check puts each partition's current at the middle of its
-# supply straps, so the top's own analysis cuts the straps into 4 um pieces.
+# The sign-off drop check feeds each partition strap at its middle alone, so
+# the top's own analysis cuts the straps into 4 um pieces, and the current
+# enters each strap next to its via stacks.
 # The top's cells take the power of the last whole top run, and each partition
 # the power of its own last run. The self-test feeds it from the first eight
 # points of each rail, which must fail.

@@ -80,7 +80,7 @@ section 12.2.
      - IR check of the top grid as soon as it exists, then IR at each level
      - open: the sign-off check reads 3.81% on VDD and 4.33% on VSS at the top
        with each partition's current at the middle of its straps
-       (signoff-top-3); spread along the straps, the top reads 0.436% and
+       (signoff-top-3); with the straps in 4 um pieces, the top reads 0.436% and
        0.420% (drop-3); the slice (signoff-slice-3) and the merge
        (signoff-merge-5) pass their own checks
    * - R6

@@ -167,11 +167,17 @@ Level      Share  Measured                                 Run
 oqa_top    1.7%   2.10% VDD, 2.44% VSS, by the sign-off    signoff-top-6
                   check (open, a tool item)
 oqa_top    1.7%   0.432% VDD, 0.320% VSS, with the         drop-5
-                  partition current spread along the
-                  straps (``make top-drop``)
+                  partition straps in 4 um pieces
+                  (``make top-drop``)
 oqa_slice  0.3%   0.298% VDD, 0.25% VSS                    signoff-slice-6
 oqa_merge  0.3%   0.257% VDD, 0.185% VSS                   signoff-merge-7
 =========  =====  =======================================  ===================
+
+The partition's own check feeds each of its straps over the whole length,
+and the top's analysis, with the straps in pieces, feeds them next to each
+via stack. Neither counts the drop along a strap between a row and its
+nearest stack, which is at most 0.17 mV in the slice by hand (run record
+014).
 
 The slice's VDD drop lies 0.002 points under its share: 2.09 mV at the bank
 buffer of bank 0, which the check reports as 0.30% and passes

@@ -90,7 +90,7 @@ Static IR drop, partitions          0.3%                      slice 0.298% VDD, 
                                                               merge 0.257% VDD, 0.185% VSS                signoff-merge-7
 Static IR drop, top                 1.7%                      2.10% VDD, 2.44% VSS by the sign-off        signoff-top-6, drop-5
                                                               check (tool item); 0.432% and 0.320%
-                                                              with the current spread along the straps
+                                                              with the partition straps in 4 um pieces
 Power at the sustained workload     none                      slice 85.6 mW, merge 20.9 mW, top 367.0 mW  same as setup
 Outline                             3:2 at 62%                434.160 x 289.440 um (1.5000), 62.4%        place-25
 Mutants                             26 of 30, 14 of 20        slice 30/30 and 19/20, merge and top        same as setup
@@ -113,8 +113,8 @@ oqa_top, drop check (a tool item)    2.0977% on VDD at u_slice1 and 2.4359% on V
                                      middle of each supply strap; its own current file
                                      shows 1.2 mA entering one strap at one point and one
                                      8-cut via stack, and its log reads an average drop of
-                                     0.29 mV. ``make top-drop``, with the current spread
-                                     along the straps in 4 um pieces, stands in for it and
+                                     0.29 mV. ``make top-drop``, with the straps cut into
+                                     4 um pieces, stands in for it and
                                      reads 0.432% and 0.320% (drop-5). Run again on
                                      route-30 (top-ir4), the check read the same, and its
                                      strap model passes only with partition straps three

@@ -52,17 +52,37 @@ the M5 width table allows past three times), and take 20 of every 50 M5
 tracks of the 2.4 um strap pitch where 8 go now, in a slice whose setup
 margin at SS is 5.7 ps (signoff-slice-6). With partition straps that conduct
 freely (m5_v8) the same model reads 0.41% and 0.27%, which is close to
-``make top-drop`` with the current spread along the straps (0.432% and
-0.320%, drop-5). The excess is therefore the model's single entry point on
-each strap, and not the top's grid.
+``make top-drop`` with the straps in 4 um pieces (0.432% and 0.320%,
+drop-5). The excess is therefore the model's single entry point on each
+strap, and not the top's grid.
 
-2  Outcome
+2  What the stand-in measures
+=============================
+
+The check's current file shows each strap of u_slice3 taking between 1.8 and
+2.1 mA at its middle (1.3 to 1.5 mA up into the stack 0.75 um above, the
+rest down the strap), not the same share. The analysis gives an instance one
+node, puts its whole current there, and joins that node to the middle of
+every supply pin rectangle of the instance through 1 milliohm. The straps
+of a partition are therefore tied together at their middles, and the
+current divides among them as the grid above allows.
+
+``make top-drop`` works the same way with each strap cut into 4 um pieces,
+so every piece is tied to that node and the current enters each strap
+next to its stacks. Record 010 describes the pieces as spreading the
+current along the straps as the rows draw it, which they do not. What the
+stand-in leaves out is the drop along each strap between a row and the
+nearest stack, which the partition's own check does not count either, since
+it feeds each strap over its whole length. By hand, with the slice's 122 mA
+a rail over 63 straps of 108 um (18 uA an um) and 3.86 ohm an um of 0.12 um
+M5, a strap fed from both ends of a 4.4 um span drops at most
+i r p^2 / 8 = 0.17 mV in its middle, 0.02% of the supply.
+
+3  Outcome
 ==========
 
 The grid is kept as it is, and the drop check stays a tool item in the
-pending list, with ``make top-drop`` standing in for it. The partition's own
-drop check covers its straps, so the check's model also counts each strap's
-resistance twice, once in the partition and once at the top.
+pending list, with ``make top-drop`` standing in for it.
 
 The partitions' timing views were read again for the trap of a view written
 with several corners loaded. Each is written in a run of its own corner, and

@@ -6,8 +6,9 @@
 pieces no longer than a given length along its long side.
 
 The pieces cover exactly the metal of the original rectangle. The drop
-analysis places one current node at the middle of each pin rectangle, so the
-pieces spread a partition's current along its straps as its own rows draw it.
+analysis ties an instance's current node to the middle of each pin
+rectangle, so with the pieces a partition's current enters each strap next
+to the via stacks along it, rather than at the strap's middle alone.
 
 usage: split_supply_pins.py IN.lef OUT.lef PIECE_UM [NET ...]
 """

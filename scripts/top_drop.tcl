@@ -1,12 +1,14 @@
 # ==============================================================================
-# top_drop.tcl : top supply drop with partition current spread out
+# top_drop.tcl : top supply drop with partition straps in pieces
 # ==============================================================================
 
 # Static drop of the top's VDD and VSS from the bump feed points down to every
-# cell and partition pin. Each partition's current is spread evenly over the
-# pieces of its supply straps (split_supply_pins.py), because the analysis puts
-# an instance's current at the middle of each of its pin rectangles. The top's
-# own cells take the power that the sign-off power report gives them.
+# cell and partition pin. The analysis puts an instance's current at one node
+# and ties that node to the middle of each of its pin rectangles, so with the
+# partitions' supply straps cut into pieces (split_supply_pins.py) the current
+# enters each strap next to its via stacks. The drop along a strap between a
+# row and its nearest stack is left out. The top's own cells take the power
+# that the sign-off power report gives them.
 #
 #   DROP_DEF          routed top DEF
 #   DROP_LEFS         partition LEFs with cut supply pins

@@ -22,8 +22,10 @@ run in SIGNOFF PASS (signoff-slice-6), and so does the merge
 (signoff-merge-7). The top ends in SIGNOFF OPEN (signoff-top-6) on one item:
 its drop check, which feeds each partition strap at one node at its middle,
 reads 2.10% on VDD and 2.44% on VSS against 1.7%, where the project's own
-analysis with the current spread along the straps reads 0.432% and
-0.320% (`make top-drop`, run drop-5). The row is held as a tool item, and
+analysis, with each strap cut into 4 um pieces so that the current enters
+it next to its via stacks, reads 0.432% and 0.320% (`make top-drop`, run
+drop-5). That analysis leaves out the drop along a strap between a row and
+its nearest stack, at most 0.17 mV by hand. The row is held as a tool item, and
 `make top-drop` stands in for the check. Run with the straps as one piece,
 which is the check's own model, that analysis passes only with partition
 straps three times as conductive or top metal without resistance
@@ -69,7 +71,7 @@ and the run that gave it (`runs/runs.rst` lists the runs).
 | Bank clock 0 to 20 ps ahead of its lane | met | slice 0.9 to 17.4 ps, merge 9.2 to 18.6 ps at SS | route-29, route-25 |
 | Hold buffers | under 7% of cell area | slice 4.16%, merge 2.24%, top 6.04% | cells-9 |
 | SLVT share | at most 28% of cells | slice 7.43%, merge 1.27%, top 6.22% | cells-9 |
-| Static IR drop | 1.7% top, 0.3% partition | slice 0.298% VDD and 0.25% VSS, merge 0.257% and 0.185%; top 2.10% on VDD and 2.44% on VSS in the sign-off check (a tool item), 0.432% and 0.320% with partition current spread along the straps | signoff-slice-6, signoff-merge-7, signoff-top-6, drop-5 |
+| Static IR drop | 1.7% top, 0.3% partition | slice 0.298% VDD and 0.25% VSS, merge 0.257% and 0.185%; top 2.10% on VDD and 2.44% on VSS in the sign-off check (a tool item), 0.432% and 0.320% with the partition straps in 4 um pieces | signoff-slice-6, signoff-merge-7, signoff-top-6, drop-5 |
 | Mutants | 26 of 30, 14 of 20 | slice 30/30 and 19/20, merge 30/30 and 20/20, top 30/30 and 20/20; the slice's survivor is proved to change no port in function mode | signoff-slice-6, signoff-merge-7, signoff-top-6, proof-1 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
@@ -92,7 +94,7 @@ is never committed.
 | `make xcheck` | the four-state reset check: no control output unknown after reset, at every level |
 | `make scan-sim` | a pattern shifted through every scan chain of the routed netlists |
 | `make power-sources` | writes the bump feed points of the top's drop check from the routed top (`check-power-sources` compares them) |
-| `make top-drop` | the top's own drop analysis, with each partition's current spread along its straps (`top-drop-selftest` feeds it too few bumps) |
+| `make top-drop` | the top's own drop analysis, with each partition strap cut into 4 um pieces so that its current enters next to the via stacks (`top-drop-selftest` feeds it too few bumps) |
 | `make top-drop-probe` | the same analysis with each strap as one piece, with some layers' resistance cut, to show where that model's drop lies (outside CI) |
 | `make mutant-proof` | the proof that the slice's surviving mutant, a bank read in every cycle, changes no lane port in function mode |
 | `make ci` | the landing checks (`.ci/run` calls it) |
