@@ -29,12 +29,15 @@ its nearest stack, at most 0.17 mV by hand. The row is held as a tool item, and
 `make top-drop` stands in for the check. Run with the straps as one piece,
 which is the check's own model, that analysis passes only with partition
 straps three times as conductive or top metal without resistance
-(`make top-drop-probe`, run drop-probe-1, `runs/014_drop_model.rst`). Flat timing of all three levels
-meets setup at SS and hold at FF, every cross-partition path included
-(flat-9), and the partitions' clock trees meet their latency window with
-every bank 0 to 20 ps ahead of its lane. Every open item stands in
-`signoff/pending` with its figure and cause; the runs that decided them are
-described in `runs/011_closure.rst` and `runs/012_slice_closure.rst`.
+(`make top-drop-probe`, run drop-probe-1, `runs/014_drop_model.rst`).
+Flat timing of all three levels meets setup at SS and hold at FF, every
+cross-partition path included (flat-9), and the partitions' clock trees meet
+their latency window with every bank 0 to 20 ps ahead of its lane. Every
+open item stands in `signoff/pending` with its figure and cause; the runs
+that decided them are described in `runs/011_closure.rst`,
+`runs/012_slice_closure.rst`, `runs/014_drop_model.rst` and
+`runs/015_mutant_proof.rst`. The slice's one surviving mutant is proved to
+change no port in function mode (`make mutant-proof`, run proof-1).
 
 Release 1.0 was cut from a clean checkout of commit dad66c1 with
 `make signoff SIGNOFF_FLAGS=--release` (run release-1, `doc/release.rst` and
