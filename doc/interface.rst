@@ -155,6 +155,8 @@ apb_pwdata     in    32
 apb_prdata     out   32     0 on writes and whenever apb_pslverr is 1
 apb_pready     out   1      registered
 apb_pslverr    out   1      1 only for an access that meets a core reset
+apb_irq        out   1      error interrupt, active high, level, from a pclk
+                            flop (section 7.4)
 =============  ====  =====  =================================================
 
 4  Pipe reports
@@ -297,6 +299,8 @@ Offset             Name          Access  Reset          Fields
                                                         at 2^32
 0x010              ACTIVITY      RO      0x00000000     [7:0] slots in flight,
                                                         [11:8] writes outstanding
+0x014              IRQ_ENABLE    RW      0x00000000     [7:0] enable of error kind
+                                                        k at bit k (section 7.4)
 0x040 + 4k         ERR_SLOT_k    RO      0x00000000     [6:0] slot, [12:8] global
                                                         pipe, [31] flag k
 =================  ============  ======  =============  ===========================
@@ -337,6 +341,39 @@ section 9 gives. A kind 7 raised by the end of a second early reuse marks
 every later result of that slot as short by its pipe's count, until
 ``rst_n``.
 
+7.4  Error interrupt
+--------------------
+
+``apb_irq`` is a level interrupt for the error flags, added at release 1.1.
+It is high while an error kind is both flagged in ERR_STATUS and enabled in
+IRQ_ENABLE, that is while ERR_STATUS & IRQ_ENABLE is not 0. At release 1.0
+``apb_irq`` did not exist and reads of 0x014 returned 0; no other port,
+register, result or latency changed.
+
+ERR_STATUS and IRQ_ENABLE are clk-domain registers, and clk and pclk are
+asynchronous, so the condition reaches the pin through three flops:
+
+1. ``irq_request``, a clk flop, takes the condition at every clk edge, so it
+   changes at the clk edge after the one at which ERR_STATUS or IRQ_ENABLE
+   changed.
+2. A two-flop synchronizer on pclk.
+3. The ``apb_irq`` flop on pclk, which is 0 while the pclk side is in reset.
+
+``apb_irq`` therefore changes at the 3rd rising pclk edge after
+``irq_request`` changes, or at the 4th when that change falls within the
+setup window of the first. Counted from the clk edge at which the condition
+changes, it rises or falls after one clk cycle and two to three pclk cycles:
+10.7 to 15.8 ns at the nominal clocks. A condition that holds for less than
+one pclk cycle may not reach the pin. ``apb_irq`` rises in this way when an
+error of an enabled kind is flagged, or when a flagged kind is enabled, and
+falls in this way when the last enabled flag is cleared by a W1C write, when
+the last flagged kind is disabled, and after ``rst_n`` (section 8).
+
+Writes of IRQ_ENABLE take bits [7:0]; bits [31:8] read 0 and ignore writes.
+An interrupt handler reads ERR_STATUS, clears the flags it has handled with a
+W1C write, and may read ERR_STATUS again: ``apb_irq`` falls within the
+latency above once no enabled flag is set.
+
 8  Resets at the ports
 ======================
 
@@ -360,6 +397,15 @@ apb_pready during presetn       0 until the pclk side is released
 apb_pready, apb_pslverr,        an access that overlaps a core reset ends at
 apb_prdata during rst_n only    once with pslverr 1 and prdata 0
 registers after rst_n           reset values of section 7.2
+apb_irq during presetn          0 from pclk edge 3 until the pclk side is
+                                released; from pclk edge 5 it follows the
+                                condition of section 7.4 again, so it rises
+                                at that edge if an enabled flag is still
+                                set, since presetn alone keeps the registers
+apb_irq during rst_n            falls within the latency of section 7.4
+                                after the register file is reset, and stays
+                                0 until an enabled error is flagged after
+                                release
 ==============================  ============================================
 
 An access during a reset of one domain alone ends as follows.
@@ -489,7 +535,15 @@ the order is free, the testbench must accept either order.
        then of the lowest pipe. Where two merge errors of one kind meet, which
        slot is recorded is free.
    * - A W1C write of a flag against a new error of that kind
-     - The flag stays set, and ERR_SLOT_k records the new error.
+     - The flag stays set, and ERR_SLOT_k records the new error. If the kind
+       is enabled, ``apb_irq`` stays high without a low cycle, since its
+       condition never becomes 0.
+   * - A write of IRQ_ENABLE against a new error in the same clk cycle
+     - The write and the flag take effect at the same clk edge, and the
+       condition of section 7.4 is formed from both new values. A write that
+       enables the new error's kind raises ``apb_irq`` once, with the latency
+       of section 7.4. A write that disables that kind leaves the flag set in
+       ERR_STATUS without raising ``apb_irq`` for it.
    * - A B handshake against a new AW at 8 writes outstanding
      - Whether the new AW is raised in the cycle of that B handshake is free.
        There are never more than 8 outstanding.

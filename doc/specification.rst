@@ -323,6 +323,15 @@ and each side of the handshake re-arms only after it has seen the other side
 idle following its own reset. The registers are given in the Interface
 specification, section 7.
 
+From release 1.1 the register file also drives the error interrupt apb_irq
+(the Interface specification, section 7.4). IRQ_ENABLE at 0x014 holds one
+enable bit for each error kind. A clk flop, irq_request, registers the OR of
+ERR_STATUS & IRQ_ENABLE, a two-flop oqa_sync carries it into pclk, and a pclk
+flop with the pclk side's reset drives the pin. The synchronizer's flops stay
+out of the scan chains, like every other synchronizer; irq_request, the eight
+enable flops and the apb_irq flop join them. The change was made on the
+routed top of release 1.0 as an engineering change order (section 13).
+
 4.6  Stations
 -------------
 

@@ -78,6 +78,7 @@ package oqa_ref_model_pkg;
     bit [4:0]    err_pipe [ERR_KINDS];
     bit [31:0]   results;
     int          outstanding;
+    bit [7:0]    irq_enable;
 
     // statistics
     longint      reports;
@@ -128,6 +129,7 @@ package oqa_ref_model_pkg;
       end
       results     = '0;
       outstanding = 0;
+      irq_enable  = '0;
     endfunction
 
     // ========================================================================
@@ -406,6 +408,7 @@ package oqa_ref_model_pkg;
         12'h008: return {24'h0, err_flags};
         12'h00C: return results;
         12'h010: return {20'h0, 4'(outstanding), 8'(order.size())};
+        12'h014: return {24'h0, irq_enable};
         default: begin
           if (addr >= 12'h040 && addr < 12'h060 && addr[1:0] == 2'b00) begin
             kind = (addr - 12'h040) / 4;
@@ -420,8 +423,16 @@ package oqa_ref_model_pkg;
       case (addr)
         12'h004: config_reg = data & 32'h0000_F7FF;
         12'h008: err_flags  = err_flags & ~data[7:0];
+        12'h014: irq_enable = data[7:0];
         default: ;
       endcase
+    endfunction
+
+    // Condition of the error interrupt (the Interface specification, section
+    // 7.4). apb_irq follows it after one clk cycle and two to three pclk
+    // cycles, so the bench compares the pin with it at quiet times.
+    function bit irq_condition();
+      return |(err_flags & irq_enable);
     endfunction
 
     function bit [3:0] awid();

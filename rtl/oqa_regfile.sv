@@ -1,5 +1,6 @@
 // ============================================================================
-// oqa_regfile.sv : APB register file in the core clock domain
+// oqa_regfile.sv : APB register file in the core clock domain, and the
+//                  error interrupt, synchronized into pclk
 // ============================================================================
 
 module oqa_regfile
@@ -29,7 +30,12 @@ module oqa_regfile
   output logic [3:0]                    cfg_awid,
   output logic [3:0]                    cfg_awcache,
   output logic [2:0]                    cfg_awprot,
-  output logic [3:0]                    cfg_awqos
+  output logic [3:0]                    cfg_awqos,
+
+  // error interrupt, level, on pclk
+  input  logic                          pclk,
+  input  logic                          apb_reset,
+  output logic                          apb_irq
 );
 
   // ==========================================================================
@@ -41,6 +47,7 @@ module oqa_regfile
   localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_RESULTS    = 12'h00C;
   localparam logic [11:0] ADDR_ACTIVITY   = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
   localparam logic [11:0] ADDR_ERR_SLOT   = 12'h040;
 
   localparam logic [31:0] ID_VALUE = {16'h4F51, 8'(SLICES), 8'(LANES)};
@@ -59,9 +66,14 @@ module oqa_regfile
   logic [SLOT_W-1:0]       error_slot [ERR_KINDS];
   logic [4:0]              error_pipe [SLICE_ERR_KINDS];
   logic [31:0]             result_count;
+  logic                    write_irq_enable;
+  logic [ERR_KINDS-1:0]    irq_enable;
+  logic                    irq_request;
+  logic                    irq_request_sync;
 
   assign write_config = access_valid && access_write && (access_address == ADDR_CONFIG);
   assign write_status = access_valid && access_write && (access_address == ADDR_ERR_STATUS);
+  assign write_irq_enable = access_valid && access_write && (access_address == ADDR_IRQ_ENABLE);
 
   // ==========================================================================
   // CONFIG
@@ -146,6 +158,43 @@ module oqa_regfile
   end
 
   // ==========================================================================
+  // IRQ_ENABLE and the error interrupt
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      irq_enable <= '0;
+    end else if (write_irq_enable) begin
+      irq_enable <= access_write_data[ERR_KINDS-1:0];
+    end
+  end
+
+  // The request is a flop of its own, so that only a register's output
+  // enters the synchronizer into pclk.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      irq_request <= 1'b0;
+    end else begin
+      irq_request <= |(error_flag & irq_enable);
+    end
+  end
+
+  oqa_sync u_irq_sync (
+    .clk      (pclk),
+    .data_in  (irq_request),
+    .data_out (irq_request_sync)
+  );
+
+  // apb_irq is low while the pclk side is in reset.
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      apb_irq <= 1'b0;
+    end else begin
+      apb_irq <= irq_request_sync;
+    end
+  end
+
+  // ==========================================================================
   // RESULTS
   // ==========================================================================
 
@@ -182,6 +231,9 @@ module oqa_regfile
       ADDR_ACTIVITY: begin
         access_read_data[7:0]  = slots_in_flight;
         access_read_data[11:8] = writes_outstanding;
+      end
+      ADDR_IRQ_ENABLE: begin
+        access_read_data[ERR_KINDS-1:0] = irq_enable;
       end
       default: begin
         for (int k = 0; k < ERR_KINDS; k++) begin

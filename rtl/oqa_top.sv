@@ -55,6 +55,7 @@ module oqa_top
   output logic [31:0]                apb_prdata,
   output logic                       apb_pready,
   output logic                       apb_pslverr,
+  output logic                       apb_irq,
 
   // test
   input  logic                       scan_en,
@@ -426,7 +427,10 @@ module oqa_top
     .cfg_awid           (cfg_awid),
     .cfg_awcache        (cfg_awcache),
     .cfg_awprot         (cfg_awprot),
-    .cfg_awqos          (cfg_awqos)
+    .cfg_awqos          (cfg_awqos),
+    .pclk               (pclk),
+    .apb_reset          (apb_reset),
+    .apb_irq            (apb_irq)
   );
 
   // ==========================================================================
