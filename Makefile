@@ -77,8 +77,12 @@ layout-oqa_slice layout-oqa_merge: layout-%: place-%
 	$(MAKE) pnr-$*-finish
 	$(MAKE) pnr-abstract-$* ABSTRACT_STAGE=6_final
 
+# The top is laid out from release 1.0's synthesized netlist, so its base
+# never moves with the RTL, and the ECO stage brings it to the present RTL.
+PNR_NETLIST_oqa_top := flow/oqa_top/base_1_0.v
+
 # The partitions' abstracts are inputs too, so the top always starts again.
-place-oqa_top: synth-oqa_top
+place-oqa_top:
 	rm -f build/oqa_top/flow/results/asap7/oqa_top/base/[1-6]_*
 	$(MAKE) pnr-netlist-oqa_top
 	$(MAKE) pnr-oqa_top-floorplan
@@ -99,6 +103,16 @@ layout-place: place-oqa_slice place-oqa_merge
 	$(MAKE) pnr-abstract-oqa_slice ABSTRACT_STAGE=3_place
 	$(MAKE) pnr-abstract-oqa_merge ABSTRACT_STAGE=3_place
 	$(MAKE) place-oqa_top
+
+# The committed base netlist is synthesized again from the release commit,
+# and the check fails where the two differ.
+.PHONY: base-netlist check-base-netlist
+base-netlist:
+	scripts/base_netlist.sh $(PNR_NETLIST_oqa_top)
+
+check-base-netlist:
+	scripts/base_netlist.sh build/base_netlist.v
+	cmp build/base_netlist.v $(PNR_NETLIST_oqa_top)
 
 # ============================================================================
 # Hand-off views
