@@ -29,14 +29,17 @@ PNR_LEVELS = oqa_slice oqa_merge oqa_top
 # ------------------------------------------------------------------------------
 # ORFS takes the copied netlist as old (-o), so its stages never notice a new
 # one. When the netlist or the constraints differ in content, every saved stage
-# is removed and the flow starts again from the netlist.
+# is removed and the flow starts again from the netlist. PNR_NETLIST_LEVEL
+# names a committed netlist in place of the level's synthesis result.
+pnr_netlist = $(PNR_ROOT)/$(or $(PNR_NETLIST_$(1)),build/$(1)/synth/synth.v)
+
 .PHONY: $(addprefix pnr-netlist-,$(PNR_LEVELS))
 $(addprefix pnr-netlist-,$(PNR_LEVELS)): pnr-netlist-%:
 	mkdir -p $(call pnr_results,$*)
-	if ! cmp -s $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v \
+	if ! cmp -s $(call pnr_netlist,$*) $(call pnr_results,$*)/1_2_yosys.v \
 	   || ! cmp -s $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc; then \
 	  rm -f $(call pnr_results,$*)/[1-6]_*; \
-	  cp $(PNR_ROOT)/build/$*/synth/synth.v $(call pnr_results,$*)/1_2_yosys.v; \
+	  cp $(call pnr_netlist,$*) $(call pnr_results,$*)/1_2_yosys.v; \
 	  cp $(call pnr_sdc,$*) $(call pnr_results,$*)/1_2_yosys.sdc; \
 	fi
 
