@@ -78,8 +78,11 @@ layout-oqa_slice layout-oqa_merge: layout-%: place-%
 	$(MAKE) pnr-abstract-$* ABSTRACT_STAGE=6_final
 
 # The top is laid out from release 1.0's synthesized netlist, so its base
-# never moves with the RTL, and the ECO stage brings it to the present RTL.
-PNR_NETLIST_oqa_top := flow/oqa_top/base_1_0.v
+# never moves with the RTL, and the ECO stage brings it to the present RTL in
+# the flow variant eco, which holds the top's final results.
+PNR_NETLIST_oqa_top   := flow/oqa_top/base_1_0.v
+FINAL_VARIANT_oqa_top := eco
+final_variant          = $(or $(FINAL_VARIANT_$(1)),base)
 
 # The partitions' abstracts are inputs too, so the top always starts again.
 place-oqa_top:
@@ -92,6 +95,28 @@ layout-oqa_top: place-oqa_top
 	$(MAKE) pnr-oqa_top-cts
 	$(MAKE) pnr-oqa_top-route
 	$(MAKE) pnr-oqa_top-finish
+	$(MAKE) eco-oqa_top
+
+# The ECO stage: the patch from release 1.0's netlist to the present RTL,
+# applied to the routed base. The committed patch must match the one that
+# its generator writes from the present synthesis and the routed base.
+ECO_PATCH_FILE := flow/oqa_top/eco_1_1.patch
+BASE_RESULTS   := build/oqa_top/flow/results/asap7/oqa_top/base
+eco_patch       = python3 scripts/eco_patch.py $(PNR_NETLIST_oqa_top) build/oqa_top/synth/synth.v $(1) \
+	--layout $(BASE_RESULTS)/6_final.v --liberty $(SYNTH_CELL_LIBS) \
+	--commit $$(git log -1 --format=%H -- rtl)
+
+.PHONY: eco-patch check-eco-patch eco-oqa_top
+eco-patch: synth-oqa_top
+	$(call eco_patch,$(ECO_PATCH_FILE))
+
+check-eco-patch: synth-oqa_top
+	$(call eco_patch,build/oqa_top/eco_1_1.patch)
+	cmp build/oqa_top/eco_1_1.patch $(ECO_PATCH_FILE) \
+	  || { echo "$(ECO_PATCH_FILE) does not match the present synthesis: run make eco-patch"; exit 1; }
+
+eco-oqa_top: check-eco-patch
+	$(MAKE) pnr-oqa_top-eco ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
 
 # The partitions run side by side at their pinned thread counts.
 layout:
@@ -126,7 +151,7 @@ check-base-netlist:
 # brings the top up to date.
 VIEWS_DIR     := build/views
 VIEWS_CORNERS := slow typical fast
-level_results  = build/$(1)/flow/results/asap7/$(1)/base
+level_results  = build/$(1)/flow/results/asap7/$(1)/$(call final_variant,$(1))
 
 .PHONY: views views-layout views-copy views-check
 
@@ -194,7 +219,7 @@ check-early:
 # The drop check at the top takes its sources from signoff/oqa_top.power.toml,
 # which follows the top's die. power-sources writes it again from the routed
 # top, and check-power-sources fails when the committed copy differs.
-TOP_RESULTS   := build/oqa_top/flow/results/asap7/oqa_top/base
+TOP_RESULTS   := build/oqa_top/flow/results/asap7/oqa_top/eco
 SOURCES_LEFS  := build/oqa_slice/flow/results/asap7/oqa_slice/base/oqa_slice.lef \
                  build/oqa_merge/flow/results/asap7/oqa_merge/base/oqa_merge.lef
 
@@ -320,7 +345,7 @@ targets:
 	for level in $(PARTITIONS); do \
 	  $(MAKE) pnr-$$level-latency-finish || status=1; \
 	done; \
-	$(MAKE) pnr-oqa_top-taps-finish || status=1; \
+	$(MAKE) pnr-oqa_top-taps-eco || status=1; \
 	$(MAKE) flat-timing-slow || status=1; \
 	$(MAKE) flat-timing-fast || status=1; \
 	$(MAKE) check-cells || status=1; \

@@ -49,6 +49,7 @@ step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do py
 # Layout at full size: partitions side by side, then the top
 # ----------------------------------------------------------------------------
 step synth make synth
+step base_netlist make check-base-netlist
 step layout_partitions make -j 2 layout-oqa_slice layout-oqa_merge
 step layout_top make layout-oqa_top
 
@@ -59,13 +60,23 @@ step power_sources make check-power-sources
 # Checks on each level
 # ----------------------------------------------------------------------------
 # Every level is judged after placement and at its final stage.
+# The top's ECO stage is judged as a stage of its own.
 for level in oqa_slice oqa_merge oqa_top; do
-  last=finish
   netlist=final
-  for stage in place "${last}"; do
+  stages="place finish"
+  if [ "${level}" = oqa_top ]; then
+    stages="place finish eco"
+  fi
+  for stage in ${stages}; do
+    variant=base
+    log_stage=${stage}
+    if [ "${stage}" = eco ]; then
+      variant=eco
+      log_stage=finish
+    fi
     step "check_${stage}_${level}" make "pnr-${level}-check-${stage}"
-    step "gate_${stage}_${level}" scripts/gate_stage.sh "${level}" "${stage}" \
-      "build/${level}/flow/logs/asap7/${level}/base/check_${stage}.log"
+    step "gate_${stage}_${level}" scripts/gate_stage.sh "${level}" "${log_stage}" \
+      "build/${level}/flow/logs/asap7/${level}/${variant}/check_${log_stage}.log"
   done
   step "floorplan_${level}" scripts/run_check_floorplan.sh "${level}"
   step "early_${level}" \

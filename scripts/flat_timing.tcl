@@ -46,8 +46,10 @@ proc check { name value limit relation } {
   }
 }
 
+# The top's final results are those of its ECO stage.
 proc result_file { level name } {
-  set path $::build_dir/$level/flow/results/asap7/$level/base/$name
+  set variant [expr { $level eq "oqa_top" ? "eco" : "base" }]
+  set path $::build_dir/$level/flow/results/asap7/$level/$variant/$name
   if { ![file readable $path] } {
     give_up "$path is missing"
   }
