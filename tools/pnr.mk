@@ -15,6 +15,11 @@ PNR_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_MAKE   = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR)
 
 pnr_results = $(PNR_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
+
+# FINAL_VARIANT_LEVEL names the flow variant that holds a level's final
+# results, where a later stage such as an ECO writes them.
+pnr_variant       = $(or $(FINAL_VARIANT_$(1)),base)
+pnr_final_results = $(PNR_ROOT)/build/$(1)/flow/results/asap7/$(1)/$(call pnr_variant,$(1))
 pnr_config  = $(PNR_ROOT)/flow/$(1)/config.mk
 pnr_sdc     = $(PNR_ROOT)/constraints/$(1).sdc
 
@@ -120,6 +125,11 @@ $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),\
 	$(eval .PHONY: pnr-$(level)-check-$(stage))\
 	$(eval pnr-$(level)-check-$(stage): ; $$(call pnr_check,$(level),$(stage)))))
 
+# The top's ECO stage is checked as its final stage.
+.PHONY: pnr-oqa_top-check-eco
+pnr-oqa_top-check-eco:
+	$(call pnr_check,oqa_top,finish) FLOW_VARIANT=eco
+
 # ------------------------------------------------------------------------------
 # Partition clock latency of a saved stage
 # ------------------------------------------------------------------------------
@@ -145,6 +155,11 @@ pnr_taps = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) \
 $(foreach stage,cts route finish,\
 	$(eval .PHONY: pnr-oqa_top-taps-$(stage))\
 	$(eval pnr-oqa_top-taps-$(stage): ; $$(call pnr_taps,oqa_top,$(stage))))
+
+# The top's final database is that of its ECO stage.
+.PHONY: pnr-oqa_top-taps-eco
+pnr-oqa_top-taps-eco:
+	$(call pnr_taps,oqa_top,finish) FLOW_VARIANT=eco
 
 # ------------------------------------------------------------------------------
 # Global route alone
@@ -188,7 +203,7 @@ CELLS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 define cells_rule
 .PHONY: check-cells-$(1)
 check-cells-$(1):
-	CHECK_CELLS_LEVEL=$(1) CHECK_CELLS_LAYOUT=$$(abspath $$(or $$(CELLS_LAYOUT),$(call pnr_results,$(1))/6_final.odb)) \
+	CHECK_CELLS_LEVEL=$(1) CHECK_CELLS_LAYOUT=$$(abspath $$(or $$(CELLS_LAYOUT),$(call pnr_final_results,$(1))/6_final.odb)) \
 	  CHECK_CELLS_LEFS="$$(CELLS_LEFS)" \
 	  $$(LAYPNR) -exit -no_init -threads 4 $$(PNR_ROOT)/scripts/check_cells.tcl
 endef
@@ -224,7 +239,7 @@ pnr-oqa_top-htree:
 VIEWS_DIR     ?= $(PNR_ROOT)/build/views
 VIEWS_THREADS  = 2
 
-pnr_view_run = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) NUM_CORES=$(VIEWS_THREADS) \
+pnr_view_run = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,$(1)) NUM_CORES=$(VIEWS_THREADS) FLOW_VARIANT=$(call pnr_variant,$(1)) \
 	LOG_DIR=$(abspath $(VIEWS_DIR))/logs/$(1) RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(PNR_ROOT)/flow/common/$(3) run > /dev/null
 
 # The top's timing views, one corner a run, from its final database.
@@ -254,7 +269,7 @@ VIEWS_PARTITIONS = oqa_slice oqa_merge
 .PHONY: pnr-view-masters
 pnr-view-masters:
 	mkdir -p $(VIEWS_DIR)/checks
-	DUMP_DB=$(call pnr_results,oqa_top)/6_final.odb DUMP_MASTERS="$(VIEWS_PARTITIONS)" \
+	DUMP_DB=$(call pnr_final_results,oqa_top)/6_final.odb DUMP_MASTERS="$(VIEWS_PARTITIONS)" \
 	  DUMP_OUTPUT=$(VIEWS_DIR)/checks/masters_top.txt \
 	  $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) $(PNR_ROOT)/scripts/dump_masters.tcl \
 	  > $(VIEWS_DIR)/checks/masters_top.log 2>&1 || { tail -20 $(VIEWS_DIR)/checks/masters_top.log; exit 1; }
@@ -263,3 +278,27 @@ pnr-view-masters:
 	  $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS) $(PNR_ROOT)/scripts/dump_masters.tcl \
 	  > $(VIEWS_DIR)/checks/masters_views.log 2>&1 || { tail -20 $(VIEWS_DIR)/checks/masters_views.log; exit 1; }
 	grep -h '^DUMP' $(VIEWS_DIR)/checks/masters_top.log $(VIEWS_DIR)/checks/masters_views.log
+
+# ------------------------------------------------------------------------------
+# ECO stage of the top
+# ------------------------------------------------------------------------------
+# The patch is applied to a copy of the routed base in the eco variant, and
+# the flow's own final report, extraction and GDS steps finish that variant.
+ECO_PATCH     ?= $(PNR_ROOT)/flow/oqa_top/eco_1_1.patch
+pnr_eco        = $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,oqa_top) FLOW_VARIANT=eco
+eco_results    = $(PNR_ROOT)/build/oqa_top/flow/results/asap7/oqa_top/eco
+eco_flow_dirs  = $(foreach dir,results logs reports objects,$(PNR_ROOT)/build/oqa_top/flow/$(dir)/asap7/oqa_top/eco)
+
+.PHONY: pnr-oqa_top-eco
+pnr-oqa_top-eco:
+	rm -rf $(eco_flow_dirs)
+	mkdir -p $(eco_results)
+	cp $(call pnr_results,oqa_top)/6_final.odb $(eco_results)/5_9_base.odb
+	cp $(call pnr_results,oqa_top)/6_final.sdc $(eco_results)/5_9_base.sdc
+	$(pnr_eco) RUN_SCRIPT=$(PNR_ROOT)/flow/oqa_top/eco.tcl RUN_LOG_NAME_STEM=5_9_eco \
+	  ECO_PATCH=$(ECO_PATCH) ECO_BASE_REPORTS=$(PNR_ROOT)/build/oqa_top/flow/reports/asap7/oqa_top/base run
+	test -s $(eco_results)/6_1_fill.odb
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	$(pnr_eco) do-6_report
+	$(pnr_eco) do-gds
+	$(pnr_eco) 6_final.odb.def

@@ -61,14 +61,13 @@ done
 copies="${out}/netlists"
 mkdir -p "${copies}"
 
+# The top's final netlist and chains are those of its ECO stage.
+variant() {
+  if [ "$1" = oqa_top ]; then echo eco; else echo base; fi
+}
+
 layout_netlist() {
-  local module=$1 results="build/$1/flow/results/asap7/$1/base"
-  # the top's final stage can stop, so the newer of its routed netlists is taken
-  if [ "${module}" = oqa_top ]; then
-    ls -t "${results}/6_final.v" "${results}/5_route.v" 2> /dev/null | head -n 1 || true
-  else
-    echo "${results}/6_final.v"
-  fi
+  echo "build/$1/flow/results/asap7/$1/$(variant "$1")/6_final.v"
 }
 
 needed=()
@@ -95,7 +94,7 @@ for module in $(printf '%s\n' "${needed[@]}" | sort -u); do
   fi
   if [ -z "${reports[${module}]:-}" ]; then
     if [ "${keep}" -eq 0 ]; then
-      source_file="build/${module}/flow/reports/asap7/${module}/base/scan_chains.rpt"
+      source_file="build/${module}/flow/reports/asap7/${module}/$(variant "${module}")/scan_chains.rpt"
       if [ ! -s "${source_file}" ]; then
         echo "ERROR no chain report of ${module} (${source_file})"
         exit 1
