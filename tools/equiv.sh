@@ -117,7 +117,7 @@ clock: $clocks
 constants: {scan_en: 0, test_mode: 0}
 report_json: report.json
 log_file: eqcheck.log
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 3600
 JOB
 if [[ $level == oqa_top ]]; then

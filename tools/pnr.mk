@@ -302,3 +302,14 @@ pnr-oqa_top-eco:
 	$(pnr_eco) do-6_report
 	$(pnr_eco) do-gds
 	$(pnr_eco) 6_final.odb.def
+
+# Pictures of the top after its ECO stage: the whole die, and the band
+# around the register file where the change lies.
+ECO_IMAGE_AREA ?= 30 118 320 140
+.PHONY: pnr-oqa_top-image-eco
+pnr-oqa_top-image-eco:
+	QT_QPA_PLATFORM=offscreen $(PNR_MAKE) DESIGN_CONFIG=$(call pnr_config,oqa_top) FLOW_VARIANT=eco \
+	  OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(PNR_ROOT)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image_eco \
+	  IMAGE_DEF=$(call pnr_final_results,oqa_top)/6_final.odb.def \
+	  IMAGE_FILE=$(PNR_ROOT)/$(or $(IMAGE_DIR),build/oqa_top/flow)/oqa_top_eco.png IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) \
+	  IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_AREA_RESOLUTION=0.1 run

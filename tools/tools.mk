@@ -76,10 +76,12 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 # Equivalence of the synthesized netlists
 # ------------------------------------------------------------------------------
 
+EQUIV_THREADS ?= 8
+
 define equiv_level
 .PHONY: equiv-$(1)
 equiv-$(1): build/$(1)/synth/synth.v $(EQUIV_LIBS)
-	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) build/$(1)/synth/synth.v build/$(1)/synth/equiv \
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) build/$(1)/synth/synth.v build/$(1)/synth/equiv \
 	  build/$(1)/synth/stages
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_level,$(level))))
@@ -89,19 +91,71 @@ equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
 # Layout netlists carry the scan chains, so scan_out is taken off both sides
 # and scan_en is held at 0: the placed one (3_place.v, from the stage check)
-# and the final one (6_final.v).
+# and the final one (6_final.v, from the level's final flow variant).
 define equiv_layout_level
 .PHONY: equiv-place-$(1) equiv-final-$(1)
 equiv-place-$(1): $(EQUIV_LIBS)
-	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) \
 	  build/$(1)/flow/results/asap7/$(1)/base/3_place.v build/$(1)/equiv_place \
 	  build/$(1)/synth/stages --scan
 equiv-final-$(1): $(EQUIV_LIBS)
-	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) tools/equiv.sh $(1) \
-	  build/$(1)/flow/results/asap7/$(1)/base/6_final.v build/$(1)/equiv_final \
+	LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) \
+	  build/$(1)/flow/results/asap7/$(1)/$$(or $$(FINAL_VARIANT_$(1)),base)/6_final.v build/$(1)/equiv_final \
 	  build/$(1)/synth/stages --scan
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call equiv_layout_level,$(level))))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO top with release 1.0
+# ------------------------------------------------------------------------------
+
+EQUIV_ECO_DIR        := build/equiv_eco
+EQUIV_ECO_GOLDEN     := build/oqa_top/flow/results/asap7/oqa_top/base/6_final.v
+EQUIV_ECO_CANDIDATE  := build/oqa_top/flow/results/asap7/oqa_top/eco/6_final.v
+EQUIV_ECO_PARTITIONS := $(foreach level,oqa_slice oqa_merge,build/$(level)/flow/results/asap7/$(level)/base/6_final.v)
+EQUIV_ECO_MUTANTS    := read-mux station
+
+equiv_eco = SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_eco.sh
+
+# Two runs: the read data of an access to 0x014 cut to a common free input,
+# and the ECO's IRQ_ENABLE held at 0 with nothing cut.
+.PHONY: equiv-eco-oqa_top
+equiv-eco-oqa_top: $(EQUIV_LIBS)
+	$(equiv_eco) $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) $(EQUIV_ECO_DIR)/address address $(EQUIV_ECO_PARTITIONS)
+	$(equiv_eco) $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) $(EQUIV_ECO_DIR)/held held $(EQUIV_ECO_PARTITIONS)
+
+# Self-test: the ECO netlist without the cut, and bad copies of it. A wrong
+# CONFIG read of bit 3 and a miswired command station must fail both runs and
+# the RTL check. A wrong IRQ_ENABLE read lies inside the cut and under the
+# held value, so only the RTL check can see it. Only exit 1 (a difference)
+# counts, because a refusal or no answer shows nothing about the check.
+.PHONY: equiv-eco-selftest
+equiv-eco-selftest: $(EQUIV_LIBS)
+	@mkdir -p $(EQUIV_ECO_DIR)/selftest
+	@for kind in $(EQUIV_ECO_MUTANTS) irq-read; do \
+	  $(equiv_eco) mutant $$kind $(EQUIV_ECO_CANDIDATE) $(EQUIV_ECO_DIR)/selftest/$$kind/6_final.v || exit 1; \
+	done
+	@misses=0; \
+	expect() { \
+	  name=$$1; shift; status=0; \
+	  "$$@" > $(EQUIV_ECO_DIR)/selftest/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "selftest $$name: difference found"; \
+	  else echo "selftest $$name: MISSED (exit $$status)"; misses=$$((misses + 1)); fi; \
+	}; \
+	expect open env $(equiv_eco) $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_CANDIDATE) \
+	  $(EQUIV_ECO_DIR)/selftest/open open $(EQUIV_ECO_PARTITIONS); \
+	for kind in $(EQUIV_ECO_MUTANTS); do \
+	  for run in address held; do \
+	    expect $$kind-$$run env $(equiv_eco) $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_DIR)/selftest/$$kind/6_final.v \
+	      $(EQUIV_ECO_DIR)/selftest/$$kind/$$run $$run $(EQUIV_ECO_PARTITIONS); \
+	  done; \
+	done; \
+	for kind in $(EQUIV_ECO_MUTANTS) irq-read; do \
+	  expect $$kind-rtl env LANES=$(LANES) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) EQUIV_THREADS=$(EQUIV_THREADS) \
+	    tools/equiv.sh oqa_top $(EQUIV_ECO_DIR)/selftest/$$kind/6_final.v $(EQUIV_ECO_DIR)/selftest/$$kind/rtl \
+	    build/oqa_top/synth/stages --scan; \
+	done; \
+	[ $$misses -eq 0 ] || { echo "selftest: $$misses runs missed a difference"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout rules
