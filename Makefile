@@ -117,6 +117,18 @@ check-eco-patch: synth-oqa_top
 
 eco-oqa_top: check-eco-patch
 	$(MAKE) pnr-oqa_top-eco ECO_PATCH=$(abspath $(ECO_PATCH_FILE))
+	$(MAKE) check-frozen-except
+
+# The frozen check's list of what the ECO changed, from the stage's report.
+ECO_CHANGES := build/oqa_top/flow/reports/asap7/oqa_top/eco/eco_changes.rpt
+.PHONY: frozen-except check-frozen-except
+frozen-except:
+	python3 scripts/frozen_except.py $(ECO_CHANGES) signoff/oqa_top.frozen.toml
+
+check-frozen-except:
+	python3 scripts/frozen_except.py $(ECO_CHANGES) build/oqa_top/frozen.toml
+	cmp build/oqa_top/frozen.toml signoff/oqa_top.frozen.toml \
+	  || { echo "signoff/oqa_top.frozen.toml does not match the ECO stage: run make frozen-except"; exit 1; }
 
 # The partitions run side by side at their pinned thread counts.
 layout:
@@ -157,15 +169,15 @@ level_results  = build/$(1)/flow/results/asap7/$(1)/$(call final_variant,$(1))
 
 # The layout is built only where a level has no final results yet.
 views-layout:
-	for level in $(LEVELS); do \
+	for results in $(foreach level,$(LEVELS),$(call level_results,$(level))); do \
 	  for file in 6_final.gds 6_final.v 6_final.spef; do \
-	    test -s $(call level_results,$$level)/$$file || { $(MAKE) layout || exit 1; exit 0; }; \
+	    test -s $$results/$$file || { $(MAKE) layout || exit 1; exit 0; }; \
 	  done; \
 	done
 
 views-copy:
-	for level in $(LEVELS); do \
-	  results=$(call level_results,$$level); \
+	for item in $(foreach level,$(LEVELS),$(level)=$(call level_results,$(level))); do \
+	  level=$${item%%=*}; results=$${item#*=}; \
 	  rm -rf $(VIEWS_DIR)/$$level; \
 	  mkdir -p $(VIEWS_DIR)/$$level; \
 	  cp -p $$results/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds; \
@@ -174,8 +186,8 @@ views-copy:
 	    cp -p $$results/6_final.spef $(VIEWS_DIR)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done
-	for level in $(PARTITIONS); do \
-	  results=$(call level_results,$$level); \
+	for item in $(foreach level,$(PARTITIONS),$(level)=$(call level_results,$(level))); do \
+	  level=$${item%%=*}; results=$${item#*=}; \
 	  cp -p $$results/$$level.lef $(VIEWS_DIR)/$$level/; \
 	  for corner in $(VIEWS_CORNERS); do \
 	    cp -p $$results/$${level}_$$corner.lib $(VIEWS_DIR)/$$level/; \
@@ -195,6 +207,23 @@ views: views-layout
 	cd $(VIEWS_DIR) && find $(LEVELS) -type f | sort | xargs sha256sum > SHA256SUMS
 	cd $(VIEWS_DIR) && find $(LEVELS) -type f | sort | xargs ls -l
 	$(MAKE) views-check
+
+# The partitions' views against another set of them, such as a release's
+# (VIEWS_REFERENCE), byte for byte with the GDS dates masked.
+VIEWS_REFERENCE ?=
+.PHONY: compare-views compare-views-selftest
+compare-views:
+	test -n "$(VIEWS_REFERENCE)" || { echo "compare-views: set VIEWS_REFERENCE"; exit 1; }
+	status=0; \
+	for level in $(PARTITIONS); do \
+	  python3 scripts/compare_views.py $$level $(VIEWS_DIR) $(VIEWS_REFERENCE) > $(VIEWS_DIR)/checks/compare_$$level.txt \
+	    || status=1; \
+	  tail -n 1 $(VIEWS_DIR)/checks/compare_$$level.txt; \
+	done; \
+	exit $$status
+
+compare-views-selftest:
+	tests/compare_views_selftest.sh
 
 # ============================================================================
 # Checks on the layout

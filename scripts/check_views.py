@@ -29,8 +29,15 @@ def results_dir(build, level):
     return os.path.join(build, level, "flow", "results", "asap7", level, "base")
 
 
-def log_dir(build, level):
-    return os.path.join(build, level, "flow", "logs", "asap7", level, "base")
+def log_dir(build, level, variant="base"):
+    return os.path.join(build, level, "flow", "logs", "asap7", level, variant)
+
+
+# The top's final results are those of its ECO stage, which starts from the
+# routed base.
+def final_results_dir(build, level):
+    variant = "eco" if level == "oqa_top" else "base"
+    return os.path.join(build, level, "flow", "results", "asap7", level, variant)
 
 
 def read_text(path):
@@ -190,9 +197,10 @@ def check_abstracts(views, build):
                 continue
             report(os.path.getmtime(source) < start, f"{level} {name} written before the top's run started")
         gds_line = os.path.abspath(os.path.join(results, "6_final.gds"))
-        merge_log = os.path.join(log_dir(build, "oqa_top"), "6_1_merge.log")
-        report(os.path.isfile(merge_log) and gds_line in read_text(merge_log),
-               f"{level} 6_final.gds named in the top's GDS merge log")
+        for variant in ("base", "eco"):
+            merge_log = os.path.join(log_dir(build, "oqa_top", variant), "6_1_merge.log")
+            report(os.path.isfile(merge_log) and gds_line in read_text(merge_log),
+                   f"{level} 6_final.gds named in the top's {variant} GDS merge log")
 
     # Clock pin latency window that the top's local trees were built to
     cts_log = os.path.join(log_dir(build, "oqa_top"), "4_1_cts.log")
@@ -258,7 +266,7 @@ def check_rest(views, build):
                    f"{level}.v: module {level} found")
 
         spefs = [os.path.join(folder, f"{level}_{corner}.spef") for corner in CORNERS]
-        source = os.path.join(results_dir(build, level), "6_final.spef")
+        source = os.path.join(final_results_dir(build, level), "6_final.spef")
         if all(os.path.isfile(path) for path in spefs) and os.path.isfile(source):
             same = all(filecmp.cmp(source, path, shallow=False) for path in spefs)
             report(same, f"{level}: SPEF of every corner equals 6_final.spef")

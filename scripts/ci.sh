@@ -55,6 +55,8 @@ step layout_top make layout-oqa_top
 
 step scan_sim make scan-sim
 step power_sources make check-power-sources
+step views make views
+step equiv_eco make equiv-eco-oqa_top
 
 # ----------------------------------------------------------------------------
 # Checks on each level
@@ -91,6 +93,8 @@ done
 step check_selftest tests/check_selftest.sh
 step scan_selftest make scan-selftest
 step xcheck_selftest make xcheck-selftest
+step compare_views_selftest make compare-views-selftest
+step equiv_eco_selftest make equiv-eco-selftest
 
 echo "ci took $(( $(date +%s) - started )) s"
 echo "${passed} passed, ${failed} failed"

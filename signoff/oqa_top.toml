@@ -2,7 +2,7 @@
 # oqa_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/oqa_top.limits.toml", "signoff/oqa_top.power.toml"]
+include = ["signoff/oqa_top.limits.toml", "signoff/oqa_top.power.toml", "signoff/oqa_top.frozen.toml"]
 design  = "designs/oqa_top.json"
 
 # The layout stage under judgement; 6_final once the level is routed.
@@ -11,8 +11,14 @@ stage = "6_final"
 
 [files]
 synth = "build/oqa_top/synth/synth.v"
-def   = "build/oqa_top/flow/results/asap7/oqa_top/base/$stage.odb.def"
-gds   = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.gds"
+def   = "build/oqa_top/flow/results/asap7/oqa_top/eco/$stage.odb.def"
+gds   = "build/oqa_top/flow/results/asap7/oqa_top/eco/6_final.gds"
+
+# ECO on the routed top of release 1.0
+[frozen]
+start  = "build/oqa_top/flow/results/asap7/oqa_top/base/6_final.odb.def"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds the error interrupt by an ECO on the routed top of release 1.0, which must move no cell, clock buffer, pin or outline of it; signoff/oqa_top.frozen.toml, written from the ECO stage's change report, lists the gates that the patch and its sweep removed, the flops that it added to the clock tree, the new pin apb_irq and scan_en, whose neighbour on the west edge is now apb_irq"
 
 # Modes
 [[mode]]
@@ -60,8 +66,8 @@ reason = "test_mode bypasses both reset synchronizers, so the tester drives the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_armed"]
-reason = "four-phase request and acknowledge of the APB bridge, and the core side's armed state, each through a two-flop synchronizer"
+from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_armed", "u_regfile.irq_request"]
+reason = "four-phase request and acknowledge of the APB bridge, the core side's armed state and the error interrupt's request, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

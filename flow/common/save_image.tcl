@@ -14,3 +14,10 @@ save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
 save_image -resolution $::env(IMAGE_RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file rootname $::env(IMAGE_FILE)]_cells.png
+
+# A picture of one area, where IMAGE_AREA gives it in um.
+if { [info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne "" } {
+  save_image -area $::env(IMAGE_AREA) -resolution $::env(IMAGE_AREA_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    [file rootname $::env(IMAGE_FILE)]_area.png
+}
