@@ -11,6 +11,13 @@ PARTITIONS := oqa_slice oqa_merge
 .PHONY: all
 all: test
 
+# The top is laid out from release 1.0's synthesized netlist, so its base
+# never moves with the RTL, and the ECO stage brings it to the present RTL in
+# the flow variant eco, which holds the top's final results.
+PNR_NETLIST_oqa_top   := flow/oqa_top/base_1_0.v
+FINAL_VARIANT_oqa_top := eco
+final_variant          = $(or $(FINAL_VARIANT_$(1)),base)
+
 include tools/tools.mk
 
 # ============================================================================
@@ -76,13 +83,6 @@ layout-oqa_slice layout-oqa_merge: layout-%: place-%
 	$(MAKE) pnr-$*-route
 	$(MAKE) pnr-$*-finish
 	$(MAKE) pnr-abstract-$* ABSTRACT_STAGE=6_final
-
-# The top is laid out from release 1.0's synthesized netlist, so its base
-# never moves with the RTL, and the ECO stage brings it to the present RTL in
-# the flow variant eco, which holds the top's final results.
-PNR_NETLIST_oqa_top   := flow/oqa_top/base_1_0.v
-FINAL_VARIANT_oqa_top := eco
-final_variant          = $(or $(FINAL_VARIANT_$(1)),base)
 
 # The partitions' abstracts are inputs too, so the top always starts again.
 place-oqa_top:
