@@ -74,7 +74,8 @@
       "+test=axi",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=irq"
     ],
     "timescale": "1ns/1ps"
   },

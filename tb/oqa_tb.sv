@@ -17,6 +17,7 @@ module oqa_tb;
   real    period_ns      = 0.7407;
   real    pclk_period_ns = 5.0;
   real    pclk_phase_ns  = 1.613;
+  real    pclk_shift_ns  = 0.0;
   longint cycle_limit    = 400000;
 
   // reset lengths: 16 clk cycles and 4 pclk cycles for rst_n, 4 pclk cycles for presetn
@@ -46,9 +47,16 @@ module oqa_tb;
   end
 
   // pclk starts at an offset that no multiple of the core period meets
+  // pclk_shift_ns delays every later edge once
   initial begin
+    real shift_ns;
     #(pclk_phase_ns * 1ns);
-    forever #(pclk_period_ns / 2.0 * 1ns) pclk = ~pclk;
+    forever begin
+      shift_ns      = pclk_shift_ns;
+      pclk_shift_ns = 0.0;
+      #((pclk_period_ns / 2.0 + shift_ns) * 1ns);
+      pclk = ~pclk;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -101,6 +109,7 @@ module oqa_tb;
   logic [31:0]                 apb_prdata;
   logic                        apb_pready;
   logic                        apb_pslverr;
+  logic                        apb_irq;
 
   logic [23:0]                 scan_out;
   logic                        test_mode = 1'b0;
@@ -148,6 +157,7 @@ module oqa_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
     .scan_en     (1'b0),
     .test_mode   (test_mode),
     .scan_in     (24'h0),
@@ -167,6 +177,7 @@ module oqa_tb;
   localparam bit [11:0] REG_ERR_STATUS = 12'h008;
   localparam bit [11:0] REG_RESULTS    = 12'h00C;
   localparam bit [11:0] REG_ACTIVITY   = 12'h010;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h014;
   localparam bit [11:0] REG_ERR_SLOT   = 12'h040;
 
   function automatic void fail(string text);
@@ -182,6 +193,8 @@ module oqa_tb;
     int total;
     total = errors + axi.errors;
     $display("FIGURE cycles %0d", cycle);
+    $display("NOTE  apb_irq held to the window at %0d pclk edges, %0d rises and %0d falls, at most %0.1f ns after a rise and %0.1f ns after a fall of the model condition",
+             irq_checked, irq_rises, irq_falls, irq_rise_delay / 1ns, irq_fall_delay / 1ns);
     if (model != null) begin
       $display("NOTE  reports %0d, closes %0d %0d %0d %0d, partials admitted %0d dropped %0d, results %0d",
                model.reports, model.closes[0], model.closes[1], model.closes[2], model.closes[3],
@@ -293,6 +306,214 @@ module oqa_tb;
   end
 
   // ==========================================================================
+  // Error interrupt checker
+  // ==========================================================================
+
+  // The model flags an error as its cause crosses a port, ahead of the
+  // design, and takes a register write when the APB access ends, after the
+  // design. The checker therefore keeps for every moment whether the
+  // design's condition may be 1 and whether it may be 0, and holds the pin
+  // at each pclk edge to the window of the Interface specification, section
+  // 7.4. The error paths have no specified latency, so a flag counts as
+  // surely set only irq_flag_lag_ns after the model took it. The longest
+  // rise seen after the model in the runs is about 30 ns.
+  realtime   irq_flag_lag_ns = 300.0;
+
+  // set where a test checks the pin itself
+  bit        irq_free        = 1'b0;
+
+  // model state and the write in flight
+  bit        irq_write_open  = 1'b0;
+  bit [11:0] irq_write_addr  = '0;
+  bit [31:0] irq_write_data  = '0;
+  bit [7:0]  irq_flags_seen  = '0;
+  realtime   irq_flag_time [ERR_KINDS];
+  realtime   irq_reset_until = 0;
+  bit        irq_reset_high  = 1'b0;
+
+  // changes of the two envelopes, oldest first
+  realtime   irq_change_time [$];
+  bit        irq_change_high [$];
+  bit        irq_change_low  [$];
+
+  // clock edges
+  realtime   irq_pclk_edge [4] = '{0, 0, 0, 0};
+  realtime   clk_rise_at       = 0;
+  realtime   clk_period_seen   = 0;
+  realtime   clk_period_before = 0;
+
+  // pin edges and statistics
+  logic      irq_last         = 1'bx;
+  int        irq_rises        = 0;
+  int        irq_falls        = 0;
+  realtime   irq_rise_at      = 0;
+  realtime   irq_fall_at      = 0;
+  longint    irq_checked      = 0;
+  realtime   irq_rise_delay   = 0;
+  realtime   irq_fall_delay   = 0;
+
+  // presetn edges as the pin sees them
+  int        irq_low_edges    = 0;
+  int        irq_high_edges   = 0;
+  bit        irq_reset_long   = 1'b0;
+
+  initial foreach (irq_flag_time[k]) irq_flag_time[k] = 0;
+
+  function automatic bit irq_surely_set(bit [7:0] flags, bit [7:0] enable);
+    for (int k = 0; k < ERR_KINDS; k++)
+      if (flags[k] && enable[k] && $realtime - irq_flag_time[k] >= irq_flag_lag_ns * 1ns) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void irq_sample();
+    bit [7:0] flags;
+    bit [7:0] enable;
+    bit [7:0] flags_after;
+    bit [7:0] enable_after;
+    bit       high;
+    bit       low;
+
+    if (model == null) begin
+      high = 1'b0;
+      low  = 1'b1;
+    end else begin
+      flags  = model.err_flags;
+      enable = model.irq_enable;
+      for (int k = 0; k < ERR_KINDS; k++) if (flags[k] && !irq_flags_seen[k]) irq_flag_time[k] = $realtime;
+      irq_flags_seen = flags;
+
+      // a write in flight may already have taken effect in the design
+      flags_after  = flags;
+      enable_after = enable;
+      if (irq_write_open && irq_write_addr == REG_ERR_STATUS) flags_after  = flags & ~irq_write_data[7:0];
+      if (irq_write_open && irq_write_addr == REG_IRQ_ENABLE) enable_after = irq_write_data[7:0];
+      high = |(flags & enable) || |(flags_after & enable_after);
+      low  = !irq_surely_set(flags, enable) || !irq_surely_set(flags_after, enable_after);
+
+      // the register file resets some clk edges after rst_n falls
+      if ($realtime < irq_reset_until) begin
+        high = high || irq_reset_high;
+        low  = 1'b1;
+      end
+    end
+    if (irq_free) begin
+      high = 1'b1;
+      low  = 1'b1;
+    end
+
+    if (irq_change_time.size() == 0 || high != irq_change_high[$] || low != irq_change_low[$]) begin
+      irq_change_time.push_back($realtime);
+      irq_change_high.push_back(high);
+      irq_change_low.push_back(low);
+    end
+    while (irq_change_time.size() > 2 && irq_change_time[1] < $realtime - 200.0 * 1ns) begin
+      void'(irq_change_time.pop_front());
+      void'(irq_change_high.pop_front());
+      void'(irq_change_low.pop_front());
+    end
+  endfunction
+
+  // whether the envelope allowed the value at some time from first to last
+  function automatic bit irq_allowed(bit value, realtime first, realtime last);
+    realtime span_end;
+    for (int i = 0; i < irq_change_time.size(); i++) begin
+      span_end = (i + 1 < irq_change_time.size()) ? irq_change_time[i + 1] : $realtime;
+      if (irq_change_time[i] <= last && span_end >= first && (value ? irq_change_high[i] : irq_change_low[i])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // time since the envelope last began to allow the value, before a pin edge
+  function automatic realtime irq_delay_since(bit value, realtime at);
+    for (int i = irq_change_time.size() - 1; i > 0; i--) begin
+      if (irq_change_time[i] <= at && (value ? irq_change_high[i] && !irq_change_high[i - 1]
+                                             : irq_change_low[i] && !irq_change_low[i - 1]))
+        return at - irq_change_time[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic realtime pclk_period_seen();
+    return irq_pclk_edge[0] - irq_pclk_edge[1];
+  endfunction
+
+  function automatic realtime irq_latency_min();
+    return clk_period_seen + 2.0 * pclk_period_seen();
+  endfunction
+
+  function automatic realtime irq_latency_max();
+    return clk_period_seen + 3.0 * pclk_period_seen();
+  endfunction
+
+  always @(posedge clk) begin
+    if (clk_rise_at > 0) begin
+      clk_period_before = clk_period_seen;
+      clk_period_seen   = $realtime - clk_rise_at;
+    end
+    clk_rise_at = $realtime;
+  end
+
+  always @(negedge clk) irq_sample();
+
+  always @(apb_irq) begin
+    if (apb_irq === 1'b1 && irq_last === 1'b0) begin
+      irq_rises++;
+      irq_rise_at = $realtime;
+      if (!irq_free && irq_high_edges > 6 && irq_delay_since(1'b1, $realtime) > irq_rise_delay) irq_rise_delay = irq_delay_since(1'b1, $realtime);
+    end
+    if (apb_irq === 1'b0 && irq_last === 1'b1) begin
+      irq_falls++;
+      irq_fall_at = $realtime;
+      if (!irq_free && irq_high_edges > 6 && irq_delay_since(1'b0, $realtime) > irq_fall_delay) irq_fall_delay = irq_delay_since(1'b0, $realtime);
+    end
+    irq_last = apb_irq;
+  end
+
+  always @(posedge pclk) begin
+    for (int i = 3; i > 0; i--) irq_pclk_edge[i] = irq_pclk_edge[i - 1];
+    irq_pclk_edge[0] = $realtime;
+    if (!presetn) begin
+      irq_low_edges++;
+      irq_high_edges = 0;
+      if (irq_low_edges >= 3) irq_reset_long = 1'b1;
+    end else begin
+      if (irq_high_edges < 1000) irq_high_edges++;
+      if (irq_high_edges >= 5) irq_reset_long = 1'b0;
+      irq_low_edges = 0;
+    end
+  end
+
+  // The pin at pclk edge n shows the condition of some moment between one
+  // clk cycle before edge n-3 and one clk cycle before edge n-2. The window
+  // checked runs from two clk cycles before edge n-3, since the envelope is
+  // sampled on falling clk edges, to edge n-2.
+  always @(negedge pclk) begin
+    realtime first;
+    realtime last;
+    realtime clk_period;
+
+    irq_sample();
+    if (!presetn) begin
+      if (irq_low_edges >= 3 && apb_irq !== 1'b0)
+        fail($sformatf("apb_irq %b %0d pclk edges into presetn", apb_irq, irq_low_edges));
+    end else if (irq_reset_long) begin
+      if (apb_irq !== 1'b0)
+        fail($sformatf("apb_irq %b %0d pclk edges after presetn release", apb_irq, irq_high_edges));
+    end else if (irq_high_edges >= 5 && irq_pclk_edge[3] > 0) begin
+      clk_period = (clk_period_seen > clk_period_before) ? clk_period_seen : clk_period_before;
+      first = irq_pclk_edge[3] - 2.0 * clk_period - 0.05 * 1ns;
+      last  = irq_pclk_edge[2];
+      irq_checked++;
+      if ($isunknown(apb_irq))
+        fail("apb_irq unknown");
+      else if (apb_irq && !irq_allowed(1'b1, first, last))
+        fail($sformatf("apb_irq high with no enabled flag set from %0.3f to %0.3f ns", first / 1ns, last / 1ns));
+      else if (!apb_irq && !irq_allowed(1'b0, first, last))
+        fail($sformatf("apb_irq low with an enabled flag set from %0.3f to %0.3f ns", first / 1ns, last / 1ns));
+    end
+  end
+
+  // ==========================================================================
   // Slot bookkeeping for the tests
   // ==========================================================================
 
@@ -306,7 +527,11 @@ module oqa_tb;
   always @(negedge rst_n) begin
     core_epoch++;
     core_fall_time = $realtime;
+    irq_sample();
+    irq_reset_high  = irq_change_high[$];
+    irq_reset_until = $realtime + 6.0 * period_ns * 1ns;
     if (model != null) model.reset_core();
+    irq_sample();
     traffic.clear_bookkeeping();
   end
 
@@ -319,6 +544,7 @@ module oqa_tb;
   report_item_t reset_item    [PIPES];
   bit           reset_item_on [PIPES];
   longint       tag_cycle     [PIPES];
+  realtime      tag_time      [PIPES];
 
   longint       accepted_reports   = 0;
   longint       first_accept_cycle = -1;
@@ -346,7 +572,10 @@ module oqa_tb;
     accepted_reports++;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
     last_accept_cycle = cycle;
-    if (item.tag != 0) tag_cycle[p] = cycle;
+    if (item.tag != 0) begin
+      tag_cycle[p] = cycle;
+      tag_time[p]  = $realtime;
+    end
   endfunction
 
   function automatic void present_report(int p, report_item_t item);
@@ -394,6 +623,8 @@ module oqa_tb;
   int            command_idle         = 0;
   command_item_t command_reset_item;
   bit            command_reset_item_on = 1'b0;
+  realtime       command_time          = 0;
+  longint        command_cycle         = 0;
 
   function automatic void command_accepted(command_item_t item);
     if (!rst_n) begin
@@ -401,6 +632,8 @@ module oqa_tb;
       return;
     end
     if (core_reset_long && core_high_edges <= 6) fail("command handshake before the top left reset");
+    command_time  = $realtime;
+    command_cycle = cycle;
     if (model != null) model.command(item.op, item.slot, item.addr);
   endfunction
 
@@ -450,6 +683,7 @@ module oqa_tb;
   bit     latency_watch    = 1'b0;
   longint latency_from     = 0;
   longint latency_aw_cycle = -1;
+  realtime error_response_time = 0;
 
   oqa_tb_axi axi (
     .clk          (clk),
@@ -508,6 +742,7 @@ module oqa_tb;
       end
 
       // the GPU may begin the next use of a slot once the write has its response
+      if (axi_bvalid && axi_bready && axi_bresp != 2'b00) error_response_time = $realtime;
       if (axi_bvalid && axi_bready) begin
         if (!model.take_b(axi_bresp, slot)) fail("write response with no write outstanding");
         else traffic.slot_busy[slot] = 1'b0;
@@ -553,6 +788,8 @@ module oqa_tb;
   bit        access_slverr    = 1'b0;
   bit        access_completed = 1'b0;
   int        access_cycles    = 0;
+  realtime   access_setup_at  = 0;
+  realtime   access_end_at    = 0;
 
   // one process makes every checked access, so the checks are built once
   initial begin
@@ -571,9 +808,17 @@ module oqa_tb;
       margin      = 3.0 * pclk_period_ns * 1ns;
       epoch       = core_epoch;
       apb_settled = presetn && apb_high_edges >= 12;
+      if (access_write && (access_addr == REG_ERR_STATUS || access_addr == REG_IRQ_ENABLE)) begin
+        irq_write_addr = access_addr;
+        irq_write_data = access_wdata;
+        irq_write_open = 1'b1;
+        irq_sample();
+      end
       apb.transfer(access_write, access_addr, access_wdata, access_rdata, access_slverr, access_completed, timed_out, cycles);
-      access_cycles = cycles + 1;
-      start = apb.setup_time;
+      access_cycles   = cycles + 1;
+      start           = apb.setup_time;
+      access_setup_at = start;
+      access_end_at   = $realtime;
       if (timed_out) fail($sformatf("%s: no pready in %0d cycles", what, cycles));
 
       if (access_completed) begin
@@ -588,9 +833,13 @@ module oqa_tb;
           if (apb_settled && apb_timed && cycles + 1 > 8) fail($sformatf("%s took %0d pclk cycles", what, cycles + 1));
         end
 
-        if (access_write && !access_slverr && epoch == core_epoch && rst_n && model != null)
+        if (access_write && !access_slverr && epoch == core_epoch && rst_n && model != null) begin
+          irq_sample();
           model.reg_write(access_addr, access_wdata);
+        end
       end
+      irq_write_open = 1'b0;
+      irq_sample();
       access_request = 1'b0;
     end
   end
@@ -640,21 +889,25 @@ module oqa_tb;
       fail($sformatf("%s reads %h, expected %h (bits %h)", name, data, expected, care));
   endtask
 
-  // ID, CONFIG, ERR_STATUS, RESULTS and ACTIVITY, then ERR_SLOT_0 to 7, whose
-  // slot and pipe fields count only while their flag is set
+  // ID, CONFIG, ERR_STATUS, RESULTS, ACTIVITY and IRQ_ENABLE, then
+  // ERR_SLOT_0 to 7, whose slot and pipe fields count only while their flag
+  // is set. The reads outlast the interrupt latency, so the pin is compared
+  // with the condition at the end.
   task automatic check_registers();
     bit [11:0] addr;
     bit [31:0] care;
-    for (int i = 0; i < 5 + ERR_KINDS; i++) begin
-      if (i < 5) begin
+    for (int i = 0; i < 6 + ERR_KINDS; i++) begin
+      if (i < 6) begin
         addr = 12'(4 * i);
         care = '1;
       end else begin
-        addr = REG_ERR_SLOT + 12'(4 * (i - 5));
-        care = model.err_flags[i - 5] ? 32'hFFFF_FFFF : 32'h8000_0000;
+        addr = REG_ERR_SLOT + 12'(4 * (i - 6));
+        care = model.err_flags[i - 6] ? 32'hFFFF_FFFF : 32'h8000_0000;
       end
       reg_expect(addr, model.reg_read(addr), care, $sformatf("register %h", addr));
     end
+    if (apb_irq !== model.irq_condition())
+      fail($sformatf("apb_irq %b with ERR_STATUS %h and IRQ_ENABLE %h", apb_irq, model.err_flags, model.irq_enable));
   endtask
 
   // ERR_STATUS and the ERR_SLOT registers of the kinds given
@@ -751,6 +1004,13 @@ module oqa_tb;
   // ==========================================================================
   // Reset sequences
   // ==========================================================================
+
+  // every kind enabled and a reserved op queued, so that a reset meets the
+  // error interrupt high
+  task automatic arm_error_interrupt(int slot);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    traffic.push_command(2'd2, slot, traffic.next_address());
+  endtask
 
   // every pipe offers a one-report use of the slot and the command port its
   // BEGIN, from five edges into the reset until they are taken after release
@@ -1031,6 +1291,7 @@ module oqa_tb;
     join_none
 
     for (int round = 0; round < 4; round++) begin
+      arm_error_interrupt(88 + round);
       axi.aw_ready_percent = 70;
       axi.w_ready_percent  = 70;
       axi.b_delay_max      = 6;
@@ -1090,7 +1351,9 @@ module oqa_tb;
     int        access_cycles;
     int        started;
 
-    // the core keeps running through every presetn
+    // the core keeps running through every presetn, with kind 0 enabled and
+    // set, so that the pin falls and returns with each one
+    arm_error_interrupt(94);
     traffic.push_query(60, 300, 1'b0, 2);
     traffic.push_query(61, 200, 1'b1, 3);
     traffic.push_query(62, 250, 1'b0, 1);
@@ -1155,6 +1418,8 @@ module oqa_tb;
     reg_write(REG_CONFIG, 32'h0000_0030);
     wait_quiet();
     config_stable = 1'b1;
+    expect_flag(ERR_RESERVED_OP, 94);
+    clear_errors();
     expect_no_flags();
     check_registers();
 
@@ -1220,6 +1485,7 @@ module oqa_tb;
 
     // both together in mid-traffic
     for (int round = 0; round < 2; round++) begin
+      arm_error_interrupt(92 + round);
       axi.aw_ready_percent = 80;
       axi.w_ready_percent  = 60;
       traffic.random_slot_low  = 0;
@@ -2169,16 +2435,17 @@ module oqa_tb;
     expect_no_flags();
     check_registers();
 
-    // unmapped offsets read 0, and writes to them or to read-only
-    // registers are ignored
+    // unmapped offsets read 0, writes to them or to read-only registers are
+    // ignored, and the writable registers keep only their fields
     reg_write(REG_ID, 32'hFFFF_FFFF);
-    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_write(REG_RESULTS, 32'h1234_5678);
     reg_write(REG_CONFIG, 32'hFFFF_FFFF);
     reg_expect(REG_CONFIG, 32'h0000_F7FF, '1, "CONFIG after writing all ones");
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_00FF, '1, "IRQ_ENABLE after writing all ones");
     reg_write(REG_CONFIG, 32'h0000_0030);
     reg_expect(12'h002, 32'h0, '1, "offset 002");
-    reg_expect(12'h014, 32'h0, '1, "offset 014");
+    reg_expect(12'h016, 32'h0, '1, "offset 016");
     reg_expect(12'h03C, 32'h0, '1, "offset 03C");
     reg_expect(12'h060, 32'h0, '1, "offset 060");
     reg_expect(12'hFFC, 32'h0, '1, "offset FFC");
@@ -2189,6 +2456,9 @@ module oqa_tb;
     // so only the outcomes are checked. An op that lands before the clear is
     // cleared with the old one and leaves slot 100 recorded, and one that
     // lands with the clear or after it leaves the flag set with slot 101.
+    // The model takes the op and the clear in the wrong order here, so the
+    // interrupt is disabled through the sweep.
+    reg_write(REG_IRQ_ENABLE, 32'h0);
     kept    = 0;
     cleared = 0;
     for (int offset = 0; offset < 60; offset++) begin
@@ -2222,10 +2492,567 @@ module oqa_tb;
     end
     note($sformatf("W1C against a new error: %0d offsets cleared, %0d kept the flag", cleared, kept));
     if (kept == 0 || cleared == 0) fail("the W1C sweep did not span the clear");
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
     check_registers();
 
     run_case_list("tests/cases/directed.lst");
     check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // irq
+  // --------------------------------------------------------------------------
+
+  longint irq_arrival_base = 0;
+
+  // A pin edge from a change of the condition that the ports place after
+  // earliest and no later than latest.
+  function automatic void irq_expect_edge(string what, realtime at, realtime earliest, realtime latest);
+    realtime low  = earliest + irq_latency_min() - 0.01 * 1ns;
+    realtime high = latest + irq_latency_max() + 0.01 * 1ns;
+    if (at < low || at > high)
+      fail($sformatf("%s: apb_irq changed at %0.3f ns, expected from %0.3f to %0.3f ns", what, at / 1ns, low / 1ns, high / 1ns));
+  endfunction
+
+  task automatic irq_wait(bit value, int limit, string what);
+    for (int i = 0; i < limit && apb_irq !== value; i++) @(posedge clk);
+    if (apb_irq !== value) fail($sformatf("%s: apb_irq still %b after %0d cycles", what, apb_irq, limit));
+  endtask
+
+  // A register write and the pin edge it must give: 1 a rise, 0 a fall,
+  // -1 none
+  task automatic irq_write_expect(bit [11:0] addr, bit [31:0] data, int edge_value, string what);
+    int      rises = irq_rises;
+    int      falls = irq_falls;
+    realtime setup;
+    realtime done;
+
+    reg_write(addr, data);
+    setup = access_setup_at;
+    done  = access_end_at;
+    if (edge_value < 0) begin
+      wait_cycles(40);
+      if (irq_rises != rises || irq_falls != falls) fail($sformatf("%s: apb_irq changed", what));
+      return;
+    end
+    irq_wait(1'(edge_value), 200, what);
+    if (irq_rises - rises != edge_value || irq_falls - falls != 1 - edge_value)
+      fail($sformatf("%s: apb_irq rose %0d and fell %0d times", what, irq_rises - rises, irq_falls - falls));
+    else
+      irq_expect_edge(what, edge_value ? irq_rise_at : irq_fall_at, setup, done);
+  endtask
+
+  // Reads ERR_STATUS until flag kind is set. The flag was set after the
+  // setup of the last read that found it clear and no later than the end of
+  // the first that found it set.
+  task automatic irq_poll_flag(int kind, inout realtime after, output realtime flagged_by);
+    bit [31:0] status;
+    flagged_by = 0;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_ERR_STATUS, status);
+      if (status[kind]) begin
+        flagged_by = access_end_at;
+        return;
+      end
+      if (access_setup_at > after) after = access_setup_at;
+    end
+    fail($sformatf("error kind %0d not flagged after 100 reads of ERR_STATUS", kind));
+  endtask
+
+  // the handshake of a cause: 0 a command, 1 an error response, else the
+  // tagged report of the pipe
+  task automatic irq_wait_cause(int source, int pipe, output realtime stamp);
+    for (int i = 0; i < 2000; i++) begin
+      stamp = (source == 0) ? command_time : (source == 1) ? error_response_time : tag_time[pipe];
+      if (stamp != 0) return;
+      @(posedge clk);
+    end
+    fail($sformatf("cause %0d of pipe %0d never taken", source, pipe));
+  endtask
+
+  // Causes one error of the kind in slot (and slot + 1 for the merge kinds)
+  // and gives the time its cause crossed a port. irq_finish ends the traffic.
+  task automatic irq_cause(int kind, int slot, int variant, output realtime cause);
+    int pipe;
+    int first;
+
+    cause = $realtime;
+    case (kind)
+      ERR_RESERVED_OP, ERR_UNALIGNED: begin
+        command_time = 0;
+        if (kind == ERR_RESERVED_OP) traffic.push_command(2'd2, slot, traffic.next_address());
+        else traffic.push_command(OP_BEGIN_COUNT, slot, traffic.next_address() | 48'h4);
+        irq_wait_cause(0, 0, cause);
+        if (kind == ERR_UNALIGNED) traffic.push_all_use(slot, 1);
+      end
+
+      // a use of slot + 1 waits behind slot in begin order, and its next
+      // uses close early
+      ERR_EARLY_PARTIAL, ERR_FAILED_SLOT: begin
+        traffic.push_begin(slot);
+        traffic.push_begin(slot + 1);
+        traffic.push_all_open(slot, 1);
+        traffic.push_all_use(slot + 1, 2);
+        wait_pipes();
+        wait_cycles(60);
+        cause = $realtime;
+        for (int p = 0; p < PIPES; p++) begin
+          traffic.push_use(p, slot + 1, 2);
+          if (kind == ERR_FAILED_SLOT) traffic.push_use(p, slot + 1, 2);
+        end
+      end
+
+      ERR_AXI_RESPONSE: begin
+        axi.forced_resp[axi.b_count] = 2'b10;
+        error_response_time = 0;
+        traffic.push_query(slot, 1);
+        irq_wait_cause(1, 0, cause);
+      end
+
+      // marker errors on one pipe, a slice further for each variant
+      default: begin
+        pipe  = ((kind == ERR_DOUBLE_BEGIN) ? 9 : (kind == ERR_END_NO_BEGIN) ? 17 : 26) + 8 * variant;
+        pipe  = pipe % PIPES;
+        first = (pipe / PIPES_PER_SLICE) * PIPES_PER_SLICE;
+        tag_time[pipe] = 0;
+        traffic.push_begin(slot);
+        for (int p = 0; p < PIPES; p++) begin
+          if (p == pipe) begin
+            case (kind)
+              ERR_DOUBLE_BEGIN: begin
+                traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+                traffic.push_report(p, slot, 2'b01, traffic.random_mask(), 0, 1);
+                traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+              end
+              ERR_END_NO_BEGIN: begin
+                traffic.push_report(p, slot, 2'b00, traffic.random_mask());
+                traffic.push_report(p, slot, 2'b10, traffic.random_mask(), 0, 1);
+              end
+              default: begin
+                traffic.push_report(p, slot, 2'b01, traffic.random_mask());
+                traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+                traffic.push_report(p, slot, 2'b10, traffic.random_mask(), 0, 1);
+              end
+            endcase
+          end else if (kind == ERR_DOUBLE_END && p >= first && p < first + PIPES_PER_SLICE) begin
+            traffic.push_use(p, slot, 2, 0, 1'b1, 1'b0);
+          end else begin
+            traffic.push_use(p, slot, 2);
+          end
+        end
+        irq_wait_cause(2, pipe, cause);
+      end
+    endcase
+  endtask
+
+  task automatic irq_finish(int kind, int slot, int variant);
+    int pipe;
+    int first;
+    case (kind)
+      ERR_EARLY_PARTIAL: begin
+        traffic.push_all_end(slot);
+        wait_quiet();
+        traffic.push_begin(slot + 1);
+      end
+      ERR_FAILED_SLOT: traffic.push_all_end(slot);
+      ERR_DOUBLE_END: begin
+        pipe  = (26 + 8 * variant) % PIPES;
+        first = (pipe / PIPES_PER_SLICE) * PIPES_PER_SLICE;
+        for (int p = first; p < first + PIPES_PER_SLICE; p++)
+          if (p != pipe) traffic.push_report(p, slot, 2'b10, traffic.random_mask());
+      end
+      default: ;
+    endcase
+    wait_quiet();
+    if (kind == ERR_AXI_RESPONSE) axi.forced_resp.delete();
+  endtask
+
+  // One kind enabled alone, flagged, cleared by W1C; then flagged with
+  // every other kind enabled, enabled when flagged, and disabled.
+  task automatic irq_one_kind(int kind);
+    int       slot = 64 + 8 * kind;
+    bit [7:0] raised;
+    realtime  cause;
+    realtime  after;
+    realtime  flagged_by;
+    int       rises;
+    string    what;
+
+    what = $sformatf("kind %0d enabled alone", kind);
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1 << kind, -1, what);
+    rises = irq_rises;
+    irq_cause(kind, slot, 0, cause);
+    after = cause + clk_period_seen;
+    irq_poll_flag(kind, after, flagged_by);
+    irq_wait(1'b1, 400, what);
+    if (irq_rises != rises + 1) fail($sformatf("%s: apb_irq rose %0d times", what, irq_rises - rises));
+    else irq_expect_edge(what, irq_rise_at, after, flagged_by);
+    irq_finish(kind, slot, 0);
+    raised = model.err_flags;
+    if (!raised[kind]) fail($sformatf("reference model: kind %0d not flagged", kind));
+    check_registers();
+
+    irq_write_expect(REG_ERR_STATUS, 32'h1 << kind, 0, $sformatf("W1C of kind %0d", kind));
+    clear_errors();
+    check_registers();
+
+    // the kinds that the cause raises disabled, every other one enabled
+    what = $sformatf("kind %0d disabled, IRQ_ENABLE %h", kind, ~raised);
+    irq_write_expect(REG_IRQ_ENABLE, 32'(~raised), -1, what);
+    rises = irq_rises;
+    irq_cause(kind, slot + 4, 1, cause);
+    after = cause;
+    irq_poll_flag(kind, after, flagged_by);
+    irq_finish(kind, slot + 4, 1);
+    if ((model.err_flags & ~raised) != 8'h00)
+      fail($sformatf("reference model: flags %b after a second error of kind %0d", model.err_flags, kind));
+    check_registers();
+    if (irq_rises != rises) fail($sformatf("%s: apb_irq rose", what));
+
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1 << kind, 1, $sformatf("kind %0d enabled while flagged", kind));
+    irq_write_expect(REG_IRQ_ENABLE, 32'h0, 0, $sformatf("IRQ_ENABLE cleared with kind %0d flagged", kind));
+    clear_errors();
+    check_registers();
+  endtask
+
+  // presetn alone, the condition at value from well before the release
+  task automatic irq_apb_reset(real length_ns, real phase_ns, bit value, int raise_slot);
+    @(posedge pclk);
+    #(phase_ns * 1ns);
+    presetn = 1'b0;
+    fork
+      begin
+        #(length_ns * 1ns);
+        presetn = 1'b1;
+      end
+    join_none
+    if (raise_slot >= 0) begin
+      repeat (2) @(posedge pclk);
+      traffic.push_command(2'd2, raise_slot, traffic.next_address());
+    end
+    do @(negedge pclk); while (!(presetn && irq_high_edges >= 4));
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq %b 4 pclk edges after presetn release", apb_irq));
+    @(negedge pclk);
+    if (apb_irq !== value) fail($sformatf("apb_irq %b 5 pclk edges after presetn release, condition %b", apb_irq, value));
+    wait_cycles(20);
+    check_registers();
+  endtask
+
+  // pclk at exactly seven clk cycles, its rising edges a quarter clk cycle
+  // after those of clk, so that an APB access lands in the same clk cycle
+  // each time it starts at the same pclk edge
+  task automatic irq_lock_clocks();
+    realtime period = clk_period_seen;
+    realtime offset;
+
+    pclk_period_ns = 7.0 * period / 1ns;
+    repeat (3) @(posedge pclk);
+    #(0.01 * 1ns);
+    offset = $realtime - 0.01 * 1ns - clk_rise_at;
+    if (offset < 0) offset += period;
+    pclk_shift_ns = (period / 4.0 - offset) / 1ns;
+    if (pclk_shift_ns < 0.0) pclk_shift_ns += period / 1ns;
+    repeat (3) @(posedge pclk);
+    #(0.01 * 1ns);
+    offset = $realtime - 0.01 * 1ns - clk_rise_at;
+    if (offset < 0) offset += period;
+    if (offset < period / 4.0 - 0.002 * 1ns || offset > period / 4.0 + 0.002 * 1ns)
+      fail($sformatf("pclk edge %0.4f ns after clk, not locked", offset / 1ns));
+    note($sformatf("pclk locked at %0.4f ns, %0.4f ns after clk", pclk_period_ns, offset / 1ns));
+  endtask
+
+  // A write that starts at a falling pclk edge, and a reserved op that
+  // reaches the command port offset clk edges later. Gives the cycles from
+  // the start to the op's handshake.
+  task automatic irq_meet(bit [11:0] addr, bit [31:0] data, int offset, int slot, output longint arrival);
+    int     started;
+    bit     done;
+    longint reference;
+
+    @(negedge pclk);
+    started   = apb.started;
+    done      = 1'b0;
+    reference = cycle;
+    fork
+      begin
+        reg_write(addr, data);
+        done = 1'b1;
+      end
+    join_none
+    wait (apb.started != started);
+    repeat (offset + 1) @(negedge clk);
+    command_cycle = -1;
+    traffic.push_command(2'd2, slot, traffic.next_address());
+    wait (done);
+    for (int i = 0; i < 200 && command_cycle < 0; i++) @(posedge clk);
+    arrival = command_cycle - reference;
+  endtask
+
+  // W1C of kind 0 against a new reserved op, swept over the clk cycles of
+  // the write. An op that arrives before the clear is cleared with the old
+  // flag, one that arrives with it or later keeps the flag and ERR_SLOT_0
+  // takes its slot. Because the op moves by one clk cycle per offset and
+  // the write lands in the same cycle each time, the first offset that
+  // keeps the flag is the meeting in one cycle.
+  task automatic irq_clear_meeting(output int same);
+    int        sweep = 32;
+    bit        kept    [64];
+    bit        dropped [64];
+    longint    arrival [64];
+    bit [31:0] status;
+    bit [31:0] record;
+    int        falls;
+    int        meetings = 0;
+    int        short_drops = 0;
+
+    same = -1;
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, "kind 0 enabled for the W1C meeting");
+    for (int offset = 0; offset < sweep; offset++) begin
+      traffic.push_command(2'd2, 100, traffic.next_address());
+      wait_quiet();
+      irq_wait(1'b1, 100, "kind 0 flagged ahead of the W1C meeting");
+
+      // the model cannot time this meeting, so it takes the outcome below
+      irq_free = 1'b1;
+      falls    = irq_falls;
+      irq_meet(REG_ERR_STATUS, 32'h1, offset, 101, arrival[offset]);
+      wait_quiet();
+      reg_read(REG_ERR_STATUS, status);
+      reg_read(REG_ERR_SLOT, record);
+      kept[offset]    = status[0];
+      dropped[offset] = irq_falls != falls;
+      if (status !== 32'h0 && status !== 32'h1) fail($sformatf("ERR_STATUS %h after the W1C meeting at offset %0d", status, offset));
+      if (kept[offset] && record !== 32'h8000_0065)
+        fail($sformatf("ERR_SLOT_0 reads %h after a clear met the op of slot 101 at offset %0d", record, offset));
+      if (!kept[offset] && record !== 32'h0000_0064)
+        fail($sformatf("ERR_SLOT_0 reads %h with its flag cleared at offset %0d, expected slot 100 kept", record, offset));
+      model.err_flags[ERR_RESERVED_OP] = kept[offset];
+      model.err_slot[ERR_RESERVED_OP]  = kept[offset] ? 7'd101 : 7'd100;
+      irq_sample();
+      irq_free = 1'b0;
+      irq_sample();
+      if (apb_irq !== kept[offset]) fail($sformatf("apb_irq %b after the W1C meeting at offset %0d, flag %b", apb_irq, offset, kept[offset]));
+      clear_errors();
+      irq_wait(1'b0, 100, "W1C after the meeting");
+    end
+
+    // outcomes: cleared, then kept from the meeting on
+    for (int offset = 0; offset < sweep; offset++) begin
+      if (kept[offset] && same < 0) same = offset;
+      if (!kept[offset] && same >= 0) fail($sformatf("W1C meeting: flag cleared at offset %0d after kept at %0d", offset, same));
+      if (arrival[offset] - offset != arrival[0]) fail($sformatf("W1C meeting: op taken %0d cycles after the start at offset %0d", arrival[offset], offset));
+    end
+    irq_arrival_base = arrival[0];
+    if (same <= 0 || same > sweep - 8) begin
+      fail($sformatf("W1C meeting: first kept flag at offset %0d, the sweep does not span the clear", same));
+      same = -1;
+      return;
+    end
+
+    // The condition is 0 from the clear to the op, which is offset - same
+    // clk cycles. It must not drop in the meeting and must drop once it
+    // lasts a pclk cycle, which is seven clk cycles here.
+    meetings = 1;
+    if (dropped[same]) fail("apb_irq fell when a W1C met a new error of the enabled kind in the same clk cycle");
+    for (int offset = same + 1; offset < sweep; offset++) begin
+      if (offset - same >= 7 && !dropped[offset])
+        fail($sformatf("apb_irq stayed high through %0d clk cycles with the flag cleared", offset - same));
+      if (offset - same < 7 && dropped[offset]) short_drops++;
+    end
+    note($sformatf("W1C meeting: op taken %0d cycles after the start, flag kept from offset %0d, same-cycle meetings %0d, drops of 1 to 6 cycles seen %0d",
+                   arrival[0], same, meetings, short_drops));
+    $display("FIGURE irq_clear_meetings %0d", meetings);
+  endtask
+
+  // kind 0 registers and the pin, in short
+  task automatic irq_check_state();
+    check_error_registers(8'h01);
+    reg_expect(REG_IRQ_ENABLE, model.reg_read(REG_IRQ_ENABLE), '1, "IRQ_ENABLE");
+    if (apb_irq !== model.irq_condition())
+      fail($sformatf("apb_irq %b with ERR_STATUS %h and IRQ_ENABLE %h", apb_irq, model.err_flags, model.irq_enable));
+  endtask
+
+  // IRQ_ENABLE writes against a new error of kind 0 at the offsets around
+  // the meeting found by the W1C. No port shows the clk cycle in which an
+  // IRQ_ENABLE write lands, so it is taken to be that of the W1C, which
+  // crosses the bridge alike.
+  task automatic irq_enable_meeting(int same);
+    longint arrival;
+    int     rises;
+    int     falls;
+    bit     rose;
+    int     last_rise = -1000;
+    int     meetings  = 0;
+    string  what;
+
+    // enabling: the pin rises once whatever the order
+    irq_write_expect(REG_IRQ_ENABLE, 32'h0, -1, "kind 0 disabled for the enable meeting");
+    for (int offset = same - 3; offset <= same + 3; offset++) begin
+      what  = $sformatf("IRQ_ENABLE write enabling kind 0 at offset %0d", offset);
+      rises = irq_rises;
+      falls = irq_falls;
+      irq_meet(REG_IRQ_ENABLE, 32'h1, offset, 102, arrival);
+      if (arrival - offset != irq_arrival_base) fail($sformatf("%s: op taken %0d cycles after the start", what, arrival));
+      if (offset == same) begin
+        meetings++;
+        irq_wait(1'b1, 100, what);
+        irq_expect_edge(what, irq_rise_at, access_setup_at, access_end_at);
+      end
+      wait_quiet();
+      if (irq_rises != rises + 1 || irq_falls != falls)
+        fail($sformatf("%s: apb_irq rose %0d and fell %0d times", what, irq_rises - rises, irq_falls - falls));
+      irq_check_state();
+      irq_write_expect(REG_IRQ_ENABLE, 32'h0, 0, what);
+      clear_errors();
+    end
+
+    // disabling: no rise from the meeting on, a rise when the flag came
+    // seven or more clk cycles ahead
+    if (same < 7) fail($sformatf("IRQ_ENABLE meeting at offset %0d, too early to place an op seven cycles ahead", same));
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, "kind 0 enabled for the disable meeting");
+    for (int offset = (same > 9) ? same - 9 : 0; offset <= same + 3; offset++) begin
+      what  = $sformatf("IRQ_ENABLE write disabling kind 0 at offset %0d", offset);
+      rises = irq_rises;
+      irq_meet(REG_IRQ_ENABLE, 32'h0, offset, 103, arrival);
+      if (arrival - offset != irq_arrival_base) fail($sformatf("%s: op taken %0d cycles after the start", what, arrival));
+      wait_quiet();
+      rose = irq_rises != rises;
+      if (offset == same) meetings++;
+      if (offset >= same && rose) fail($sformatf("%s: apb_irq rose", what));
+      if (offset <= same - 7 && !rose) fail($sformatf("%s: a condition of %0d clk cycles did not reach apb_irq", what, same - offset));
+      if (rose) last_rise = offset;
+      irq_check_state();
+      clear_errors();
+      irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, what);
+    end
+    if (last_rise < same - 7 || last_rise > same - 1)
+      fail($sformatf("IRQ_ENABLE meeting: last rise at offset %0d, the W1C meeting at %0d", last_rise, same));
+    note($sformatf("IRQ_ENABLE meeting at offset %0d, last rise of the disable sweep at offset %0d", same, last_rise));
+    $display("FIGURE irq_enable_meetings %0d", meetings);
+    irq_write_expect(REG_IRQ_ENABLE, 32'h0, -1, "IRQ_ENABLE cleared after the meetings");
+  endtask
+
+  // rst_n alone, with kind 0 enabled and set. With pclk locked to clk, each
+  // round moves the reset by one clk cycle against the pclk edges. The
+  // Interface specification, section 8, asks for the fall within the latency
+  // of section 7.4 after the register file reset. The lower bound is taken as
+  // the two pclk cycles of the synchronizer alone, without the clk cycle, and
+  // the range seen is printed.
+  realtime irq_reset_fastest = 1.0e9;
+  realtime irq_reset_slowest = 0;
+
+  task automatic irq_core_reset(int round);
+    realtime fall;
+    realtime edge4;
+    realtime latency;
+    int      rises;
+    string   what;
+
+    what = $sformatf("rst_n round %0d", round);
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, what);
+    traffic.push_command(2'd2, 20 + round, traffic.next_address());
+    wait_quiet();
+    irq_wait(1'b1, 100, what);
+
+    @(negedge pclk);
+    repeat (round + 1) @(posedge clk);
+    #(0.3 * period_ns * 1ns);
+    rst_n = 1'b0;
+    fall  = $realtime;
+    repeat (4) @(posedge clk);
+    edge4 = $realtime;
+    #(core_reset_ns * 1ns - (edge4 - fall));
+    rst_n = 1'b1;
+    irq_wait(1'b0, 100, what);
+    latency = irq_fall_at - edge4;
+    if (latency < irq_reset_fastest) irq_reset_fastest = latency;
+    if (latency > irq_reset_slowest) irq_reset_slowest = latency;
+    if (latency < 2.0 * pclk_period_seen() - 0.01 * 1ns || latency > irq_latency_max() + 0.01 * 1ns)
+      fail($sformatf("%s: apb_irq fell %0.3f ns after the register file reset, expected from %0.3f to %0.3f ns",
+                     what, latency / 1ns, 2.0 * pclk_period_seen() / 1ns, irq_latency_max() / 1ns));
+
+    read_after_core_reset(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    wait_cycles(20);
+
+    // an error after release with every kind disabled
+    rises = irq_rises;
+    traffic.push_command(2'd2, 24 + round, traffic.next_address());
+    wait_quiet();
+    if (irq_rises != rises) fail($sformatf("%s: apb_irq rose with IRQ_ENABLE at its reset value", what));
+    check_registers();
+    clear_errors();
+  endtask
+
+  task automatic test_irq();
+    int same;
+    int rises;
+
+    // the pin may pass random values before presetn acts
+    rises = irq_rises;
+
+    // IRQ_ENABLE: reset value, bits [7:0] kept, the rest read 0
+    reg_expect(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE at reset");
+    for (int i = 0; i < 36; i++) begin
+      bit [31:0] value;
+      case (i)
+        32:      value = 32'hFFFF_FFFF;
+        33:      value = 32'hA5A5_A55A;
+        34:      value = 32'hFFFF_FF00;
+        35:      value = 32'h0000_0000;
+        default: value = 32'h1 << i;
+      endcase
+      reg_write(REG_IRQ_ENABLE, value);
+      if (model.reg_read(REG_IRQ_ENABLE) != (value & 32'hFF))
+        fail($sformatf("reference model: IRQ_ENABLE %h after writing %h", model.reg_read(REG_IRQ_ENABLE), value));
+      reg_expect(REG_IRQ_ENABLE, model.reg_read(REG_IRQ_ENABLE), '1, $sformatf("IRQ_ENABLE after writing %h", value));
+    end
+    if (irq_rises != rises) fail("apb_irq rose with no error flagged");
+    check_registers();
+
+    for (int kind = 0; kind < ERR_KINDS; kind++) irq_one_kind(kind);
+
+    // presetn alone: the pin drops and shows the kept condition again, also
+    // when the condition rises during the reset
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, "kind 0 enabled for presetn");
+    traffic.push_command(2'd2, 30, traffic.next_address());
+    wait_quiet();
+    irq_wait(1'b1, 100, "kind 0 flagged ahead of presetn");
+    irq_apb_reset(apb_reset_ns, 1.3, 1'b1, -1);
+    irq_apb_reset(apb_reset_ns + 7.0, 3.9, 1'b1, -1);
+    clear_errors();
+    irq_wait(1'b0, 100, "W1C after presetn");
+    irq_apb_reset(apb_reset_ns, 2.2, 1'b0, -1);
+    irq_apb_reset(12.0 * pclk_period_ns, 0.6, 1'b1, 31);
+    clear_errors();
+    irq_write_expect(REG_IRQ_ENABLE, 32'h0, -1, "IRQ_ENABLE cleared after presetn");
+
+    // meetings of the Interface specification, section 9, and rst_n alone,
+    // with pclk locked to clk
+    irq_lock_clocks();
+    irq_clear_meeting(same);
+    if (same >= 0) irq_enable_meeting(same);
+    for (int round = 0; round < 7; round++) irq_core_reset(round);
+    note($sformatf("rst_n: apb_irq fell %0.3f to %0.3f ns after the register file reset, section 7.4 gives %0.3f to %0.3f ns here",
+                   irq_reset_fastest / 1ns, irq_reset_slowest / 1ns, irq_latency_min() / 1ns, irq_latency_max() / 1ns));
+    $display("FIGURE irq_reset_fall_ns %0.3f", irq_reset_fastest / 1ns);
+    pclk_period_ns = 5.0;
+    repeat (3) @(posedge pclk);
+    check_registers();
+
+    // both resets
+
+    irq_write_expect(REG_IRQ_ENABLE, 32'h1, -1, "kind 0 enabled for both resets");
+    traffic.push_command(2'd2, 40, traffic.next_address());
+    wait_quiet();
+    irq_wait(1'b1, 100, "kind 0 flagged ahead of both resets");
+    rises = irq_rises;
+    pulse_both_resets(core_reset_ns, 0.45);
+    irq_wait(1'b0, 20, "both resets");
+    read_after_core_reset(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
+    wait_cycles(200);
+    if (irq_rises != rises) fail("apb_irq rose after both resets");
+    check_registers();
+    expect_no_flags();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2410,6 +3237,7 @@ module oqa_tb;
 
   initial begin
     bit [31:0] id;
+    bit [31:0] irq_default;
 
     traffic.seed(seed);
     axi.random_state = 64'h2545_F491_4F6C_DD1D ^ 64'(seed);
@@ -2434,6 +3262,14 @@ module oqa_tb;
     model = new(lanes);
     check_registers();
 
+    // Every run but irq enables the error interrupt, so that the checker
+    // follows each flag and clear. The random runs leave kinds out.
+    if (test_name != "irq") begin
+      irq_default = (test_name != "random") ? 32'hFF : (seed % 2 == 1) ? 32'hEE : 32'h11;
+      void'($value$plusargs("irq_enable=%h", irq_default));
+      reg_write(REG_IRQ_ENABLE, irq_default);
+    end
+
     case (test_name)
       "workload":   test_workload();
       "latency":    test_latency();
@@ -2445,6 +3281,7 @@ module oqa_tb;
       "axi":        test_axi();
       "directed":   test_directed();
       "random":     test_random();
+      "irq":        test_irq();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -31,6 +31,7 @@ module oqa_xcheck_tb;
   localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_RESULTS    = 12'h00C;
   localparam logic [11:0] ADDR_ACTIVITY   = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
 
   // ==========================================================================
   // Clocks
@@ -100,6 +101,7 @@ module oqa_xcheck_tb;
   logic [31:0]               apb_prdata;
   logic                      apb_pready;
   logic                      apb_pslverr;
+  logic                      apb_irq;
 
   logic                      scan_en   = 1'b0;
   logic                      test_mode = 1'b0;
@@ -161,6 +163,7 @@ module oqa_xcheck_tb;
   // 1 from one edge after it, until traffic starts.
   bit traffic_started = 1'b0;
   bit apb_started     = 1'b0;
+  bit irq_started     = 1'b0;
 
   always @(negedge clk) begin
     longint edge_number;
@@ -227,9 +230,13 @@ module oqa_xcheck_tb;
     if (pclk_check.cycle >= 4) begin
       pclk_check.known("apb_pready", apb_pready);
       pclk_check.known("apb_pslverr", apb_pslverr);
+      pclk_check.known("apb_irq", apb_irq);
       if (!apb_started) begin
         pclk_check.equal("apb_pready", apb_pready, 0);
         pclk_check.equal("apb_pslverr", apb_pslverr, 0);
+      end
+      if (!irq_started) begin
+        pclk_check.equal("apb_irq", apb_irq, 0);
       end
     end
     if (apb_pready === 1'b1) begin
@@ -373,6 +380,15 @@ module oqa_xcheck_tb;
     end
   endtask
 
+  task automatic irq_expect(input logic wanted);
+    if (apb_irq !== wanted) begin
+      $error("apb_irq is %b, %b expected", apb_irq, wanted);
+      apb_errors++;
+    end else begin
+      $display("NOTE  apb_irq %b", apb_irq);
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -412,6 +428,23 @@ module oqa_xcheck_tb;
     apb_read_expect(ADDR_RESULTS, USES, "RESULTS");
     apb_read_expect(ADDR_ERR_STATUS, 32'h0, "ERR_STATUS");
     apb_read_expect(ADDR_ACTIVITY, 32'h0, "ACTIVITY");
+    apb_read_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+
+    // A reserved op flags error kind 0 with IRQ_ENABLE at its reset value,
+    // so apb_irq stays 0 until the kind is enabled and falls again after the
+    // W1C clear.
+    @(negedge clk);
+    send_command(2'd2, 7'd11, 48'h0000_0000_4000);
+    repeat (40) @(negedge clk);
+    apb_read_expect(ADDR_ERR_STATUS, 32'h1, "ERR_STATUS");
+    irq_started = 1'b1;
+    apb_write_expect(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
+    repeat (6) @(negedge pclk);
+    irq_expect(1'b1);
+    apb_write_expect(ADDR_ERR_STATUS, 32'h1, "ERR_STATUS");
+    repeat (6) @(negedge pclk);
+    irq_expect(1'b0);
+    apb_read_expect(ADDR_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
     repeat (20) @(negedge clk);
 
     // results in begin order

@@ -3,22 +3,23 @@
 # selftest.sh : four-state reset check on RTL with a reset removed
 # ============================================================================
 #
-# usage: tests/xcheck/selftest.sh CHECK_SCRIPT
+# usage: tests/xcheck/selftest.sh CHECK_SCRIPT [WORK]
 #
 # CHECK_SCRIPT runs the simulator on the check benches (make xcheck-selftest
 # names it). The clean RTL must pass, and each damaged copy must fail with an
-# X reported on the port that its flop drives.
+# X reported on the port that its flop drives. WORK defaults to
+# build/xcheck/selftest.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-if [ "$#" -ne 1 ] || [ ! -x "$1" ]; then
-  echo "usage: $0 CHECK_SCRIPT"
+if [ "$#" -lt 1 ] || [ "$#" -gt 2 ] || [ ! -x "$1" ]; then
+  echo "usage: $0 CHECK_SCRIPT [WORK]"
   exit 2
 fi
 check=$1
 
-work=build/xcheck/selftest
+work=${2:-build/xcheck/selftest}
 rm -rf "${work}"
 mkdir -p "${work}"
 passed=0
@@ -80,6 +81,14 @@ rm -rf "${work}/rtl"
 damage oqa_apb_bridge.sv "apb_pready  <= 1'b0;"
 expect fail apb_pready "${check}" -o "${work}/apb_pready" -r "${work}/rtl/oqa_apb_bridge.sv" oqa_top
 expect pass apb_pready_named grep -q "X or Z on apb_pready" "${work}/apb_pready/oqa_top.log"
+rm -rf "${work}/rtl"
+
+# ----------------------------------------------------------------------------
+# IRQ_ENABLE without reset, seen on apb_irq once an error is flagged
+# ----------------------------------------------------------------------------
+damage oqa_regfile.sv "irq_enable <= '0;"
+expect fail apb_irq "${check}" -o "${work}/apb_irq" -r "${work}/rtl/oqa_regfile.sv" oqa_top
+expect pass apb_irq_named grep -q "X or Z on apb_irq" "${work}/apb_irq/oqa_top.log"
 
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
