@@ -144,11 +144,30 @@ registers take 12-bit byte offsets, so each instance needs a 4 KB window on
 the APB. An access takes at least two pclk cycles plus the crossing into clk
 and back, and ends within 8 pclk cycles while neither reset is asserted.
 
+From release 1.1 the block has one level interrupt, ``apb_irq``, for its
+error flags. It is high while an error kind is flagged in ERR_STATUS and
+enabled in IRQ_ENABLE (0x014), and it is driven from a flop on pclk, so it
+can go straight to an interrupt controller on pclk. IRQ_ENABLE resets to 0,
+so the block raises no interrupt until software enables a kind. The pin
+follows the flags after one clk cycle and two to three pclk cycles, and a
+handler that clears the flags it has handled by a W1C write sees the pin
+fall within that time (the Interface specification, section 7.4). During
+presetn alone the pin is 0, and it rises again after the release if an
+enabled flag is still set. At release 1.0 the pin did not exist and reads
+of 0x014 returned 0; nothing else at the ports changed.
+
 4  Pins, layers and power
 =========================
 
 North and south pins use M5 and M7, and west and east pins M4. The block
 routes signals up to M7. M8 and M9 carry power only.
+
+The APB pins stand on the west edge from y = 121.836 um (``apb_pwdata[31]``)
+to 132.588 um, 0.096 um apart. ``apb_irq``, added at release 1.1, is the
+last of them: on M4 at x = 0, y = 132.588 um (0.084 x 0.024 um), the next
+place above ``apb_pready`` (run eco-3). The ECO moved no other pin. In the
+top's Liberty views it has one arc, a rising edge from pclk, and its output
+budget is that of the other APB outputs, 2.5 ns.
 
 The block expects VDD and VSS bumps, each on a 40 um square grid and offset
 from each other by half a pitch. Each bump must connect to the block's M9

@@ -363,7 +363,9 @@ asynchronous, so the condition reaches the pin through three flops:
 ``irq_request`` changes, or at the 4th when that change falls within the
 setup window of the first. Counted from the clk edge at which the condition
 changes, it rises or falls after one clk cycle and two to three pclk cycles:
-10.7 to 15.8 ns at the nominal clocks. A condition that holds for less than
+10.7 to 15.8 ns at the nominal clocks. A core reset clears ``irq_request``
+at the same clk edge as the register file, so after ``rst_n`` the pin falls
+two to three pclk cycles after that edge, one clk cycle sooner. A condition that holds for less than
 one pclk cycle may not reach the pin. ``apb_irq`` rises in this way when an
 error of an enabled kind is flagged, or when a flagged kind is enabled, and
 falls in this way when the last enabled flag is cleared by a W1C write, when
@@ -402,10 +404,10 @@ apb_irq during presetn          0 from pclk edge 3 until the pclk side is
                                 condition of section 7.4 again, so it rises
                                 at that edge if an enabled flag is still
                                 set, since presetn alone keeps the registers
-apb_irq during rst_n            falls within the latency of section 7.4
-                                after the register file is reset, and stays
-                                0 until an enabled error is flagged after
-                                release
+apb_irq during rst_n            falls two to three pclk cycles after the
+                                register file is reset (section 7.4), and
+                                stays 0 until an enabled error is flagged
+                                after release
 ==============================  ============================================
 
 An access during a reset of one domain alone ends as follows.

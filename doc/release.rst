@@ -1,13 +1,57 @@
 ..
    ============================================================================
-   release.rst : release 1.0 of the block
+   release.rst : releases of the block
    ============================================================================
 
 ==========================
 Botein-OQA Release Notes
 ==========================
 
-1  Release 1.0
+1  Release 1.1
+==============
+
+1.1  Content
+------------
+
+Release 1.1 adds one level interrupt for the error flags, ``apb_irq``, and
+its enable register IRQ_ENABLE at 0x014 (the Interface specification,
+section 7.4). Nothing else changes at the ports: every other port, register,
+result, latency and budget stays as at release 1.0, and reads of 0x014,
+which returned 0 at 1.0, now return IRQ_ENABLE. The change stays inside the
+top's register file, and the partitions are not touched: their GDS, LEF,
+Liberty, netlists and SPEF equal those of release 1.0 (GDS dates aside).
+
+The change was made as an engineering change order on the routed top of
+release 1.0, not by a new layout (the Specification, section 13). The top's
+base is laid out from release 1.0's synthesized netlist, committed as a
+generated file, and equals release 1.0's routed top file for file (run
+base-1). The ECO stage applies a generated netlist patch to it, places and
+legalizes the new cells alone, joins the new flops to the scan chains, adds
+the pin above the APB group on the west edge, routes incrementally and
+repairs only the new cells and the nets that it touched. The run record is
+016.
+
+1.2  How it is made
+-------------------
+
+======================  ======================================================
+Item                    Value
+======================  ======================================================
+Version                 1.1
+Made by                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+                        checkout, with an empty build folder: synthesis,
+                        layout of the partitions and of the top's base, the
+                        top's ECO stage, the sign-off command with its release
+                        bars at every level, partitions first, then the
+                        project's target scripts
+Threads                 synthesis 8; layout at the counts that each level's
+                        flow settings pin (NUM_CORES): slice 8, merge 4 (beside
+                        the slice), top 4 for its base and its ECO stage
+Tools                   the versions in the tools' README (tools/README.rst),
+                        and the ``signoff`` command 1.6d
+======================  ======================================================
+
+2  Release 1.0
 ==============
 
 ======================  ======================================================
@@ -21,16 +65,17 @@ Made by                 ``make signoff SIGNOFF_FLAGS=--release`` on a clean
                         the sign-off command with its release bars at every
                         level, partitions first, then the project's target
                         scripts
-Threads                 8 for every layout stage (NUM_CORES in the flow's
-                        settings), so the layouts repeat exactly
+Threads                 synthesis 8; layout at the counts that each level's
+                        flow settings pin (NUM_CORES): slice 8, merge 4 (beside
+                        the slice), top 4, so the layouts repeat exactly
 Tools                   the versions in the tools' README (tools/README.rst),
                         and the ``signoff`` command 1.6d
 Signed off              oqa_slice and oqa_merge are signed off (SIGNOFF PASS under
-                        the release bars); oqa_top is not (section 2)
+                        the release bars); oqa_top is not (section 2.1)
 ======================  ======================================================
 
-2  Verdicts
-===========
+2.1  Verdicts
+-------------
 
 Under ``--release`` nothing may stand open: an item of the pending list
 counts as a failure. The verdict of each level, and the time of its run, are
@@ -44,7 +89,7 @@ oqa_slice  SIGNOFF PASS        28 passed, 6 not          1,464 s (11:28:44   non
 oqa_merge  SIGNOFF PASS        28 passed, 6 not          704 s (11:53:15     none
                                applicable                to 12:04:59)
 oqa_top    SIGNOFF FAIL        29 passed, 1 failed,      3,041 s (12:05:20   drop check, a tool item
-                               4 not applicable          to 12:56:01)        (section 4)
+                               4 not applicable          to 12:56:01)        (section 2.3)
 =========  ==================  ========================  ==================  ==============================
 
 The slice and the merge are signed off at release 1.0. The top is not: its
@@ -56,8 +101,8 @@ levels, goals and record among them. The whole command, synthesis and
 layout included, ran from 11:15:51 to 13:04:37 on 26 December 2026, and the
 project's target scripts all passed after it.
 
-3  Targets
-==========
+2.2  Targets
+------------
 
 The release's layouts are the same, file for file, as those of the last
 whole runs: the final netlist and DEF of every level built on the clean
@@ -98,8 +143,8 @@ Mutants                             26 of 30, 14 of 20        slice 30/30 and 19
 Coverage                            90%                       100% of lines and branches, every level     same as setup
 ==================================  ========================  ==========================================  ======================
 
-4  Open items
-=============
+2.3  Open items
+---------------
 
 Every open item stands in the project's pending list with its figure and
 cause. Those of the release are given below.
@@ -137,8 +182,8 @@ at SS and FF is an estimate with a 10% derate each way; and the partitions'
 flow does not see the slew of their scan-enable trees, which sign-off's
 electrical check passes.
 
-5  What the release holds
-=========================
+2.4  What the release holds
+---------------------------
 
 ``make views`` on the same commit gathers the hand-off set of every level
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode)
@@ -148,3 +193,22 @@ release checkout after the release run (run views-release-1, record 014),
 and its check passed all 73 items. Nothing built is committed. The figures
 of this release come from the commit named above; a later commit that
 changes the RTL, the constraints or the flow needs a new release run.
+
+2.5  Rebuilding release 1.0
+---------------------------
+
+Release 1.0 is rebuilt from its own commit, on a clean checkout with an
+empty build folder, by the same command that made it::
+
+    git clone REPOSITORY oqa-1.0
+    cd oqa-1.0
+    git checkout dad66c10a71a5a68666cd8e653934fbb460407bd
+    make signoff SIGNOFF_FLAGS=--release
+
+At that commit the top is laid out from its own synthesis, and there is no
+ECO stage. Release-1 rebuilt the layouts of every level file for file in
+this way (record 013). From release 1.1 on, the top's base layout is release
+1.0's routed top itself: ``make check-base-netlist`` synthesizes the top
+again from the release commit and compares it with the committed netlist
+that the base is laid out from, and the routed base equals route-30 file
+for file (run base-1, record 016).

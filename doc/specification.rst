@@ -823,11 +823,13 @@ Level       scan_out  Clock  Flops in the chains             Bits at scan_out
 each slice  4 of      clk    2,193, 2,194, 2,193, 2,194      two more each
             [15:0]
 u_merge     [19:16]   clk    958, 958, 958, 958              960 each
-oqa_top     [22:20]   clk    325, 325, 326                   as inside
-oqa_top     [23]      pclk   67                              67
+oqa_top     [22:20]   clk    334, 325, 326                   as inside
+oqa_top     [23]      pclk   68                              68
 ==========  ========  =====  ==============================  ==================
 
-The lengths are those of placement run place-10 and, at the top, place-13.
+The lengths are those of placement run place-10 and, at the top, place-13,
+with the flops that the ECO of release 1.1 added (section 13): nine on
+chain 20 and one on chain 23 (run eco-3).
 The longest chain at the pins has 2,196 bits, 22.0 us per load at 100 MHz.
 
 11  Resets
@@ -948,7 +950,17 @@ directed               shared lanes, two slots completing in one cycle, reserved
                        op, unaligned address, BEGIN against readout on the
                        address table, counterexamples of the protocol models
 random                 random traffic against the reference model, by seed
+irq                    IRQ_ENABLE reads and writes, each error kind raising and
+                       clearing apb_irq alone, masking, clearing by W1C and by
+                       disabling, presetn and rst_n at several phases, and the
+                       two meetings of the Interface specification, section 9,
+                       swept over clk offsets with pclk locked to 7 clk cycles.
+                       Prints FIGURE irq_reset_fall_ns
 =====================  ==========================================================
+
+In every run a checker compares apb_irq at each pclk edge with the reference
+model's condition, within the latency of the Interface specification,
+section 7.4, and reads IRQ_ENABLE back in the register checks.
 
 Reset runs apply rst_n together with the resets of the AXI4 subordinate and
 the pipe drivers, as section 11.2 requires. The LANES test (make test-lanes)
@@ -993,3 +1005,60 @@ the bank's read cut out of both. The mutant's word is that of the design
 after any edge at which the design read, and free after any other. The
 proof holds in function mode only, since with test_mode at 1 the capture
 register loads at every edge and takes the extra word.
+
+13  Engineering change orders
+=============================
+
+13.1  Method
+------------
+
+A functional change that arrives after hand-off is made on the routed top,
+not by a new layout, so that the partitions and every part of the top
+outside the change stay as signed. Release 1.1 adds the error interrupt this
+way (the Interface specification, section 7.4). The top is first laid out
+from the synthesized netlist of release 1.0, which is committed with the
+script that synthesizes it again from the release commit, so that the base
+does not move with the RTL. The base's routed database then equals that of
+release 1.0 file for file (run base-1). The ECO stage follows the top's final
+stage and writes the top's final results in a flow variant of its own.
+
+The patch is written by a generator from the base and the new synthesis of
+the top. Register names match between the two, and gate and net names do
+not, so every endpoint (a register's data pin, an output, a partition or
+memory input) is keyed by name. An endpoint has changed when it is new, when
+its cone reads a new register, or when the two netlists, simulated on the
+same 4,096 random values of their registers, ports and macro outputs, give
+it different values. A changed endpoint takes the new cone down to any net
+that a gate of the base computes in the same way and that the routed base
+still holds. Gates of the base that feed only changed endpoints are removed.
+For release 1.1 the generator finds 21 changed endpoints: the pin, twelve
+new registers and the read-data register of bits 7 to 0, which now returns
+IRQ_ENABLE at 0x014. The patch adds 115 gates, reuses 16 of the base and
+removes 50. Sameness rests on the simulation here, and the equivalence
+checks of section 13.2 prove it.
+
+The layout stage applies the patch to the routed base. The new pin takes
+the next place above the APB group on the west edge, found from the group's
+pins. Each new cell starts at the mean place of what it connects to, and is
+legalized with every other cell locked, after the fill cells within 4 um of
+it are taken out. New registers become scan flops, except synchronizer
+stages, take the clock leaf of the nearest register of their clock, and
+join the chain of that clock whose flop lies nearest, after that flop. The
+changed nets are routed incrementally. Timing is then repaired on extracted
+wires with every cell and net of the base outside the change held, so that
+only new cells and touched nets are sized or buffered, and fill, extraction
+and GDS follow as at release 1.0.
+
+13.2  Checks
+------------
+
+The sign-off command's frozen check compares the final DEF with the base's
+and holds placement, clock tree, pins, pin order and outline. A list
+generated from the stage's change report allows the removed gates, the added
+flops, the new pin and the pin beside it. Two equivalence runs compare the
+ECO netlist with release 1.0's routed netlist, with apb_irq taken off: one
+with the read data of an access to 0x014 cut to an input shared by both
+designs, and one with IRQ_ENABLE held at 0 and nothing cut. The sign-off
+command's own checks compare the ECO netlist with the new RTL and with the
+new synthesis.
+

@@ -24,7 +24,10 @@ The final netlist and DEF of every level built in release-1 equal, file for
 file, those of the layouts that the last whole runs judged: the slice's
 route-29 (signoff-slice-6), the merge's route-25 (signoff-merge-7) and the
 top's route-30 (signoff-top-6). Synthesis and layout of all three levels took
-12 minutes 53 seconds (11:15:51 to 11:28:44).
+12 minutes 53 seconds (11:15:51 to 11:28:44). Synthesis ran at 8 threads.
+The layout ran at the thread counts that each level's flow settings pin
+(NUM_CORES): 8 for the slice and 4 for the merge, which ran side by side,
+and then 4 for the top.
 
 2  Verdicts
 ===========
