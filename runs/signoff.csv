@@ -38,24 +38,27 @@ oqa_slice,synth_cells,52276
 oqa_slice,timed_endpoints,40478
 oqa_slice,wire_length_um,443609
 oqa_top,bench_arbiter_wait_cycles,2
-oqa_top,bench_cycles,9404
+oqa_top,bench_cycles,9546
 oqa_top,bench_end_to_write_cycles,20
+oqa_top,bench_irq_clear_meetings,1
+oqa_top,bench_irq_enable_meetings,2
+oqa_top,bench_irq_reset_fall_ns,10.545
 oqa_top,bench_lanes,8
 oqa_top,bench_reports_per_cycle,31.988
-oqa_top,bench_workload_end_ns,6447.3
-oqa_top,bench_workload_start_ns,524.1
-oqa_top,cell_area_um2,1060.49
+oqa_top,bench_workload_end_ns,6517.6
+oqa_top,bench_workload_start_ns,594.1
+oqa_top,cell_area_um2,1072.96
 oqa_top,core_area_um2,122556
 oqa_top,die_area_um2,125663
 oqa_top,die_aspect,1.5
-oqa_top,excepted_endpoints,280
+oqa_top,excepted_endpoints,284
 oqa_top,exceptions,8
-oqa_top,hold_slack_ns,0.01035
+oqa_top,hold_slack_ns,0.010484
 oqa_top,max_delays_ns,0.7407
 oqa_top,period_ns,0.7407
-oqa_top,power_mw,367.043
-oqa_top,setup_slack_ns,0.055359
-oqa_top,synth_cells,3148
+oqa_top,power_mw,367.049
+oqa_top,setup_slack_ns,0.010454
+oqa_top,synth_cells,3187
 oqa_top,throughput_over_lanes,3.9985
-oqa_top,timed_endpoints,10188
-oqa_top,wire_length_um,145887
+oqa_top,timed_endpoints,10234
+oqa_top,wire_length_um,150930
