@@ -1,11 +1,11 @@
 name,figure,value
 oqa_merge,bench_arbiter_wait_cycles,2
-oqa_merge,bench_cycles,9404
+oqa_merge,bench_cycles,9546
 oqa_merge,bench_end_to_write_cycles,20
 oqa_merge,bench_lanes,8
 oqa_merge,bench_reports_per_cycle,31.988
-oqa_merge,bench_workload_end_ns,6447.3
-oqa_merge,bench_workload_start_ns,524.1
+oqa_merge,bench_workload_end_ns,6517.6
+oqa_merge,bench_workload_start_ns,594.1
 oqa_merge,cell_area_um2,2910.9
 oqa_merge,core_area_um2,4721.59
 oqa_merge,die_area_um2,5374.77
@@ -19,12 +19,12 @@ oqa_merge,synth_cells,17463
 oqa_merge,timed_endpoints,15962
 oqa_merge,wire_length_um,116872
 oqa_slice,bench_arbiter_wait_cycles,2
-oqa_slice,bench_cycles,9404
+oqa_slice,bench_cycles,9546
 oqa_slice,bench_end_to_write_cycles,20
 oqa_slice,bench_lanes,8
 oqa_slice,bench_reports_per_cycle,31.988
-oqa_slice,bench_workload_end_ns,6447.3
-oqa_slice,bench_workload_start_ns,524.1
+oqa_slice,bench_workload_end_ns,6517.6
+oqa_slice,bench_workload_start_ns,594.1
 oqa_slice,cell_area_um2,8352.05
 oqa_slice,core_area_um2,16376.3
 oqa_slice,die_area_um2,17516.5
