@@ -437,7 +437,11 @@ which runs at SS and FF. They are checked for equality with the partitions'
 results and for their date only.
 
 On the present results (the slice's route-29, the merge's route-25 and the
-top's route-30) the check passes all 73 items. The partitions' clock-tree
+top's ECO stage eco-3 on route-30) the check passes all 76 items; the three
+more than at release 1.0 name each partition's GDS in the merge log of the
+ECO stage as well as in the base's, and the top's own SPEF is now that of
+the ECO stage. The partitions' views equal those of release 1.0 file for
+file, the GDS with its dates masked (``make compare-views``). The partitions' clock-tree
 arcs give the window that the top's tree step read, 242.4 to 308.7 ps at SS
 and 147.0 to 194.2 ps at FF.
 
@@ -445,9 +449,10 @@ and 147.0 to 194.2 ps at FF.
 ========================
 
 The slice ends in SIGNOFF PASS (signoff-slice-6, route-29), and so does the
-merge (signoff-merge-7, route-25). The top ends in SIGNOFF OPEN
-(signoff-top-6, route-30) on its drop check alone, a tool item whose
-stand-in, ``make top-drop``, passes at 0.432% and 0.320% (drop-5). The
+merge (signoff-merge-7, route-25). The top of release 1.1, the ECO stage
+eco-3 on route-30, fails only its drop check under the release bars, a tool
+item, as route-30 did (release-4), and the stand-in, ``make top-drop``,
+passes at 0.432% and 0.318% (drop-6). The
 check's own model, each partition strap fed at one point, passes only with
 partition straps three times as conductive or top metal without resistance
 (drop-probe-1). Release 1.0 and its verdicts are described in the Release

@@ -49,7 +49,87 @@ Threads                 synthesis 8; layout at the counts that each level's
                         the slice), top 4 for its base and its ECO stage
 Tools                   the versions in the tools' README (tools/README.rst),
                         and the ``signoff`` command 1.6d
+Commit of the figures   e59626f (the project's main line)
+Run                     release-4, on a clean checkout of that commit with an
+                        empty build folder
+Signed off              oqa_slice and oqa_merge are signed off (SIGNOFF PASS under
+                        the release bars); oqa_top is not (section 1.3)
 ======================  ======================================================
+
+1.3  Verdicts
+-------------
+
+Under ``--release`` nothing may stand open. The verdict of each level, and
+the time of its run, are given below.
+
+=========  ==================  ========================  ==================  ==============================
+Level      Verdict             Checks                    Run time            Open
+=========  ==================  ========================  ==================  ==============================
+oqa_slice  SIGNOFF PASS        28 passed, 6 not          1,160 s (22:03:43   none
+                               applicable                to 22:23:03)
+oqa_merge  SIGNOFF PASS        28 passed, 6 not          655 s (22:23:10     none
+                               applicable                to 22:34:05)
+oqa_top    SIGNOFF FAIL        30 passed, 1 failed,      2,941 s (22:34:29   drop check, a tool item
+                               3 not applicable          to 23:23:30)        (section 2.3)
+=========  ==================  ========================  ==================  ==============================
+
+The slice and the merge are signed off at release 1.1, as at 1.0. The top is
+not: its drop check fails at 2.0953% on VDD and 2.433% on VSS against 1.7%,
+the tool item of the pending list, which counts as a failure under the
+release bars. Every other check of the top passed, among them frozen (200
+cells added, 77 removed, none moved or resized against route-30), equiv and
+rtl against the new synthesis and RTL, timing, DRC, LVS, crossings, bench,
+mutants, coverage, levels, goals and record. The whole command ran from
+21:53:43 to 23:31:49 on 26 December 2026, and the project's target scripts
+all passed after it: the partitions' latency checks, the top's taps (6.9 ps
+at SS, 5.6 ps at FF), flat timing (+6.7 ps setup at SS, +9.8 ps hold and
++22.5 ps cross-partition hold at FF), the cell checks, the floorplan checks,
+the committed feed points, ``make top-drop`` (0.432% and 0.318%) with its
+self-test failing as it must, and the self-tests of the project's checks
+(7 passed). Make ended with exit status 2 for the top's failed verdict
+alone.
+
+1.4  Targets
+------------
+
+The layouts of release-4 are the same, file for file, as those that the
+project's own runs judged: the slice's route-29, the merge's route-25, the
+top's base equal to route-30 (base-1), and its ECO stage eco-3. The figures
+of the top below come from the release run and from those runs; the
+partitions' are those of release 1.0 (section 2.2), since their layouts are
+unchanged.
+
+==================================  ========================  ==========================================  ======================
+Target                              Limit                     Measured                                    Run
+==================================  ========================  ==========================================  ======================
+Setup at SS, top                    met                       +10.5 ps                                    release-4,
+                                                                                                          signoff-top-7
+Hold at FF, top                     met                       +10.5 ps                                    same
+Setup and hold across all levels    met                       +6.7 ps at SS, +9.8 ps at FF                flat-10
+Cross-partition hold                met                       +22.5 ps at FF                              flat-10
+Insertion delay                     640 ps                    503.3 to 544.8 ps at SS                     flat-10
+Skew across both levels             120 ps                    41.5 ps at SS, 37.4 ps at FF                flat-10
+H-tree tap spread                   15 ps                     6.9 ps at SS, 5.5 ps at FF                  flat-10
+Hold buffers, top                   under 7% of cell area     5.97%                                       cells-10
+SLVT share, top                     at most 28% of cells      6.40%                                       cells-10
+Static IR drop, top                 1.7%                      2.10% VDD, 2.43% VSS by the sign-off        release-4, drop-6
+                                                              check (tool item); 0.432% and 0.318%
+                                                              with the partition straps in 4 um pieces
+Mutants, top                        26 of 30, 14 of 20        30/30 and 20/20                             release-4
+Coverage, top                       90%                       100% of lines and branches                  release-4
+==================================  ========================  ==========================================  ======================
+
+1.5  Open items
+---------------
+
+The open items of release 1.0 stand as section 2.3 gives them, and the top's
+drop check reads on the ECO layout exactly as on route-30. Besides them:
+
+* The sign-off mutants check drew no mutant in the interrupt's new lines.
+  Six damaged copies of that logic each fail the bench's ``irq`` run (record
+  016), but they are not a committed check.
+* The bench places the IRQ_ENABLE meeting in its clk cycle through the same
+  crossing as the W1C meeting, which no port shows.
 
 2  Release 1.0
 ==============

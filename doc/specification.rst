@@ -545,9 +545,15 @@ either area would move its pin edges and the top's grid for no gain, so the
 area stays with the top.
 
 The band is a placement region. It holds the stations, the H-tree trunk, the
-slice to merge links and the command link. The west column holds the command
-input, the APB bridge, the register file and the reset synchronizers beside
-their pins. Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9
+slice to merge links and the command link. The west column was planned for
+the command input, the APB bridge, the register file and the reset
+synchronizers beside their pins, but the placer put the APB bridge, the
+register file and the reset synchronizers in the band, from x = 98 to
+341 um (route-30), and the west column holds the buffers of the west pins
+and fill. The ECO of release 1.1 placed its cells
+beside the register file and the bridge in the band, and the inverter and
+buffer that drive its pin in the west column (section 13). Partitions route
+on M1 to M5, the top on M1 to M7, and M8 and M9
 carry power.
 
 Every pipe and AXI4 port stands straight across the die edge from the

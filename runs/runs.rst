@@ -85,6 +85,8 @@ route-28  oqa_slice  final      +5.0      0          +0.8       1,002     0     
 route-29  oqa_slice  final      +5.0      0          +1.0       1,002     0      8,352        012_slice_closure
 route-29  oqa_top    final      +57.9     0          +11.8      0         0      n/r          012_slice_closure
 route-30  oqa_top    final      +55.7     0          +10.2      0         0      n/r          012_slice_closure
+base-1    oqa_top    final      +55.7     0          +10.2      0         0      1,060        016_eco
+eco-3     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        016_eco
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. The
@@ -113,4 +115,9 @@ views-release-1 made no layout. They are the drop check run again on the
 top's route-30, the probe of that check's strap model on the same layout,
 and the hand-off views of the release checkout (record 014). Run proof-1
 is the proof that slice mutant 97 changes no lane port in function mode
-(record 015).
+(record 015). Run base-1 is the top laid out from release 1.0's committed
+netlist, equal to route-30 file for file, and eco-3 the ECO stage of release
+1.1 on it, with its stage check. Runs signoff-top-7, record-top-1, flat-10,
+cells-10 and drop-6 judge eco-3, and release-4 is release 1.1, built from a
+clean checkout; release-2 and release-3 were stopped before their verdicts
+(record 016).
