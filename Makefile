@@ -84,9 +84,10 @@ layout-oqa_slice layout-oqa_merge: layout-%: place-%
 	$(MAKE) pnr-$*-finish
 	$(MAKE) pnr-abstract-$* ABSTRACT_STAGE=6_final
 
-# The partitions' abstracts are inputs too, so the top always starts again.
+# The partitions' GDS are inputs too, so the top always starts again.
 place-oqa_top:
 	rm -f build/oqa_top/flow/results/asap7/oqa_top/base/[1-6]_*
+	$(MAKE) base-views-unpack
 	$(MAKE) pnr-netlist-oqa_top
 	$(MAKE) pnr-oqa_top-floorplan
 	$(MAKE) pnr-oqa_top-place
@@ -140,6 +141,28 @@ layout-place: place-oqa_slice place-oqa_merge
 	$(MAKE) pnr-abstract-oqa_slice ABSTRACT_STAGE=3_place
 	$(MAKE) pnr-abstract-oqa_merge ABSTRACT_STAGE=3_place
 	$(MAKE) place-oqa_top
+
+# The partitions' views of release 1.1, with which the top is laid out.
+# check-base-views lays both partitions out again from the release commit,
+# which takes about 20 minutes, and fails where a view differs.
+BASE_VIEWS       := flow/oqa_top/views_1_1
+BASE_VIEWS_BUILD ?=
+.PHONY: base-views base-views-unpack check-base-views
+base-views:
+	rm -rf $(BASE_VIEWS)
+	scripts/base_views.sh $(BASE_VIEWS) $(BASE_VIEWS_BUILD)
+
+base-views-unpack:
+	rm -rf build/oqa_top/views_1_1
+	mkdir -p build/oqa_top/views_1_1
+	for file in $(BASE_VIEWS)/*.gz; do \
+	  gunzip -c $$file > build/oqa_top/views_1_1/$$(basename $$file .gz); \
+	done
+
+check-base-views:
+	rm -rf build/base_views_check
+	scripts/base_views.sh build/base_views_check
+	diff -r build/base_views_check $(BASE_VIEWS)
 
 # The committed base netlist is synthesized again from the release commit,
 # and the check fails where the two differ.

@@ -10,19 +10,23 @@ LEVEL_DIR := $(PROJECT_ROOT)/flow/oqa_top
 # ------------------------------------------------------------------------------
 # Partitions
 # ------------------------------------------------------------------------------
+# The top keeps release 1.1's layout, so it is built with the partitions' LEF
+# and timing views of that release, unpacked from flow/oqa_top/views_1_1,
+# and takes the present partitions' GDS into its own.
 partition_results = $(PROJECT_ROOT)/build/$(1)/flow/results/asap7/$(1)/base
+partition_views   = $(PROJECT_ROOT)/build/oqa_top/views_1_1
 
-export ADDITIONAL_LEFS = $(call partition_results,oqa_slice)/oqa_slice.lef \
-                         $(call partition_results,oqa_merge)/oqa_merge.lef
-export ADDITIONAL_LIBS = $(call partition_results,oqa_slice)/oqa_slice_slow.lib \
-                         $(call partition_results,oqa_merge)/oqa_merge_slow.lib
+export ADDITIONAL_LEFS = $(partition_views)/oqa_slice.lef \
+                         $(partition_views)/oqa_merge.lef
+export ADDITIONAL_LIBS = $(partition_views)/oqa_slice_slow.lib \
+                         $(partition_views)/oqa_merge_slow.lib
 export ADDITIONAL_GDS  = $(call partition_results,oqa_slice)/6_final.gds \
                          $(call partition_results,oqa_merge)/6_final.gds
 SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
-FAST_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_fast.lib \
-                  $(call partition_results,oqa_merge)/oqa_merge_fast.lib
-TYPICAL_MACRO_LIBS = $(call partition_results,oqa_slice)/oqa_slice_typical.lib \
-                     $(call partition_results,oqa_merge)/oqa_merge_typical.lib
+FAST_MACRO_LIBS = $(partition_views)/oqa_slice_fast.lib \
+                  $(partition_views)/oqa_merge_fast.lib
+TYPICAL_MACRO_LIBS = $(partition_views)/oqa_slice_typical.lib \
+                     $(partition_views)/oqa_merge_typical.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
