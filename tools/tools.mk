@@ -172,3 +172,6 @@ XCHECK_SIM := tools/poppy_xcheck.sh
 
 # Scan shift simulation of the routed netlists
 SCAN_SIM := tools/poppy_scan.sh
+
+# Activity counts of the bench's runs on the RTL, for the power analysis
+COUNTS_SIM := tools/poppy_counts.sh
