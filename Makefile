@@ -297,12 +297,74 @@ check-power-sources: build/oqa_top/power_sources.toml
 # the top's own analysis cuts the straps into 4 um pieces, and the current
 # enters each strap next to its via stacks.
 # The top's cells take the power of the last whole top run, and each partition
-# the power of its own last run. The self-test feeds it from the first eight
-# points of each rail, which must fail.
+# the power of its drop3 run, in which every SRAM has 3 mW more than its own
+# figure. The self-test feeds it from the first eight points of each rail,
+# which must fail.
 TOP_DROP_DIR    := build/oqa_top/drop
 TOP_DROP_POWER  ?= build/signoff/oqa_top/power/instances.tsv
 TOP_DROP_LIMIT  := 1.7
-block_power_w    = $$(python3 -c "import json; print(json.load(open('build/signoff/$(1)/report.json'))['figures']['power_mw'] / 1000)")
+block_power_w    = $$(python3 -c "import json; print(json.load(open('build/signoff/$(1).drop3/report.json'))['figures']['power_mw'] / 1000)")
+
+# The partitions' power and drop with 3 mW more on every SRAM. Both run,
+# side by side, even where the first fails.
+.PHONY: drop3
+drop3:
+	status=0; \
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.drop3.toml --only power,ir --out build/signoff/$$level.drop3 \
+	    > build/signoff/$$level.drop3.log 2>&1 & \
+	done; \
+	for level in $(PARTITIONS); do wait -n || status=1; done; \
+	for level in $(PARTITIONS); do tail -n 1 build/signoff/$$level.drop3.log; done; \
+	exit $$status
+
+# ============================================================================
+# Power beside the sign-off run
+# ============================================================================
+
+# The idle window of the workload run and the run with most slot changes, by
+# the sign-off command's own power check in runs of their own, the three
+# levels side by side. The top's run counts each partition with that
+# partition's whole sign-off run, so check-power forms the top's figure from
+# the top's own cells and the partitions' runs of the same kind, and holds
+# every figure to the targets in signoff/power_targets.toml.
+.PHONY: power-idle power-slots power-extra check-power check-power-selftest power-table power-counts
+power_runs = status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.$(1).toml --only power --out build/signoff/$$level.$(1) \
+	    > build/signoff/$$level.$(1).log 2>&1 & \
+	done; \
+	for level in $(LEVELS); do wait -n || status=1; done; \
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.$(1).log; done; \
+	exit $$status
+
+power-idle:
+	mkdir -p build/signoff
+	$(call power_runs,idle)
+
+power-slots:
+	mkdir -p build/signoff
+	$(call power_runs,slots)
+
+power-extra:
+	status=0; \
+	$(MAKE) power-idle || status=1; \
+	$(MAKE) power-slots || status=1; \
+	exit $$status
+
+check-power:
+	python3 scripts/check_power.py
+
+check-power-selftest:
+	python3 scripts/check_power.py --self-test
+
+# Power by unit and kind, and the activity counts of the bench on the RTL
+power-table:
+	python3 scripts/power_table.py oqa_slice=build/signoff/oqa_slice oqa_merge=build/signoff/oqa_merge \
+	  oqa_top=build/signoff/oqa_top --rst build/power/power_table.rst --csv build/power/power_table.csv
+
+power-counts:
+	COUNTS_SIM=$(COUNTS_SIM) python3 scripts/activity_counts.py --out build/power/counts --from-ns 100 --to-ns workload_start_ns
 
 .PHONY: top-drop top-drop-selftest top-drop-probe
 define split_lef
@@ -403,7 +465,10 @@ targets:
 	$(MAKE) check-cells || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-power-sources || status=1; \
+	$(MAKE) drop3 || status=1; \
 	$(MAKE) top-drop || status=1; \
+	$(MAKE) power-extra || status=1; \
+	$(MAKE) check-power || status=1; \
 	$(MAKE) top-drop-selftest || status=1; \
 	tests/check_selftest.sh || status=1; \
 	exit $$status

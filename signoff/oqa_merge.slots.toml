@@ -1,0 +1,10 @@
+# ============================================================================
+# oqa_merge.slots.toml : power of the merge on the run with most slot changes
+# ============================================================================
+
+include = "signoff/oqa_merge.toml"
+
+# The reuse run makes the most slot changes on slice 0's lanes of any run of
+# the bench, 8,136 in 94,370 cycles (scripts/activity_counts.py on the RTL).
+[power]
+workload = "test=reuse"
