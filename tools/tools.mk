@@ -175,3 +175,6 @@ SCAN_SIM := tools/poppy_scan.sh
 
 # Activity counts of the bench's runs on the RTL, for the power analysis
 COUNTS_SIM := tools/poppy_counts.sh
+
+# Damaged copies of the error interrupt's RTL against the bench
+IRQ_DAMAGE_SIM := tools/irq_damage_bench.sh
