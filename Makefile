@@ -42,6 +42,15 @@ xcheck:
 xcheck-selftest:
 	tests/xcheck/selftest.sh $(XCHECK_SIM)
 
+# Damaged copies of the error interrupt's RTL, each of which must fail the
+# bench's irq or directed run, and the check's own test on bad damages.
+.PHONY: irq-damage irq-damage-selftest
+irq-damage:
+	tests/irq_damage/run.sh $(IRQ_DAMAGE_SIM)
+
+irq-damage-selftest:
+	tests/irq_damage/run.sh --selftest $(IRQ_DAMAGE_SIM)
+
 # Scan shift through every chain of the routed netlists, and its own test on
 # damaged netlist copies.
 .PHONY: scan-sim scan-selftest

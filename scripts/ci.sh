@@ -42,6 +42,7 @@ done
 
 step test make test
 step xcheck make xcheck
+step irq_damage make irq-damage
 step mutant_proof make mutant-proof
 step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
@@ -93,6 +94,7 @@ done
 step check_selftest tests/check_selftest.sh
 step scan_selftest make scan-selftest
 step xcheck_selftest make xcheck-selftest
+step irq_damage_selftest make irq-damage-selftest
 step compare_views_selftest make compare-views-selftest
 step equiv_eco_selftest make equiv-eco-selftest
 
