@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     foreach iterm [$inst getITerms] {
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if { $pin ne "" && [get_property $pin is_register_clock] } {
+      if { $pin ne "" && [get_property $pin is_clock] } {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -254,15 +254,18 @@ foreach macro $macros {
     lappend failures "[$macro getName]: no lane registers"
     continue
   }
-  set bank_latency -1e9
+  # Each port has a clock leg of its own behind its gate, so both count.
+  set bank_latencies {}
   foreach pin {wclk rclk} {
-    set bank_latency [expr { max($bank_latency, [latency "[$macro getName]/$pin"]) }]
+    lappend bank_latencies [latency "[$macro getName]/$pin"]
   }
+  set bank_min [tcl::mathfunc::min {*}$bank_latencies]
+  set bank_max [tcl::mathfunc::max {*}$bank_latencies]
   set lane_min [tcl::mathfunc::min {*}$lane_latencies]
   set lane_max [tcl::mathfunc::max {*}$lane_latencies]
-  set lead_least [expr { $lane_min - $bank_latency }]
-  set lead_most  [expr { $lane_max - $bank_latency }]
-  puts [format "  %-40s %9.1f %9.1f %9.1f %4.1f..%-4.1f" [$macro getName] $bank_latency \
+  set lead_least [expr { $lane_min - $bank_max }]
+  set lead_most  [expr { $lane_max - $bank_min }]
+  puts [format "  %-40s %9.1f %9.1f %9.1f %4.1f..%-4.1f" [$macro getName] $bank_max \
     $lane_min $lane_max $lead_least $lead_most]
   if { $corner eq "slow" && ($lead_least < $bank_lead_least || $lead_most > $bank_lead_most) } {
     lappend failures [format "%s is ahead of its lane by %.1f to %.1f ps, not %.0f to %.0f ps" \

@@ -81,20 +81,34 @@ proc clock_slew { inst pin } {
 # 15 um of each other in y. The bank's own leg is later hung on that branch.
 # A tree leaf left without loads is removed. The lane's mean arrival before
 # the move is returned with the new buffers, so that they can be sized back
-# to it.
+# to it. Registers behind a clock gate are left where they are.
 proc lane_branch { block lane index } {
   estimate_parasitics -placement
   set arrivals {}
-  set leaves [dict create]
-  set placed {}
   foreach register $lane {
     lappend arrivals [clock_arrival $register CLK]
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+
+  # Registers behind a clock gate stay on their gate.
+  set free {}
+  foreach register $lane {
+    if { [ungated_net [[$register findITerm CLK] getNet]] } {
+      lappend free $register
+    }
+  }
+  if { [llength $free] == 0 } {
+    return [list "" {} $mean]
+  }
+
+  set leaves [dict create]
+  set placed {}
+  foreach register $free {
     dict incr leaves [[[$register findITerm CLK] getNet] getName]
     set box [$register getBBox]
     lappend placed [list $register [expr { ([$box xMin] + [$box xMax]) / 2 }] \
       [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 
   set majority ""
   set most 0
@@ -213,6 +227,66 @@ proc lane_branch { block lane index } {
   return [list [$root getName] $leaf_buffers $mean]
 }
 
+# Clock gate that drives a macro clock pin alone, else ""
+proc macro_gate { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  set inst [$driver getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    return ""
+  }
+  return $inst
+}
+
+# Cell that drives a macro's clock leg, past the leg's clock gate
+proc macro_leg_driver { iterm } {
+  set gate [macro_gate $iterm]
+  if { $gate ne "" } {
+    set iterm [$gate findITerm CLK]
+  }
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+    return ""
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+# Net on the clock input of the cell that drives a clock net: a buffer's A,
+# a clock gate's CLK
+proc clock_parent_net { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
+  if { $input eq "NULL" } {
+    return ""
+  }
+  return [$input getNet]
+}
+
+# No clock gate stands between a clock net and the clock port
+proc ungated_net { net } {
+  while { $net ne "" && $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 1
+    }
+    if { [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [clock_parent_net $net]
+  }
+  return 1
+}
+
 # Net on the input of the cell that drives a net
 proc driver_input_net { net } {
   set driver [$net getFirstOutput]
@@ -235,7 +309,7 @@ proc clock_sinks { block } {
     if { [$master isBlock] } {
       foreach iterm [$inst getITerms] {
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if { $pin ne "" && [get_property $pin is_register_clock] } {
+        if { $pin ne "" && [get_property $pin is_clock] } {
           lappend sinks [list $inst [[$iterm getMTerm] getName]]
         }
       }

@@ -131,6 +131,7 @@ foreach gate [$block getInsts] {
   if { ![regexp {^ICGx[0-9]+_ASAP7_75t_([A-Z]+)$} $gate_master -> flavour] } {
     continue
   }
+  set drives_macro 0
   set clock_pins {}
   set nets [list [[$gate findITerm GCLK] getNet]]
   while { [llength $nets] > 0 } {
@@ -145,13 +146,17 @@ foreach gate [$block getInsts] {
         lappend nets [[$inst findITerm Y] getNet]
         continue
       }
+      if { [[$inst getMaster] isBlock] } {
+        set drives_macro 1
+      }
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       if { $pin ne "" && [get_property $pin is_register_clock] } {
         lappend clock_pins $pin
       }
     }
   }
-  if { [llength $clock_pins] == 0 } {
+  # A macro's gate belongs to its leg, which is set below.
+  if { $drives_macro || [llength $clock_pins] == 0 } {
     continue
   }
   set best $gate_master
@@ -257,76 +262,103 @@ foreach macro [$block getInsts] {
   if { ![[$macro getMaster] isBlock] } {
     continue
   }
-  set clock_pins {}
-  set buffer ""
+  # One leg for each clock buffer: a gated port has a buffer of its own.
+  set legs [dict create]
   foreach iterm [$macro getITerms] {
     set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
-    if { $pin ne "" && [get_property $pin is_register_clock] } {
-      lappend clock_pins [[$iterm getMTerm] getName]
-      set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    }
-  }
-  if { $buffer eq "" || ![string match bank_clock* [$buffer getName]] } {
-    continue
-  }
-
-  set lane_arrivals {}
-  foreach register [lane_registers $macro] {
-    lappend lane_arrivals [clock_arrival $register CLK]
-  }
-  set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
-  set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
-  set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
-
-  # The lead buffer ahead of the bank buffer is sized with it.
-  set lead [[[$buffer findITerm A] getNet] getFirstOutput]
-  set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
-  if { $lead ne "" && ![string match bank_clock_lead* [$lead getName]] } {
-    set lead ""
-  }
-  set lead_sizes [expr { $lead eq "" ? {{}} : $::env(CTS_LANE_BUFFERS) }]
-  set first_size [[$buffer getMaster] getName]
-  set first_lead [expr { $lead eq "" ? "" : [[$lead getMaster] getName] }]
-  set best [list $first_lead $first_size]
-  set best_error 1e9
-  foreach lead_size $lead_sizes {
-    if { $lead ne "" } {
-      $lead swapMaster [[ord::get_db] findMaster $lead_size]
-    }
-    foreach size $bank_buffer_sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      set error [expr { abs([clock_arrival $macro [lindex $clock_pins 0]] - $aim) }]
-      if { [clock_slew $macro [lindex $clock_pins 0]] > $bank_slew } {
-        set error [expr { $error + 1000.0 }]
-      }
-      if { $error < $best_error } {
-        set best [list $lead_size $size]
-        set best_error $error
+    if { $pin ne "" && [get_property $pin is_clock] } {
+      set leg_buffer [macro_leg_driver $iterm]
+      if { $leg_buffer ne "" && ![dict exists $legs [$leg_buffer getName]] } {
+        dict set legs [$leg_buffer getName] [[$iterm getMTerm] getName]
       }
     }
   }
-  lassign $best best_lead best
-  if { $lead ne "" } {
-    $lead swapMaster [[ord::get_db] findMaster $best_lead]
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
-  foreach {cell first chosen} [list $buffer $first_size $best $lead $first_lead $best_lead] {
-    if { $cell eq "" || $chosen eq $first } {
+  dict for {buffer_name clock_pin} $legs {
+    set clock_pins [list $clock_pin]
+    set buffer [$block findInst $buffer_name]
+    if { ![string match bank_clock* [$buffer getName]] } {
       continue
     }
-    lappend moved [$cell getName]
-    foreach iterm [$cell getITerms] {
-      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-        lappend touched [$iterm getNet]
+
+    set lane_arrivals {}
+    foreach register [lane_registers $macro] {
+      lappend lane_arrivals [clock_arrival $register CLK]
+    }
+    set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
+    set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
+    set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
+
+    # The lead buffer ahead of the bank buffer is sized with it, and on a
+    # gated port so is the clock gate between them.
+    set gate ""
+    set lead [[[$buffer findITerm A] getNet] getFirstOutput]
+    set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
+    if { $lead ne "" && [string match ICG* [[$lead getMaster] getName]] } {
+      set gate $lead
+      set lead [[[$gate findITerm CLK] getNet] getFirstOutput]
+      set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
+    }
+    if { $lead ne "" && ![string match bank_clock_lead* [$lead getName]] } {
+      set lead ""
+    }
+    set lead_sizes [expr { $lead eq "" ? {{}} : $::env(CTS_LANE_BUFFERS) }]
+    set gate_sizes {{}}
+    if { $gate ne "" && [regexp {^ICGx[0-9]+_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> flavour] } {
+      set gate_sizes {}
+      foreach strength {1 2 3 4 5} {
+        lappend gate_sizes ICGx${strength}_ASAP7_75t_$flavour
       }
     }
+    set first [list [expr { $lead eq "" ? "" : [[$lead getMaster] getName] }] \
+      [expr { $gate eq "" ? "" : [[$gate getMaster] getName] }] [[$buffer getMaster] getName]]
+    set best $first
+    set best_error 1e9
+    foreach lead_size $lead_sizes {
+      if { $lead ne "" } {
+        $lead swapMaster [[ord::get_db] findMaster $lead_size]
+      }
+      foreach gate_size $gate_sizes {
+        if { $gate ne "" } {
+          $gate swapMaster [[ord::get_db] findMaster $gate_size]
+        }
+        foreach size $bank_buffer_sizes {
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          set error [expr { abs([clock_arrival $macro $clock_pin] - $aim) }]
+          if { [clock_slew $macro $clock_pin] > $bank_slew } {
+            set error [expr { $error + 1000.0 }]
+          }
+          if { $error < $best_error } {
+            set best [list $lead_size $gate_size $size]
+            set best_error $error
+          }
+        }
+      }
+    }
+    foreach cell [list $lead $gate $buffer] first_size $first chosen $best {
+      if { $cell eq "" } {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster $chosen]
+      if { $chosen eq $first_size } {
+        continue
+      }
+      lappend moved [$cell getName]
+      foreach iterm [$cell getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+    set first_size [lindex $first 2]
+    set first_lead [join [lrange $first 0 1]]
+    set best_lead [join [lrange $best 0 1]]
+    set best [lindex $best 2]
+    puts [format "eco_clock: %s/%s by %s after %s (was %s after %s), lane %.1f to %.1f ps, macro %.1f ps" \
+      [$macro getName] $clock_pin $best $best_lead $first_size $first_lead [expr { $lane_first - $port_arrival }] \
+      [expr { $lane_last - $port_arrival }] \
+      [expr { [clock_arrival $macro [lindex $clock_pins 0]] - $port_arrival }]]
   }
-  puts [format "eco_clock: %s by %s after %s (was %s after %s), lane %.1f to %.1f ps, macro %.1f ps" \
-    [$macro getName] $best $best_lead $first_size $first_lead [expr { $lane_first - $port_arrival }] \
-    [expr { $lane_last - $port_arrival }] \
-    [expr { [clock_arrival $macro [lindex $clock_pins 0]] - $port_arrival }]]
 }
-
 
 # ------------------------------------------------------------------------------
 # Final fit

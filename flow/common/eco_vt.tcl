@@ -108,11 +108,11 @@ proc vt_trim { block target hold_margin passes } {
 # The rounds after the clock trim route some 2,000 nets again, and the slice's
 # lanes then came out up to 8 ps later against 1.5 ps for their banks, 22 ps
 # ahead where 20 is allowed, with the tree's last register 0.1 ps past the
-# window (first run with spread clock buffers). Each bank's lead and bank
-# buffer, and the first root pad, are therefore set once more among the
-# flavours of their own size, which moves no wire, toward the same aims as
-# the clock trim: the bank midway in its advance over the lane, the tree
-# nearest the window's middle and inside it. ECO_CLOCK_FLAVOURS turns this
+# window (first run with spread clock buffers). Each bank leg's lead, clock
+# gate and bank buffer, and the first root pad, are therefore set once more
+# among the flavours of their own size, which moves no wire, toward the same
+# aims as the clock trim: the bank midway in its advance over the lane, the
+# tree nearest the window's middle and inside it. ECO_CLOCK_FLAVOURS turns this
 # on; the merge's legs stayed inside their window without it (signoff-merge-7).
 proc vt_flavours { master } {
   if { ![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] - base flavour] } {
@@ -133,54 +133,90 @@ if { $::env(ECO_CLOCK_TRIM) && $::env(ECO_CLOCK_FLAVOURS) } {
     if { ![[$macro getMaster] isBlock] } {
       continue
     }
-    set clock_pin ""
-    set buffer ""
+    # One leg for each clock buffer: a gated port has a buffer of its own,
+    # with its clock gate in the lead's place.
+    set legs [dict create]
     foreach iterm [$macro getITerms] {
       set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
-      if { $pin ne "" && [get_property $pin is_register_clock] } {
-        set clock_pin [[$iterm getMTerm] getName]
-        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      if { $pin ne "" && [get_property $pin is_clock] } {
+        set leg_buffer [macro_leg_driver $iterm]
+        if { $leg_buffer ne "" && ![dict exists $legs [$leg_buffer getName]] } {
+          dict set legs [$leg_buffer getName] [[$iterm getMTerm] getName]
+        }
       }
     }
-    if { $buffer eq "" || ![string match bank_clock* [$buffer getName]] } {
-      continue
-    }
-    set lead [[[$buffer findITerm A] getNet] getFirstOutput]
-    set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
-    if { $lead eq "" || ![string match bank_clock_lead* [$lead getName]] } {
-      continue
-    }
-    set lane_arrivals {}
-    foreach register [lane_registers $macro] {
-      lappend lane_arrivals [clock_arrival $register CLK]
-    }
-    set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
-    set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
-    set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
-    set was [list [$lead getMaster] [$buffer getMaster]]
-    set best $was
-    set best_error 1e9
-    foreach lead_master [vt_flavours [$lead getMaster]] {
-      $lead swapMaster $lead_master
-      foreach buffer_master [vt_flavours [lindex $was 1]] {
-        $buffer swapMaster $buffer_master
+    dict for {buffer_name clock_pin} $legs {
+      set buffer [$block findInst $buffer_name]
+      if { ![string match bank_clock* [$buffer getName]] } {
+        continue
+      }
+      set gate ""
+      set lead [[[$buffer findITerm A] getNet] getFirstOutput]
+      set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
+      if { $lead ne "" && [string match ICG* [[$lead getMaster] getName]] } {
+        set gate $lead
+        set lead [[[$gate findITerm CLK] getNet] getFirstOutput]
+        set lead [expr { $lead eq "NULL" ? "" : [$lead getInst] }]
+      }
+      if { $lead ne "" && ![string match bank_clock_lead* [$lead getName]] } {
+        set lead ""
+      }
+      set lane_arrivals {}
+      foreach register [lane_registers $macro] {
+        lappend lane_arrivals [clock_arrival $register CLK]
+      }
+      set lane_first [tcl::mathfunc::min {*}$lane_arrivals]
+      set lane_last  [tcl::mathfunc::max {*}$lane_arrivals]
+      set aim [expr { ($lane_first - $lead_low + $lane_last - $lead_high) / 2.0 }]
+      set cells {}
+      foreach cell [list $lead $gate $buffer] {
+        if { $cell ne "" } {
+          lappend cells $cell
+        }
+      }
+      set was {}
+      foreach cell $cells {
+        lappend was [$cell getMaster]
+      }
+      set best $was
+      set best_error 1e9
+      set choices [list {}]
+      foreach cell $cells {
+        set longer {}
+        foreach choice $choices {
+          foreach master [vt_flavours [$cell getMaster]] {
+            lappend longer [concat $choice [list $master]]
+          }
+        }
+        set choices $longer
+      }
+      foreach choice $choices {
+        foreach cell $cells master $choice {
+          $cell swapMaster $master
+        }
         set error [expr { abs([clock_arrival $macro $clock_pin] - $aim) }]
         if { [clock_slew $macro $clock_pin] > $bank_slew } {
           set error [expr { $error + 1000.0 }]
         }
         if { $error < $best_error } {
-          set best [list $lead_master $buffer_master]
+          set best $choice
           set best_error $error
         }
       }
+      foreach cell $cells master $best {
+        $cell swapMaster $master
+      }
+      set arrival [clock_arrival $macro $clock_pin]
+      set chosen {}
+      set first {}
+      foreach master $best old $was {
+        lappend chosen [$master getName]
+        lappend first [$old getName]
+      }
+      puts [format "eco_vt: %s/%s by %s (was %s), ahead of its lane by %.1f to %.1f ps" \
+        [$macro getName] $clock_pin [join $chosen " after "] [join $first " after "] \
+        [expr { $lane_first - $arrival }] [expr { $lane_last - $arrival }]]
     }
-    $lead swapMaster [lindex $best 0]
-    $buffer swapMaster [lindex $best 1]
-    set arrival [clock_arrival $macro $clock_pin]
-    puts [format "eco_vt: %s by %s after %s (was %s after %s), ahead of its lane by %.1f to %.1f ps" \
-      [$macro getName] [[lindex $best 1] getName] [[lindex $best 0] getName] \
-      [[lindex $was 1] getName] [[lindex $was 0] getName] \
-      [expr { $lane_first - $arrival }] [expr { $lane_last - $arrival }]]
   }
 
   if { [llength $pads] > 0 } {
