@@ -75,6 +75,16 @@ model:
 mutant-proof:
 	formal/mutant_read/run_proof.sh
 
+# Every unit changed by release 1.2's clock gating equals its release 1.1
+# version at its ports in the function mode, and wrong gate enables must
+# give counterexamples. Both run, even where the first fails.
+.PHONY: power-proof
+power-proof:
+	status=0; \
+	PROOF_JOBS=4 formal/power_slice/run_proof.sh || status=1; \
+	formal/power_merge/run_proof.sh || status=1; \
+	exit $$status
+
 # ============================================================================
 # Layout, level by level
 # ============================================================================

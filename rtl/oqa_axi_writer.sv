@@ -8,6 +8,7 @@ module oqa_axi_writer
   input  logic                clk,
   input  logic                logic_reset,
   input  logic                port_reset,
+  input  logic                test_mode,
 
   input  logic                launch,
   input  logic [SLOT_W-1:0]   launch_slot,
@@ -53,6 +54,9 @@ module oqa_axi_writer
   logic                output_busy_before;
   logic                output_release;
   logic                output_load;
+  logic                output_clk;
+  logic                hold_load;
+  logic                hold_clk;
   logic                hold_valid;
   logic [ADDR_W-1:0]   hold_address;
   logic [WORD_W-1:0]   hold_data;
@@ -105,8 +109,17 @@ module oqa_axi_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && (hold_valid || !output_free)) begin
+  assign hold_load = result_valid && (hold_valid || !output_free);
+
+  oqa_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (hold_load) begin
       hold_address <= result_address;
       hold_data    <= result_data;
     end
@@ -126,7 +139,14 @@ module oqa_axi_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  oqa_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (output_load) begin
       axi_awaddr  <= hold_valid ? hold_address : result_address;
       axi_wdata   <= hold_valid ? hold_data : result_data;

@@ -68,7 +68,21 @@ module oqa_close
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slots count only behind their valid bits, so they load only while
+  // a close read is on its way to the captures.
+  logic slot_enable;
+  logic slot_clk;
+
+  assign slot_enable = read_valid || select_valid;
+
+  oqa_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_enable),
+    .test_mode (test_mode),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     select_slot  <= read_slot;
     capture_slot <= select_slot;
   end
@@ -187,7 +201,26 @@ module oqa_close
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The head and spare hold between their loads, so each load is also the
+  // enable of its own gate.
+  logic head_clk;
+  logic spare_clk;
+
+  oqa_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  oqa_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_load && spare_valid) begin
       part_slot  <= spare_slot;
       part_count <= spare_count;
@@ -197,7 +230,7 @@ module oqa_close
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spare_clk) begin
     if (spare_load) begin
       spare_slot  <= level_3_slot;
       spare_count <= level_3;

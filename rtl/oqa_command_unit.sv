@@ -8,6 +8,7 @@ module oqa_command_unit
   input  logic              clk,
   input  logic              logic_reset,
   input  logic              port_reset,
+  input  logic              test_mode,
 
   input  logic              cmd_valid,
   output logic              cmd_ready,
@@ -33,6 +34,9 @@ module oqa_command_unit
   localparam int LINE_W      = ADDR_W - 3;
   localparam int PREDICATE   = LINE_W;
   localparam int ENTRY_PAD_W = WORD_W - LINE_W - 1;
+  localparam int GROUP_SLOTS = 16;
+  localparam int GROUPS      = SLOTS / GROUP_SLOTS;
+  localparam int GROUP_W     = SLOT_W - $clog2(GROUP_SLOTS);
 
   logic                 head_valid;
   logic                 head_take;
@@ -50,6 +54,7 @@ module oqa_command_unit
   logic                 write_predicate;
   logic                 begin_take;
   logic [WORD_W-1:0]    table_data;
+  logic                 write_clk;
 
   // command input buffer
   oqa_merge_buffer #(
@@ -81,17 +86,40 @@ module oqa_command_unit
   assign flag_slot      = head_slot;
 
   // in-flight slots
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      inflight <= '0;
-    end else begin
-      if (begin_take) begin
-        inflight[head_slot] <= 1'b1;
-      end
-      if (readout_read) begin
-        inflight[readout_slot] <= 1'b0;
+  // A group's bits change only at reset, at a BEGIN taken for one of its
+  // slots or at a readout of one of them. The enable takes any head command
+  // in the group in place of begin_take, whose in-flight lookup is too late
+  // for the gate.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_inflight
+    logic                   head_group;
+    logic                   readout_group;
+    logic                   group_clk;
+    logic [GROUP_SLOTS-1:0] group_inflight;
+
+    assign head_group    = head_valid && head_slot[SLOT_W-1 -: GROUP_W] == GROUP_W'(group);
+    assign readout_group = readout_read && readout_slot[SLOT_W-1 -: GROUP_W] == GROUP_W'(group);
+
+    oqa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (logic_reset || head_group || readout_group),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (logic_reset) begin
+        group_inflight <= '0;
+      end else begin
+        if (begin_take && head_group) begin
+          group_inflight[head_slot[SLOT_W-GROUP_W-1:0]] <= 1'b1;
+        end
+        if (readout_group) begin
+          group_inflight[readout_slot[SLOT_W-GROUP_W-1:0]] <= 1'b0;
+        end
       end
     end
+
+    assign inflight[group*GROUP_SLOTS +: GROUP_SLOTS] = group_inflight;
   end
 
   always_ff @(posedge clk) begin
@@ -113,7 +141,16 @@ module oqa_command_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The entry loads only at a taken BEGIN, so its clock runs while a head
+  // command waits.
+  oqa_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (head_valid),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (begin_take) begin
       write_slot      <= head_slot;
       write_line      <= head_addr[ADDR_W-1:3];
@@ -127,6 +164,7 @@ module oqa_command_unit
   // address table
   oqa_ram_1p_128x64 u_table (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (readout_read || write_valid),
     .write_enable (!readout_read),
     .address      (readout_read ? readout_slot : write_slot),

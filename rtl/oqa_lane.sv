@@ -131,9 +131,19 @@ module oqa_lane
   // The bank returns old data for a read at the edge of a write to the same
   // slot, so that one read takes the S3 result instead (read_match). A
   // skipped report writes nothing, so it forwards nothing.
+  logic read_forward;
+  logic read_word;
+
+  assign read_forward = s2_write && (s2_slot == read_address);
+
+  // The bank is read, and its read clock let through, only where S3 takes
+  // the word: the slot is live and no write at this edge forwards the S3
+  // result in its place.
+  assign read_word = read_enable && live[read_address] && !read_forward;
+
   always_ff @(posedge clk) begin
     read_live  <= live[read_address];
-    read_match <= s2_write && (s2_slot == read_address);
+    read_match <= read_forward;
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +219,8 @@ module oqa_lane
 
   oqa_ram_1r1w_128x64 u_bank (
     .clk           (clk),
-    .read_enable   (read_enable),
+    .test_mode     (test_mode),
+    .read_enable   (read_word),
     .read_address  (read_address),
     .read_data     (read_data),
     .write_enable  (s2_write),
@@ -217,7 +228,9 @@ module oqa_lane
     .write_data    ({{(WORD_W - COUNT_W){1'b0}}, total})
   );
 
-  // forward value
+  // The forward value and the live bits stay on the lane's own clock: they
+  // feed the bank's write pins, and a clock gate's delay would spread the
+  // lane's arrivals past the bank's 20 ps window.
   always_ff @(posedge clk) begin
     s3_total <= total;
     s3_slot  <= s2_slot;

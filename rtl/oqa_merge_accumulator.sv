@@ -7,6 +7,7 @@ module oqa_merge_accumulator
 (
   input  logic              clk,
   input  logic              logic_reset,
+  input  logic              test_mode,
 
   input  logic              admit_valid,
   input  logic [SLOT_W-1:0] admit_slot,
@@ -27,7 +28,10 @@ module oqa_merge_accumulator
   output logic              failed_drop
 );
 
-  localparam int PAD_W = WORD_W - SUM_W;
+  localparam int PAD_W       = WORD_W - SUM_W;
+  localparam int GROUP_SLOTS = 8;
+  localparam int GROUPS      = SLOTS / GROUP_SLOTS;
+  localparam int GROUP_W     = SLOT_W - $clog2(GROUP_SLOTS);
 
   // per-slot state
   logic [SLICES-1:0] slice_mask    [SLOTS];
@@ -68,44 +72,79 @@ module oqa_merge_accumulator
   assign early_drop  = advance && slice_seen && !early_seen && !failed_seen;
   assign failed_drop = advance && slice_seen && (early_seen || failed_seen);
 
-  // slot state updates
+  // slot state, in groups behind a clock gate each
+  // A group's slot state changes only at reset, at a readout of one of its
+  // slots or at a partial admitted to one of them. The enable takes
+  // admit_valid in place of advance to keep readout_read off that term, and
+  // it covers both terms together although the merge never drives both.
   // Each slot classifies the partial from its own flops, so the wide lookup
   // above only feeds the flags and the store stage. Readout and admission
   // never act in the same cycle, because the readout's store read holds the
   // admitted partial for that cycle.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic admit_here;
-    logic readout_here;
-    logic slice_new;
-    logic early_new;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic readout_group;
+    logic admit_group;
+    logic group_clk;
 
-    assign admit_here   = advance && admit_slot == SLOT_W'(slot);
-    assign readout_here = readout_read && readout_slot == SLOT_W'(slot);
-    assign slice_new    = !(|(slice_mask[slot] & slice_bit));
-    assign early_new    = !(|(early_set[slot] & slice_bit));
+    assign readout_group = readout_read && readout_slot[SLOT_W-1 -: GROUP_W] == GROUP_W'(group);
+    assign admit_group   = admit_valid && admit_slot[SLOT_W-1 -: GROUP_W] == GROUP_W'(group);
 
-    always_ff @(posedge clk) begin
-      if (logic_reset) begin
-        slice_mask[slot]    <= '0;
-        early_set[slot]     <= '0;
-        sum_valid[slot]     <= 1'b0;
-        failed[slot]        <= 1'b0;
-        early_loaded[slot]  <= 1'b0;
-        failed_loaded[slot] <= 1'b0;
-      end else if (readout_here) begin
-        slice_mask[slot]    <= failed[slot] ? '1 : early_set[slot];
-        early_set[slot]     <= '0;
-        sum_valid[slot]     <= 1'b0;
-        early_loaded[slot]  <= !failed[slot] && (|early_set[slot]);
-        failed_loaded[slot] <= failed[slot];
-      end else if (admit_here) begin
-        slice_mask[slot] <= slice_mask[slot] | slice_bit;
-        sum_valid[slot]  <= sum_valid[slot] || slice_new;
-        if (!slice_new) begin
-          early_set[slot] <= early_set[slot] | slice_bit;
+    oqa_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (logic_reset || readout_group || admit_group),
+      .test_mode (test_mode),
+      .gated_clk (group_clk)
+    );
+
+    for (genvar index = 0; index < GROUP_SLOTS; index++) begin : g_slot
+      localparam int SLOT = group * GROUP_SLOTS + index;
+
+      logic              admit_here;
+      logic              readout_here;
+      logic              slice_new;
+      logic              early_new;
+      logic [SLICES-1:0] slot_mask;
+      logic [SLICES-1:0] slot_early_set;
+      logic              slot_sum_valid;
+      logic              slot_failed;
+      logic              slot_early_loaded;
+      logic              slot_failed_loaded;
+
+      assign admit_here   = advance && admit_slot == SLOT_W'(SLOT);
+      assign readout_here = readout_read && readout_slot == SLOT_W'(SLOT);
+      assign slice_new    = !(|(slot_mask & slice_bit));
+      assign early_new    = !(|(slot_early_set & slice_bit));
+
+      always_ff @(posedge group_clk) begin
+        if (logic_reset) begin
+          slot_mask          <= '0;
+          slot_early_set     <= '0;
+          slot_sum_valid     <= 1'b0;
+          slot_failed        <= 1'b0;
+          slot_early_loaded  <= 1'b0;
+          slot_failed_loaded <= 1'b0;
+        end else if (readout_here) begin
+          slot_mask          <= slot_failed ? '1 : slot_early_set;
+          slot_early_set     <= '0;
+          slot_sum_valid     <= 1'b0;
+          slot_early_loaded  <= !slot_failed && (|slot_early_set);
+          slot_failed_loaded <= slot_failed;
+        end else if (admit_here) begin
+          slot_mask      <= slot_mask | slice_bit;
+          slot_sum_valid <= slot_sum_valid || slice_new;
+          if (!slice_new) begin
+            slot_early_set <= slot_early_set | slice_bit;
+          end
+          slot_failed <= slot_failed || (!slice_new && !early_new);
         end
-        failed[slot] <= failed[slot] || (!slice_new && !early_new);
       end
+
+      assign slice_mask[SLOT]    = slot_mask;
+      assign early_set[SLOT]     = slot_early_set;
+      assign sum_valid[SLOT]     = slot_sum_valid;
+      assign failed[SLOT]        = slot_failed;
+      assign early_loaded[SLOT]  = slot_early_loaded;
+      assign failed_loaded[SLOT] = slot_failed_loaded;
     end
   end
 
@@ -124,6 +163,9 @@ module oqa_merge_accumulator
     end
   end
 
+  // The update and forward registers feed the store's write pins with
+  // update_valid, so they stay on the free clock: a clock gate's delay would
+  // spread their arrivals past the store's 20 ps window.
   always_ff @(posedge clk) begin
     update_slot    <= admit_slot;
     update_count   <= admit_count;
@@ -147,6 +189,7 @@ module oqa_merge_accumulator
   // merged-count store
   oqa_ram_1r1w_128x64 u_store (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (readout_read || admit_valid),
     .read_address  (readout_read ? readout_slot : admit_slot),
     .read_data     (store_data),

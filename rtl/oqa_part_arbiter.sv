@@ -8,6 +8,7 @@ module oqa_part_arbiter
   input  logic                     clk,
   input  logic                     logic_reset,
   input  logic                     port_reset,
+  input  logic                     test_mode,
 
   input  logic [SLICES-1:0]        part_valid,
   output logic [SLICES-1:0]        part_ready,
@@ -35,6 +36,7 @@ module oqa_part_arbiter
   logic [1:0]                     offset;
   logic [1:0]                     chosen;
   logic [ENTRY_W-1:0]             chosen_data;
+  logic                           admit_clk;
 
   // input buffers
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_link
@@ -84,7 +86,14 @@ module oqa_part_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  oqa_clock_gate u_admit_gate (
+    .clk       (clk),
+    .enable    (grant),
+    .test_mode (test_mode),
+    .gated_clk (admit_clk)
+  );
+
+  always_ff @(posedge admit_clk) begin
     if (grant) begin
       admit_slot  <= chosen_data[PART_W +: SLOT_W];
       admit_count <= chosen_data[PART_W-1:0];

@@ -9,6 +9,7 @@ module oqa_reuse_wait
 ) (
   input  logic                   clk,
   input  logic                   logic_reset,
+  input  logic                   test_mode,
   input  logic [MARKER_W-1:0]    head_marker,
   input  logic [SLOT_W-1:0]      head_slot,
   input  logic                   head_pop,
@@ -86,7 +87,20 @@ module oqa_reuse_wait
   assign run_set   = (last_pop && last_run) ? (SLOTS'(1) << last_slot) : '0;
   assign run_clear = (last_pop && last_end) ? (SLOTS'(1) << last_slot) : '0;
 
-  always_ff @(posedge clk) begin
+  // run bits clock gate
+  logic running_enable;
+  logic running_clk;
+
+  assign running_enable = logic_reset || (last_pop && (last_run || last_end));
+
+  oqa_clock_gate u_running_gate (
+    .clk       (clk),
+    .enable    (running_enable),
+    .test_mode (test_mode),
+    .gated_clk (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
     if (logic_reset) begin
       running <= '0;
     end else begin

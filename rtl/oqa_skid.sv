@@ -47,9 +47,9 @@ module oqa_skid
   // Entries
   // ==========================================================================
 
-  // The gates open on the port valid alone, to keep logic off the port path.
-  // The entry that is not written holds through its data select, which comes
-  // from flops.
+  // Each entry's gate opens on the port valid and its own select, which comes
+  // from flops, so the port path gains one gate. The data select stays for
+  // test mode, where the gates are open.
   assign entry_select[0] = in_ready && !write_pointer;
   assign entry_select[1] = in_ready && write_pointer;
 
@@ -63,7 +63,7 @@ module oqa_skid
 
     oqa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid),
+      .enable    (in_valid && entry_select[index]),
       .test_mode (test_mode),
       .gated_clk (entry_clk[index])
     );

@@ -104,6 +104,7 @@ module oqa_slice
     ) u_reuse_wait (
       .clk         (clk),
       .logic_reset (logic_reset),
+      .test_mode   (test_mode),
       .head_marker (head_marker[pipe]),
       .head_slot   (head_slot[pipe]),
       .head_pop    (head_pop[pipe]),
@@ -243,6 +244,7 @@ module oqa_slice
   oqa_tracker u_tracker (
     .clk               (clk),
     .logic_reset       (logic_reset),
+    .test_mode         (test_mode),
     .update_valid      (update_valid),
     .update_skip       (update_skip),
     .update_slot       (update_slot),
@@ -290,6 +292,7 @@ module oqa_slice
   ) u_error_port (
     .clk         (clk),
     .logic_reset (logic_reset),
+    .test_mode   (test_mode),
     .flags       (error_flags),
     .flag_slots  (written_slot),
     .err_valid   (err_valid),

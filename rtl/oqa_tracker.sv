@@ -8,6 +8,7 @@ module oqa_tracker
 (
   input  logic                                     clk,
   input  logic                                     logic_reset,
+  input  logic                                     test_mode,
 
   // updates at the bank write, one per pipe
   input  logic [PIPES_PER_SLICE-1:0]               update_valid,
@@ -44,6 +45,7 @@ module oqa_tracker
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] ahead_set;
   logic [PIPES_PER_SLICE-1:0][SLOTS-1:0] exclude_set;
   logic [SLOTS-1:0]                      close_clear;
+  logic [PIPES_PER_SLICE-1:0]            end_any;
 
   assign close_clear = close_read ? (SLOTS'(1) << close_read_slot) : '0;
 
@@ -62,6 +64,12 @@ module oqa_tracker
     logic             was_ended;
     logic             was_ahead;
     logic [SLOTS-1:0] slot_select;
+    logic             row_enable;
+    logic             row_clk;
+    logic [SLOTS-1:0] open_row;
+    logic [SLOTS-1:0] ended_row;
+    logic [SLOTS-1:0] ahead_row;
+    logic [SLOTS-1:0] excluded_row;
 
     assign begin_marker = update_valid[pipe] && update_marker[pipe][MARK_BEGIN];
     assign end_marker   = update_valid[pipe] && update_marker[pipe][MARK_END];
@@ -97,28 +105,45 @@ module oqa_tracker
     // Every end closes the pipe's use, a skipped run's end too.
     assign close_open[pipe] = end_select[pipe];
 
-    always_ff @(posedge clk) begin
+    // The rows change only at a marker of this pipe, an end select or a
+    // close read, so their gate opens on any of these and on reset.
+    assign end_any[pipe] = |update_end_low[pipe];
+    assign row_enable    = logic_reset || close_read || (update_valid[pipe] && (|update_marker[pipe])) || end_any[pipe];
+
+    oqa_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (row_enable),
+      .test_mode (test_mode),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (logic_reset) begin
-        open[pipe] <= '0;
+        open_row <= '0;
       end else begin
-        open[pipe] <= (open[pipe] | begin_set[pipe]) & ~close_open[pipe];
+        open_row <= (open[pipe] | begin_set[pipe]) & ~close_open[pipe];
       end
     end
 
     // The close read loads the row from the ahead and excluded bits,
     // including an ahead bit set at the same edge. A plain end marker at
     // that edge can only be a double end, and is dropped.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge row_clk) begin
       if (logic_reset) begin
-        ended[pipe]    <= '0;
-        ahead[pipe]    <= '0;
-        excluded[pipe] <= '0;
+        ended_row    <= '0;
+        ahead_row    <= '0;
+        excluded_row <= '0;
       end else begin
-        ended[pipe]    <= ((ended[pipe] | end_set[pipe]) & ~close_clear) | ((ahead[pipe] | ahead_set[pipe] | excluded[pipe]) & close_clear);
-        ahead[pipe]    <= (ahead[pipe] | ahead_set[pipe]) & ~close_clear;
-        excluded[pipe] <= excluded[pipe] | exclude_set[pipe];
+        ended_row    <= ((ended[pipe] | end_set[pipe]) & ~close_clear) | ((ahead[pipe] | ahead_set[pipe] | excluded[pipe]) & close_clear);
+        ahead_row    <= (ahead[pipe] | ahead_set[pipe]) & ~close_clear;
+        excluded_row <= excluded[pipe] | exclude_set[pipe];
       end
     end
+
+    assign open[pipe]     = open_row;
+    assign ended[pipe]    = ended_row;
+    assign ahead[pipe]    = ahead_row;
+    assign excluded[pipe] = excluded_row;
   end
 
   // ==========================================================================
@@ -147,7 +172,20 @@ module oqa_tracker
   assign row_fill = row_full_next & ~row_full;
   assign waiting  = pending & ~close_clear;
 
-  always_ff @(posedge clk) begin
+  // pending clock gate
+  logic pending_enable;
+  logic pending_clk;
+
+  assign pending_enable = logic_reset || close_read || (|end_any);
+
+  oqa_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (pending_enable),
+    .test_mode (test_mode),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (logic_reset) begin
       pending <= '0;
     end else begin
@@ -189,12 +227,31 @@ module oqa_tracker
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       close_read <= 1'b0;
-      after_last <= '0;
     end else begin
       close_read <= close_start;
-      if (close_start) begin
-        after_last <= after_pick;
-      end
+    end
+  end
+
+  // The gate of the last pick opens on any pending slot with a credit, a
+  // superset of close_start that skips the close read's slot mask and the
+  // pick itself, so the enable stays a few gates from the pending flops.
+  logic after_enable;
+  logic after_clk;
+
+  assign after_enable = logic_reset || (close_credit && (|pending));
+
+  oqa_clock_gate u_after_gate (
+    .clk       (clk),
+    .enable    (after_enable),
+    .test_mode (test_mode),
+    .gated_clk (after_clk)
+  );
+
+  always_ff @(posedge after_clk) begin
+    if (logic_reset) begin
+      after_last <= '0;
+    end else if (close_start) begin
+      after_last <= after_pick;
     end
   end
 

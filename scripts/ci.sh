@@ -44,6 +44,7 @@ step test make test
 step xcheck make xcheck
 step irq_damage make irq-damage
 step mutant_proof make mutant-proof
+step power_proof make power-proof
 step documents bash -c 'for file in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 
 # ----------------------------------------------------------------------------

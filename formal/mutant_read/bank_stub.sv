@@ -5,6 +5,7 @@
 (* blackbox *)
 module oqa_ram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
