@@ -92,8 +92,11 @@ power-proof:
 # Partitions first: the top reads their abstracts.
 .PHONY: layout layout-place $(addprefix place-,$(LEVELS)) $(addprefix layout-,$(LEVELS))
 
+# A partition's pins stand where release 1.1's LEF has them, since the top
+# keeps that release's layout.
 place-oqa_slice place-oqa_merge: place-%: synth-%
 	$(MAKE) pnr-netlist-$*
+	gunzip -c $(BASE_VIEWS)/$*.lef.gz > build/$*/pins_1_1.lef
 	$(MAKE) pnr-$*-floorplan
 	$(MAKE) pnr-$*-place
 
@@ -120,11 +123,16 @@ layout-oqa_top: place-oqa_top
 # The ECO stage: the patch from release 1.0's netlist to the present RTL,
 # applied to the routed base. The committed patch must match the one that
 # its generator writes from the present synthesis and the routed base.
+# The patch names the last commit that changed the top's own modules. The
+# partitions enter the top's synthesis as black boxes, whose ports release
+# 1.2 keeps.
 ECO_PATCH_FILE := flow/oqa_top/eco_1_1.patch
 BASE_RESULTS   := build/oqa_top/flow/results/asap7/oqa_top/base
+TOP_OWN_RTL    := rtl/oqa_pkg.sv rtl/oqa_top.sv rtl/oqa_regfile.sv rtl/oqa_apb_bridge.sv \
+                  rtl/oqa_station.sv rtl/oqa_sync.sv rtl/oqa_reset_sync.sv rtl/oqa_level_reset.sv
 eco_patch       = python3 scripts/eco_patch.py $(PNR_NETLIST_oqa_top) build/oqa_top/synth/synth.v $(1) \
 	--layout $(BASE_RESULTS)/6_final.v --liberty $(SYNTH_CELL_LIBS) \
-	--commit $$(git log -1 --format=%H -- rtl)
+	--commit $$(git log -1 --format=%H -- $(TOP_OWN_RTL))
 
 .PHONY: eco-patch check-eco-patch eco-oqa_top
 eco-patch: synth-oqa_top

@@ -102,6 +102,8 @@ export CTS_BANK_BUFFERS   = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_
 # Each bank's lane registers get a branch of their own, whose root and leaves
 # come from these cells, the leaves sized to keep the lane's arrival.
 export CTS_LANE_ROOT      = BUFx12_ASAP7_75t_L
+export CTS_LANE_LEAF_LOAD ?= 0
+export CTS_LANE_ROOT_LEVELS ?= 2
 export CTS_LANE_BUFFERS   = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                             BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

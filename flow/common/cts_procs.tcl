@@ -76,8 +76,8 @@ proc clock_slew { inst pin } {
 # ------------------------------------------------------------------------------
 # A bank's lane registers hang on seven to nine leaves of the tree, whose
 # arrivals spread by up to 22 ps, more than the bank's whole window. They are
-# moved onto a branch of their own: a root fed two levels above the leaf that
-# holds most of them, and one leaf buffer for each group of registers within
+# moved onto a branch of their own: a root fed CTS_LANE_ROOT_LEVELS levels
+# above the leaf that holds most of them, and one leaf buffer for each group of registers within
 # 15 um of each other in y. The bank's own leg is later hung on that branch.
 # A tree leaf left without loads is removed. The lane's mean arrival before
 # the move is returned with the new buffers, so that they can be sized back
@@ -119,8 +119,11 @@ proc lane_branch { block lane index } {
     }
   }
   set feed [driver_input_net [$block findNet $majority]]
-  set upper [driver_input_net $feed]
-  if { $upper ne "" && [$upper getFirstOutput] ne "NULL" } {
+  for { set level 1 } { $level < $::env(CTS_LANE_ROOT_LEVELS) } { incr level } {
+    set upper [driver_input_net $feed]
+    if { $upper eq "" || [$upper getFirstOutput] eq "NULL" } {
+      break
+    }
     set feed $upper
   }
 
@@ -141,6 +144,22 @@ proc lane_branch { block lane index } {
     lappend group $entry
   }
   lappend groups $group
+
+  # A group over CTS_LANE_LEAF_LOAD registers is cut into equal parts along x,
+  # since one leaf for all of them came out late at its largest size.
+  set most $::env(CTS_LANE_LEAF_LOAD)
+  if { $most > 0 } {
+    set cut {}
+    foreach group $groups {
+      set parts [expr { ([llength $group] + $most - 1) / $most }]
+      set ordered [lsort -integer -index 1 $group]
+      set size [expr { ([llength $group] + $parts - 1) / $parts }]
+      for { set part 0 } { $part < $parts } { incr part } {
+        lappend cut [lrange $ordered [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]]
+      }
+    }
+    set groups $cut
+  }
 
   # A group of fewer than four registers joins its nearer neighbour, since a
   # lightly loaded leaf arrives early whatever its size.

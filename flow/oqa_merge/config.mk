@@ -24,6 +24,7 @@ export OUTLINE_UTILIZATION  = 70
 export OUTLINE_ASPECT_RATIO = 2.0
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export PINS_LEF            = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/pins_1_1.lef
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
 export POST_PDN_TCL        = $(COMMON_DIR)/partition_pdn_post.tcl
@@ -59,3 +60,8 @@ export PLACE_DENSITY = 0.72
 # middle as well, which took its routed tree from 279.3 to 304.3 ps to 279.3
 # to 302.9 ps before its macro legs were set (route-25).
 export ECO_CLOCK_TREE_LEAVES = 1
+
+# The store's lane (update, count and forward registers, 114 flops) left one
+# leaf 19 ps after the others at its largest size once the slot state went
+# behind clock gates (route-31), so a lane leaf takes 32 registers at most.
+export CTS_LANE_LEAF_LOAD = 32

@@ -2,6 +2,14 @@
 # pins.tcl : merge pins, links west and AXI east
 # ==============================================================================
 
+# The top keeps release 1.1's layout, so the pins are placed where that
+# release's LEF has them, and the placement below stands only for a new
+# partition.
+if { [info exists ::env(PINS_LEF)] && $::env(PINS_LEF) ne "" } {
+  source $::env(COMMON_DIR)/pins_from_lef.tcl
+  return
+}
+
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]

@@ -29,6 +29,7 @@ export OUTLINE_UTILIZATION  = 60
 export OUTLINE_ASPECT_RATIO = 0.72
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export PINS_LEF            = $(PROJECT_ROOT)/build/$(DESIGN_NAME)/pins_1_1.lef
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(COMMON_DIR)/partition_pdn.tcl
 export POST_PDN_TCL        = $(COMMON_DIR)/partition_pdn_post.tcl
@@ -74,6 +75,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # broke the slice's VSS drop share (signoff-slice-5), so each takes a stack of
 # its own.
 export CTS_CLOCK_SPREAD = 1
+
+# With most registers behind clock gates the free tree is shallower, and
+# lanes whose branch roots hung two levels above their leaves came out 11 to
+# 18 ps wide and up to 326 ps late, past the window and their banks' 20 ps
+# (route-31). The roots hang three levels up, so that the ECO sizing of the
+# lane leaves has room to slow each lane toward the window's middle.
+export CTS_LANE_ROOT_LEVELS = 3
 
 # The ECO rounds moved the lanes up to 8 ps against their banks (route-28), so
 # the bank legs and the first root pad are set again among their flavours
