@@ -76,12 +76,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # its own.
 export CTS_CLOCK_SPREAD = 1
 
-# With most registers behind clock gates the free tree is shallower, and
-# lanes whose branch roots hung two levels above their leaves came out 11 to
-# 18 ps wide and up to 326 ps late, past the window and their banks' 20 ps
-# (route-31). The roots hang three levels up, so that the ECO sizing of the
-# lane leaves has room to slow each lane toward the window's middle.
-export CTS_LANE_ROOT_LEVELS = 3
+# With most registers behind clock gates, lanes came out 11 to 19 ps wide and
+# up to 326 ps late, past the window and their banks' 20 ps (route-32); with
+# the branch roots three levels up the tree and the timing got worse
+# (route-33). A lane leaf takes 24 registers at most, so that the lanes'
+# leaves are lighter and can be sized toward the window's middle: the banks
+# then led their lanes by 2.8 to 16.9 ps and the tree spanned 269.2 to
+# 314.3 ps (route-34).
+export CTS_LANE_LEAF_LOAD = 24
 
 # The ECO rounds moved the lanes up to 8 ps against their banks (route-28), so
 # the bank legs and the first root pad are set again among their flavours
