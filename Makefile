@@ -387,6 +387,7 @@ check-power-selftest:
 
 # Power by unit and kind, and the activity counts of the bench on the RTL
 power-table:
+	mkdir -p build/power
 	python3 scripts/power_table.py oqa_slice=build/signoff/oqa_slice oqa_merge=build/signoff/oqa_merge \
 	  oqa_top=build/signoff/oqa_top --rst build/power/power_table.rst --csv build/power/power_table.csv
 

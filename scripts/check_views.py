@@ -5,6 +5,7 @@
 import argparse
 import filecmp
 import glob
+import gzip
 import os
 import re
 import sys
@@ -15,6 +16,11 @@ LEVELS = ["oqa_slice", "oqa_merge", "oqa_top"]
 PARTITIONS = {"oqa_slice": 4, "oqa_merge": 1}
 CORNERS = {"slow": "0.63", "typical": "0.70", "fast": "0.77"}
 TOP_CORNERS = ["slow", "fast"]
+
+# The top keeps release 1.1's layout, so its flow reads that release's
+# partition views, committed compressed and unpacked before its floorplan.
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BASE_VIEWS = os.path.join(ROOT, "flow", "oqa_top", "views_1_1")
 
 failures = []
 
@@ -170,25 +176,35 @@ def check_abstracts(views, build):
             and os.path.getsize(top_dump) > 0 and filecmp.cmp(top_dump, view_dump, shallow=False))
     report(same, "partition LEF views equal the masters in the top's 6_final.odb")
 
+    unpacked = os.path.join(build, "oqa_top", "views_1_1")
     for level in PARTITIONS:
         results = results_dir(build, level)
 
-        # Same files as the top's run read, unchanged since it started
+        # The hand-off view is the partition's own; the top's run read
+        # release 1.1's, unpacked unchanged before it started.
         for corner in CORNERS:
             source = os.path.join(results, f"{level}_{corner}.lib")
             view = os.path.join(views, level, f"{level}_{corner}.lib")
             same = os.path.isfile(source) and os.path.isfile(view) and filecmp.cmp(source, view, shallow=False)
             report(same, f"{level}_{corner}.lib equals the partition's results copy")
+            base = os.path.join(unpacked, f"{level}_{corner}.lib")
+            packed = os.path.join(BASE_VIEWS, f"{level}_{corner}.lib.gz")
+            try:
+                with gzip.open(packed, "rb") as handle:
+                    same = os.path.isfile(base) and handle.read() == open(base, "rb").read()
+            except OSError:
+                same = False
+            report(same, f"{level}_{corner}.lib of release 1.1 unpacked equal to the committed view")
             if corner in TOP_CORNERS:
-                line = f"read_liberty -corner {corner} {os.path.abspath(source)}"
+                line = f"read_liberty -corner {corner} {os.path.abspath(base)}"
                 missing = [os.path.basename(path) for path in top_logs if line not in read_text(path)]
-                report(not missing, f"{level}_{corner}.lib read by every stage of the top's run"
+                report(not missing, f"{level}_{corner}.lib of release 1.1 read by every stage of the top's run"
                        + (f", not by {' '.join(missing)}" if missing else ""))
-            if start is None or not os.path.isfile(source):
-                report(False, f"{level}_{corner}.lib: missing in the partition's results")
+            if start is None or not os.path.isfile(base):
+                report(False, f"{level}_{corner}.lib of release 1.1: missing in the top's build")
             else:
-                report(os.path.getmtime(source) < start,
-                       f"{level}_{corner}.lib written before the top's run started")
+                report(os.path.getmtime(base) < start,
+                       f"{level}_{corner}.lib of release 1.1 unpacked before the top's run started")
 
         for name in (f"{level}.lef", "6_final.gds"):
             source = os.path.join(results, name)
@@ -209,7 +225,7 @@ def check_abstracts(views, build):
         early = []
         late = []
         for level in PARTITIONS:
-            text = read_text(os.path.join(views, level, f"{level}_{corner}.lib"))
+            text = read_text(os.path.join(build, "oqa_top", "views_1_1", f"{level}_{corner}.lib"))
             low = view_latency(text, level, "clk", "min_clock_tree_path")
             high = view_latency(text, level, "clk", "max_clock_tree_path")
             if low is None or high is None:
@@ -220,7 +236,8 @@ def check_abstracts(views, build):
         if not early:
             continue
         window = f"partition window at {corner} {min(early):.1f} to {max(late):.1f} ps"
-        report(f"Local trees: {window}." in cts_text, f"views give the {window}, as the top's tree step read")
+        report(f"Local trees: {window}." in cts_text,
+               f"release 1.1's views give the {window}, as the top's tree step read")
 
 
 # ------------------------------------------------------------------------------
