@@ -178,30 +178,27 @@ pattern needs the top's drop run again.
 
 The static IR drop limit of 2% per rail is shared between the levels, since
 their drops add (the Specification, section 9). The shares and the measured
-drops are given below.
+drops are given below. The sign-off checks take each SRAM at its own power
+in the workload, and the drop3 runs and ``make top-drop`` take every SRAM at
+3 mW more than that (section 6.5).
 
-=========  =====  =======================================  ===================
-Level      Share  Measured                                 Run
-=========  =====  =======================================  ===================
-oqa_top    1.7%   2.10% VDD, 2.44% VSS, by the sign-off    signoff-top-6
-                  check (open, a tool item)
-oqa_top    1.7%   0.432% VDD, 0.320% VSS, with the         drop-5
-                  partition straps in 4 um pieces
-                  (``make top-drop``)
-oqa_slice  0.3%   0.298% VDD, 0.25% VSS                    signoff-slice-6
-oqa_merge  0.3%   0.257% VDD, 0.185% VSS                   signoff-merge-7
-=========  =====  =======================================  ===================
+=========  =====  ===========================================================================================================  ========================
+Level      Share  Measured                                                                                                     Run
+=========  =====  ===========================================================================================================  ========================
+oqa_top    1.7%   0.934% VDD, 1.085% VSS by the sign-off check                                                                 record-top-2
+oqa_top    1.7%   0.432% VDD, 0.281% VSS with the partition straps in 4 um pieces and 3 mW more on every SRAM (make top-drop)  drop-7
+oqa_slice  0.3%   0.162% VDD, 0.157% VSS, the same with 3 mW more on every bank                                                signoff-slice-7, drop3-1
+oqa_merge  0.3%   0.140% VDD, 0.163% VSS, the same with 3 mW more on the store                                                 signoff-merge-8, drop3-1
+=========  =====  ===========================================================================================================  ========================
 
-The partition's own check feeds each of its straps over the whole length,
-and the top's analysis, with the straps in pieces, feeds them next to each
-via stack. Neither counts the drop along a strap between a row and its
-nearest stack, which is at most 0.17 mV in the slice by hand (run record
-014).
-
-The slice's VDD drop lies 0.002 points under its share: 2.09 mV at the bank
-buffer of bank 0, which the check reports as 0.30% and passes
-(signoff-slice-6). A slice whose clock legs or power grow needs its drop run
-again.
+The sign-off check of the top feeds each partition strap at one node at its
+middle. At release 1.1's power it read 2.10% and 2.44% (signoff-top-7), a
+tool item; at release 1.2's power it passes. The partition's own check feeds
+each of its straps over the whole length, and the top's own analysis, with
+the straps in pieces, feeds them next to each via stack. Neither counts the
+drop along a strap between a row and its nearest stack, which is at most
+0.17 mV in the slice by hand (run record 014). A slice whose clock legs or
+power grow needs its drop run again.
 
 5  Timing budgets
 =================
@@ -281,15 +278,19 @@ largest offset of a port register from the mean are given below.
 =========  ======================  =====================  =====================
 Partition  Latency at SS           Port register offset   Run
 =========  ======================  =====================  =====================
-oqa_slice  276.6 to 316.5 ps       18.9 ps                route-29
-oqa_merge  288.1 to 310.0 ps       8.2 ps                 route-25
+oqa_slice  269.2 to 314.3 ps       15.0 ps                route-34
+oqa_merge  278.2 to 305.7 ps       11.8 ps                route-32
 =========  ======================  =====================  =====================
 
-Each bank's clock pins lead the S2 and S3 flops of its lane by 0.9 to
-17.4 ps in the slice (route-29) and by 9.2 to 18.6 ps in the merge (route-25)
-at SS, within the 0 to 20 ps of the Specification, section 8.2. At TT they
-lead by 2.6 to 20.0 ps in the slice and 5.5 to 15.8 ps in the merge; the
-window is held at SS, and the slice's bank 6 reaches its edge at TT.
+The slice's earliest sink, one flop of its error port, lies 0.8 ps under the
+window's floor (section 9). Each bank's clock pins lead the S2 and S3 flops
+of its lane by 2.8 to 16.9 ps in the slice (route-34) and by 8.0 to 15.0 ps
+in the merge (route-32) at SS, within the 0 to 20 ps of the Specification,
+section 8.2. Since release 1.2 each port of a bank has a clock leg of its own
+behind its clock gate (the Specification, section 14.1), and both ports are
+held to the window. At TT they lead by 3.2 to 20.5 ps in the slice and 7.5 to
+14.6 ps in the merge; the window is held at SS, and the slice's banks 2 and 3
+reach 20.4 and 20.5 ps at TT.
 
 The top reads the window from the clock-tree arcs of both partitions'
 Liberty views, 242.4 to 308.7 ps at SS and 147.0 to 194.2 ps at FF, and pads
@@ -320,22 +321,40 @@ stack on one rail (the Specification, section 9).
 6.5  Power
 ----------
 
-Power at the sustained workload of the testbench (every pipe offering a
-report each cycle) is given below at TT, from the sign-off runs named. Each
-bank SRAM is counted at its Liberty power alone, and the merge's address
-table at its Liberty power plus 3 mW.
+Power at TT from the sign-off runs named is given below, for the sustained
+workload of the testbench (every pipe offering a report each cycle, the
+whole run), for its idle window (the clock running, no report offered and no
+query open) and for the run with the most slot changes. Each SRAM is counted
+at its Liberty power, and the merge's address table at its Liberty power
+plus 3 mW. The top's figures hold its five partitions at their own figures of
+the same kind.
+=========  =============  ===========  ============  =========  ==========  ========================
+Level      Workload (mW)  Macros (mW)  Leakage (mW)  Idle (mW)  Reuse (mW)  Runs
+=========  =============  ===========  ============  =========  ==========  ========================
+oqa_slice  38.1           25.4         1.10          8.02       9.17        signoff-slice-7, power-1
+oqa_merge  5.89           3.28         0.27          5.89       6.44        signoff-merge-8, power-1
+oqa_top    162.2          158.3        0.01          40.9       46.1        record-top-2, power-1
+=========  =============  ===========  ============  =========  ==========  ========================
 
-===========  ==========  ===========  ============  ===============
-Level        Power (mW)  Macros (mW)  Leakage (mW)  Run
-===========  ==========  ===========  ============  ===============
-oqa_slice    85.6        59.2         1.10          signoff-slice-6
-oqa_merge    20.9        14.2         0.27          signoff-merge-7
-oqa_top      367.0       363.2        0.01          signoff-top-6
-===========  ==========  ===========  ============  ===============
+Release 1.1 drew 85.6, 20.9 and 367 mW in the workload. Every macro clock pin
+now passes a clock gate opened only by an access, a bank is read only where
+the S3 forward does not supply the word, and the registers that hold sit
+behind gates (the Specification, section 14). The saving depends on the
+traffic. A bank's read port is clocked once for each run of reports on one
+slot in a lane, and its write port once for each report that is not skipped,
+so a lane that changes slot at every report draws about 7.3 mW in its bank,
+as at release 1.1, and one that stays on a slot about 3.6 mW. The workload
+keeps each pipe on one slot for 2,000 reports, and each bank draws 3.18 mW
+of its own in it. Between queries and with no reports the block draws its
+idle figure.
 
-The macros of the slice and the merge are their SRAMs, and those of the top
-are its five partitions, each at the power of its own run. The top's own
-cells draw 3.9 mW.
+The drop of each level is judged with every SRAM at no less than the 3 mW
+that the specification assumes at full rate. Each bank's own figure in the
+workload, 3.18 mW, stays above it. The merge's store works only at closes
+and readout (0.27 mW of its own), so the drop analyses of section 4 were run
+with 3 mW added to every SRAM's own figure: each partition by the sign-off
+command's power and drop checks under an added ``power.macro_mw`` (``make
+drop3``), and the top by ``make top-drop`` with those partition powers.
 
 7  Test
 =======
@@ -448,15 +467,13 @@ and 147.0 to 194.2 ps at FF.
 9  Status and open items
 ========================
 
-The slice ends in SIGNOFF PASS (signoff-slice-6, route-29), and so does the
-merge (signoff-merge-7, route-25). The top of release 1.1, the ECO stage
-eco-3 on route-30, fails only its drop check under the release bars, a tool
-item, as route-30 did (release-4), and the stand-in, ``make top-drop``,
-passes at 0.432% and 0.318% (drop-6). The
-check's own model, each partition strap fed at one point, passes only with
-partition straps three times as conductive or top metal without resistance
-(drop-probe-1). Release 1.0 and its verdicts are described in the Release
-notes.
+The slice ends in SIGNOFF PASS (signoff-slice-7, route-34), and so does the
+merge (signoff-merge-8, route-32). The top of release 1.2 is release 1.1's
+ECO layout, eco-4 equal to eco-3, judged with the new partitions' views.
+Its timing, power and drop checks pass with the new views (record-top-2), and its whole sign-off run is the release run's (the Release notes, section 1). Its drop check, a tool item at release 1.1, passes at the
+lower power of release 1.2 (0.934% and 1.085%, record-top-2), and the
+project's own analysis with 3 mW more on every SRAM reads 0.432% VDD and 0.281% VSS (drop-7).
+Release 1.1 and 1.0 and their verdicts are described in the Release notes.
 
 The following were not checked, or rest on models that limit them.
 
@@ -474,10 +491,15 @@ The following were not checked, or rest on models that limit them.
   set of RC rules.
 * The views were not read into a chip-level flow, and the top's LEF and
   Liberty were not timed against the flat reference.
-* The items of the project's pending list stay open: the surviving mutant of
-  the slice, the top's drop check, and the placement estimates of slack. The
-  mutant is proved to change no port in function mode (proof-1); with
-  test_mode at 1 a scan capture can see it.
+* The items of the project's pending list stay open: the merge's surviving
+  mutants, the placement estimates of slack and the slice's stage check of
+  setup, which sign-off reads as met.
+* The slice's tree reaches one error-port flop at 269.2 ps, 0.8 ps under the
+  partition window's floor (route-34). The top's local trees were padded to
+  release 1.1's window, and flat timing holds insertion, skew and every
+  cross-partition path with the new partitions (flat-11).
+* A clock gate's enable stuck at 1 costs only power; neither the bench nor
+  the power proofs can see it.
 * The flow reads the synthesis constraints, which hold scan_en at 0, so its
   own timer computes no slew on a scan-enable tree. The top repairs its tree
   once more with scan_en free; the partitions do not, and their trees were

@@ -7,10 +7,95 @@
 Botein-OQA Release Notes
 ==========================
 
-1  Release 1.1
+1  Release 1.2
 ==============
 
 1.1  Content
+------------
+
+Release 1.2 cuts the block's power at the sustained workload and while the
+raster engine is idle. Nothing changes at the ports: every port, register,
+result, latency, budget and pin stays as at release 1.1. The partitions'
+RTL gates the clock of every macro port and of the registers that hold
+(the Specification, section 14), and every changed unit is proved equal to
+release 1.1's at its ports in function mode (``make power-proof``). The top's
+RTL does not change, and the top keeps release 1.1's layout: it is laid out
+with release 1.1's partition views, which ``flow/oqa_top/views_1_1`` holds,
+so that its base and ECO stage equal route-30 and eco-3 file for file, and it
+takes the new partitions' GDS into its own. Both partitions are laid out again
+on the same floorplans and straps, with every signal pin placed from release
+1.1's LEF, so that their LEFs equal release 1.1's. The top is judged with the
+new partitions' views. The run record is 017.
+
+The bench, its reference model and its cases are those of release 1.1,
+unchanged. The damaged copies of the interrupt logic that release 1.1 tried
+by hand are now a committed check that CI runs (``make irq-damage``: eleven
+damages, each of which must fail the bench's ``irq`` or ``directed`` run).
+
+1.2  How it is made
+-------------------
+
+Release 1.2 is made as release 1.1 was (section 2.2), by ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout, with the power runs that the
+targets now hold: each partition's power and drop with 3 mW more on every
+SRAM (``make drop3``), the idle window and the run with the most slot changes
+at every level (``make power-extra``), and ``make check-power`` against the
+targets. Its threads and tools are those of release 1.1.
+
+1.3  Targets
+------------
+
+The figures below come from the project's own runs on the layouts named
+(record 017).
+=================================  ==============================  =======================================================================================================================  ======================================================
+Target                             Limit                           Measured                                                                                                                 Run
+=================================  ==============================  =======================================================================================================================  ======================================================
+Power, sustained workload, TT      slice 60, merge 12, top 260 mW  slice 38.1, merge 5.89, top 162.2 mW                                                                                     signoff-slice-7, signoff-merge-8, record-top-2
+Power, idle, TT                    slice 20, merge 8, top 100 mW   slice 8.02, merge 5.89, top 40.9 mW                                                                                      power-1
+Power, run with most slot changes  none (held to the workload's)   slice 9.17, merge 6.44, top 46.1 mW                                                                                      power-1
+Setup at SS                        met                             slice +5.1, merge +11.7, top +10.5 ps                                                                                    as above
+Hold at FF                         met                             slice +2.0, merge +11.7, top +13.6 ps                                                                                    as above
+Setup and hold across all levels   met                             +6.7 ps at SS, +9.7 ps at FF                                                                                             flat-11
+Cross-partition hold               met                             +17.1 ps at FF                                                                                                           flat-11
+Insertion delay                    640 ps                          493.0 to 539.7 ps at SS                                                                                                  flat-11
+Skew across both levels            120 ps                          46.7 ps at SS, 46.6 ps at FF                                                                                             flat-11
+H-tree tap spread                  15 ps                           8.0 ps at SS, 5.9 ps at FF                                                                                               flat-11
+Partition latency window           270 to 320 ps at SS             slice 269.2 to 314.3 ps (0.8 ps under at one flop), merge 278.2 to 305.7 ps                                              route-34, route-32
+Bank ahead of its lane             0 to 20 ps at SS                slice 2.8 to 16.9, merge 8.0 to 15.0 ps                                                                                  route-34, route-32
+Hold buffers                       under 7% of cell area           slice 4.42%, merge 3.18%, top 5.97%                                                                                      cells-11
+SLVT share                         at most 28% of cells            slice 7.11%, merge 0.83%, top 6.40%                                                                                      cells-11
+Static IR drop                     1.7% top, 0.3% each partition   top 0.934% and 1.085%; 0.432% and 0.281% with 3 mW more on every SRAM; slice 0.162% and 0.157%; merge 0.140% and 0.163%  record-top-2, drop-7, signoff-slice-7, signoff-merge-8
+Mutants                            26 of 30, 14 of 20              slice 30/30 and 20/20, merge 27/30 and 17/20, top 30/30 and 20/20                                                        signoff-slice-7, signoff-merge-8, signoff-top-7
+Coverage                           90%                             100% of lines and branches at every level                                                                                same
+=================================  ==============================  =======================================================================================================================  ======================================================
+
+1.4  Open items
+---------------
+
+Every open item stands in the project's pending list with its figure and
+cause. The top's drop check, the tool item of releases 1.0 and 1.1, passes
+at release 1.2's power, and its row is out of the list; the slice's
+surviving mutant 97 of release 1.1 is no longer drawn. The items of release
+1.2 are the following.
+
+* The merge's mutants 1, 13, 24, 90 and 96 survive the locked bench, with
+  both bars met. Two sit in the AXI writer's hold arm and load condition, which
+  its new clock gate makes unreachable; two change one slot's state logic,
+  now built per slot, at slots that the bench never drives into an early or
+  failed state; and one holds a write strobe at 1, its value in every write.
+* The slice's tree reaches one error-port flop at 269.2 ps, 0.8 ps under the
+  partition window's floor (route-34), so the slice's latency check fails on
+  that item alone; flat insertion and skew hold (flat-11).
+* The project's own stage checks read -29.2 ps of setup at the slice's
+  placement and -2.9 ps at its final stage, and hold misses of 3.5 to 8.5 ps
+  at the partitions' placement; sign-off reads both partitions as met.
+* A gate enable stuck at 1 costs only power, so neither the bench nor the
+  power proofs can see it.
+
+2  Release 1.1
+==============
+
+2.1  Content
 ------------
 
 Release 1.1 adds one level interrupt for the error flags, ``apb_irq``, and
@@ -31,7 +116,7 @@ the pin above the APB group on the west edge, routes incrementally and
 repairs only the new cells and the nets that it touched. The run record is
 016.
 
-1.2  How it is made
+2.2  How it is made
 -------------------
 
 ======================  ======================================================
@@ -53,10 +138,10 @@ Commit of the figures   e59626f (the project's main line)
 Run                     release-4, on a clean checkout of that commit with an
                         empty build folder
 Signed off              oqa_slice and oqa_merge are signed off (SIGNOFF PASS under
-                        the release bars); oqa_top is not (section 1.3)
+                        the release bars); oqa_top is not (section 2.3)
 ======================  ======================================================
 
-1.3  Verdicts
+2.3  Verdicts
 -------------
 
 Under ``--release`` nothing may stand open. The verdict of each level, and
@@ -70,7 +155,7 @@ oqa_slice  SIGNOFF PASS        28 passed, 6 not          1,160 s (22:03:43   non
 oqa_merge  SIGNOFF PASS        28 passed, 6 not          655 s (22:23:10     none
                                applicable                to 22:34:05)
 oqa_top    SIGNOFF FAIL        30 passed, 1 failed,      2,941 s (22:34:29   drop check, a tool item
-                               3 not applicable          to 23:23:30)        (section 2.3)
+                               3 not applicable          to 23:23:30)        (section 3.3)
 =========  ==================  ========================  ==================  ==============================
 
 The slice and the merge are signed off at release 1.1, as at 1.0. The top is
@@ -89,14 +174,14 @@ self-test failing as it must, and the self-tests of the project's checks
 (7 passed). Make ended with exit status 2 for the top's failed verdict
 alone.
 
-1.4  Targets
+2.4  Targets
 ------------
 
 The layouts of release-4 are the same, file for file, as those that the
 project's own runs judged: the slice's route-29, the merge's route-25, the
 top's base equal to route-30 (base-1), and its ECO stage eco-3. The figures
 of the top below come from the release run and from those runs; the
-partitions' are those of release 1.0 (section 2.2), since their layouts are
+partitions' are those of release 1.0 (section 3.2), since their layouts are
 unchanged.
 
 ==================================  ========================  ==========================================  ======================
@@ -119,10 +204,10 @@ Mutants, top                        26 of 30, 14 of 20        30/30 and 20/20   
 Coverage, top                       90%                       100% of lines and branches                  release-4
 ==================================  ========================  ==========================================  ======================
 
-1.5  Open items
+2.5  Open items
 ---------------
 
-The open items of release 1.0 stand as section 2.3 gives them, and the top's
+The open items of release 1.0 stand as section 3.3 gives them, and the top's
 drop check reads on the ECO layout exactly as on route-30. Besides them:
 
 * The sign-off mutants check drew no mutant in the interrupt's new lines.
@@ -131,7 +216,25 @@ drop check reads on the ECO layout exactly as on route-30. Besides them:
 * The bench places the IRQ_ENABLE meeting in its clk cycle through the same
   crossing as the W1C meeting, which no port shows.
 
-2  Release 1.0
+2.6  Rebuilding release 1.1
+---------------------------
+
+Release 1.1 is rebuilt from its own commit in the same way as release 1.0
+(section 3.5)::
+
+    git clone REPOSITORY oqa-1.1
+    cd oqa-1.1
+    git checkout e59626fe9fe9023de1cb593d6ee53c4d94247ae4
+    make signoff SIGNOFF_FLAGS=--release
+
+At that commit the top's base is laid out from release 1.0's netlist and
+the ECO stage applies the patch of release 1.1, as section 2.1 describes.
+Release-4 rebuilt every layout of release 1.1 file for file in this way.
+Its partitions' views are also the views with which release 1.2 lays out
+the top: ``make check-base-views`` lays both partitions out again from that
+commit and compares their LEF and timing views with the committed ones.
+
+3  Release 1.0
 ==============
 
 ======================  ======================================================
@@ -151,10 +254,10 @@ Threads                 synthesis 8; layout at the counts that each level's
 Tools                   the versions in the tools' README (tools/README.rst),
                         and the ``signoff`` command 1.6d
 Signed off              oqa_slice and oqa_merge are signed off (SIGNOFF PASS under
-                        the release bars); oqa_top is not (section 2.1)
+                        the release bars); oqa_top is not (section 3.1)
 ======================  ======================================================
 
-2.1  Verdicts
+3.1  Verdicts
 -------------
 
 Under ``--release`` nothing may stand open: an item of the pending list
@@ -169,7 +272,7 @@ oqa_slice  SIGNOFF PASS        28 passed, 6 not          1,464 s (11:28:44   non
 oqa_merge  SIGNOFF PASS        28 passed, 6 not          704 s (11:53:15     none
                                applicable                to 12:04:59)
 oqa_top    SIGNOFF FAIL        29 passed, 1 failed,      3,041 s (12:05:20   drop check, a tool item
-                               4 not applicable          to 12:56:01)        (section 2.3)
+                               4 not applicable          to 12:56:01)        (section 3.3)
 =========  ==================  ========================  ==================  ==============================
 
 The slice and the merge are signed off at release 1.0. The top is not: its
@@ -181,7 +284,7 @@ levels, goals and record among them. The whole command, synthesis and
 layout included, ran from 11:15:51 to 13:04:37 on 26 December 2026, and the
 project's target scripts all passed after it.
 
-2.2  Targets
+3.2  Targets
 ------------
 
 The release's layouts are the same, file for file, as those of the last
@@ -223,7 +326,7 @@ Mutants                             26 of 30, 14 of 20        slice 30/30 and 19
 Coverage                            90%                       100% of lines and branches, every level     same as setup
 ==================================  ========================  ==========================================  ======================
 
-2.3  Open items
+3.3  Open items
 ---------------
 
 Every open item stands in the project's pending list with its figure and
@@ -262,7 +365,7 @@ at SS and FF is an estimate with a 10% derate each way; and the partitions'
 flow does not see the slew of their scan-enable trees, which sign-off's
 electrical check passes.
 
-2.4  What the release holds
+3.4  What the release holds
 ---------------------------
 
 ``make views`` on the same commit gathers the hand-off set of every level
@@ -274,7 +377,7 @@ and its check passed all 73 items. Nothing built is committed. The figures
 of this release come from the commit named above; a later commit that
 changes the RTL, the constraints or the flow needs a new release run.
 
-2.5  Rebuilding release 1.0
+3.5  Rebuilding release 1.0
 ---------------------------
 
 Release 1.0 is rebuilt from its own commit, on a clean checkout with an

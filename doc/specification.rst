@@ -716,7 +716,8 @@ lightly loaded leaf arrives early whatever its size. The bank's leg is a
 lead buffer and a bank buffer, hung on the lane's root net or up to three
 levels above it, and sized together to put the bank's clock pins in the
 middle of the window. The bank buffer keeps the edge at the pins under 60
-ps.
+ps. Since release 1.2 each port of a macro has a leg of its own, a lead
+buffer, the port's clock gate and a bank buffer by the pin (section 14.1).
 
 On extracted wires after routing, each partition's tree is trimmed in this
 order: root pads to bring the tree's middle nearest the window's middle, the
@@ -826,17 +827,18 @@ scan input's setup check that scan_en would switch off in the flat netlist. The 
 ==========  ========  =====  ==============================  ==================
 Level       scan_out  Clock  Flops in the chains             Bits at scan_out
 ==========  ========  =====  ==============================  ==================
-each slice  4 of      clk    2,193, 2,194, 2,193, 2,194      two more each
+each slice  4 of      clk    2,449, 2,450, 2,449, 2,450      two more each
             [15:0]
 u_merge     [19:16]   clk    958, 958, 958, 958              960 each
 oqa_top     [22:20]   clk    334, 325, 326                   as inside
 oqa_top     [23]      pclk   68                              68
 ==========  ========  =====  ==============================  ==================
 
-The lengths are those of placement run place-10 and, at the top, place-13,
-with the flops that the ECO of release 1.1 added (section 13): nine on
-chain 20 and one on chain 23 (run eco-3).
-The longest chain at the pins has 2,196 bits, 22.0 us per load at 100 MHz.
+The partitions' lengths are those of route-34 and route-32, the same as
+release 1.1's: clock gates hold no scan flop. The top's are those of
+placement run place-13, with the flops that the ECO of release 1.1 added
+(section 13): nine on chain 20 and one on chain 23 (run eco-3).
+The longest chain at the pins has 2,452 bits, 24.5 us per load at 100 MHz.
 
 11  Resets
 ==========
@@ -1068,3 +1070,165 @@ designs, and one with IRQ_ENABLE held at 0 and nothing cut. The sign-off
 command's own checks compare the ECO netlist with the new RTL and with the
 new synthesis.
 
+
+13.3  New partitions under the kept top
+---------------------------------------
+
+Release 1.2 changes the partitions' RTL alone, and the top keeps release
+1.1's layout. The top is therefore placed, routed and taken through its ECO
+stage with the partitions' LEF and timing views of release 1.1, which
+``scripts/base_views.sh`` writes from a build of that release into
+``flow/oqa_top/views_1_1``, so that its base equals route-30 and its ECO
+layout eco-3. Each partition is laid out again from its new netlist on the
+same floorplan and straps, with every signal pin placed where release 1.1's
+LEF has it. The top's GDS takes the new partitions' GDS, and the top is
+judged with the new partitions' views: its sign-off, flat timing and drop
+analysis read them.
+
+14  Power
+=========
+
+A memory port or a register draws most of its power on its clock pin, at
+every edge, whether or not it reads, writes or loads. Release 1.2 therefore
+stops the clock where there is nothing to do: each macro clock pin passes a
+clock gate that opens only in a cycle with an access, and registers that
+hold for long stretches sit behind clock gates opened by every cause of
+change. The function at every unit's ports is that of release 1.1 in the
+function mode (section 14.3). Every gate is an ICGx cell of the kit behind
+the wrapper ``oqa_clock_gate``, whose test enable is test_mode, so that
+every flop and macro is clocked in every cycle of a test.
+
+14.1  Memory clocks
+-------------------
+
+Each macro wrapper gates each of its clock pins with that port's enable:
+``rclk`` with the read enable and ``wclk`` with the write enable of a bank
+or of the merged-count store, and ``clk`` with the chip enable of the
+address table. A bank's read enable is ``read_word``: a close read or a
+report in S1 whose slot is live and whose word no write at the same edge
+forwards from S3 (section 3.2). Every other read gave a word that S3 threw
+away, so it is no longer made. A report that follows another on the same
+slot therefore reads nothing, and in the sustained workload the eight lanes
+of a slice read their banks in 56 of their 64,032 read cycles of release
+1.1 (run counts-1).
+
+Each port's gate drives a clock buffer of its own beside the macro pin,
+because a gate cell alone gave 290 ps of slew on the pin's 25 fF. A lead
+buffer ahead of the gate hangs on the lane's branch or up to five levels
+above it. Lead, gate and buffer are sized together to put each port's pin
+in the middle of the bank's 0 to 20 ps advance over its lane (section 8.2),
+and the clock latency check holds both ports of a bank to it.
+
+14.2  Registers
+---------------
+
+A register group is gated where its enable covers every cause of change,
+judged at its unit's ports with free inputs, and where the cycles in which
+the gate is shut pay for the gate. The slice's gated groups are listed
+below, with the share of the workload's cycles in which each gate is open
+(slice 0, 9,546 cycles).
+
+===========  =====================  ============  ==========================================  ======
+Unit         Registers              Flops         Enable                                      Open
+===========  =====================  ============  ==========================================  ======
+tracker      open, ended, ahead,    512 a pipe    reset, close read, a marker of the pipe     0.46%
+             excluded of one pipe                 in S2, or a decoded end slot of the pipe
+tracker      pending                128           reset, close read, any decoded end slot     0.42%
+tracker      after_last             128           reset, or a close credit with a slot        0.42%
+                                                  pending
+reuse wait   running                128 a pipe    reset, or a pop of the last report of a     0.38%
+                                                  run or use
+skid         entry data             146 a pipe    a report written into that entry            41.9%
+close        slots and partials     130           the load of each register pair              0.09%
+error port   err_pipe, err_slot     30            reset, or any flag raised                   0.34%
+===========  =====================  ============  ==========================================  ======
+
+The following stay on the free clock. A lane's S1 data loads whenever S1
+can move (section 3.1), 99.97% of the cycles. Its S2 data and S3 slot
+reach the lane's ports and change with nearly every report. Its forward
+value and live bits feed the bank's write pins with the S2 and S3 flops,
+and a gate's delay would spread the lane's arrivals past the bank's 20 ps
+window. The pipes' head tags and last-report flags, the close-read slots
+and the error flags load on a grant or a pick, whose logic is too deep for
+a gate's enable, and the valid, pointer and credit flops are few and change
+with traffic.
+
+The merge's gated groups are listed below. Each of their enables was open in
+under 0.5% of the workload's cycles.
+
+=============  ============================  =====  ===============================================
+Unit           Registers                     Flops  Enable
+=============  ============================  =====  ===============================================
+accumulator    slot state of 8 slots (mask,  96     reset, or a readout or an admitted partial of
+               early set, valid, failed and         a slot of the group
+               loaded bits), 16 groups
+command unit   in-flight bits of 16 slots,   16     reset, or a head command or a readout of a
+               8 groups                             slot of the group
+command unit   table write entry             53     a head command waiting
+AXI writer     hold address and data         112    the hold's load
+AXI writer     AW and W output registers     127    the outputs' load
+part arbiter   admitted slot, slice, count   60     a grant
+=============  ============================  =====  ===============================================
+
+The merge's link and command buffers (590 flops) load in every cycle while
+they are empty, and a tighter enable would need the late valid input or the
+in-flight lookup. The response queue changes only at a launch, behind the
+128-way lookup of the slot masks. The accumulator's update and forward
+registers feed the store's write pins with update_valid and stay on the free
+clock, as a lane's forward value does.
+
+14.3  Equivalence and test
+--------------------------
+
+Every changed unit is proved equal to its release 1.1 version at its ports
+in the function mode (``make power-proof``), by the method of the mutant
+proof (section 12.4): both versions in one miter, every port compared at
+every edge, proved by induction with test_mode at 0, every flop starting at
+0 and the reset free. The macro wrappers are black boxes in the unit proofs.
+A bank's or the store's write address and data are compared only while the
+port writes, since the macro ignores them otherwise, and a lane's read is
+allowed only at an edge where release 1.1 read the same slot, after which
+both lanes get the same word. Each wrapper is proved to pass exactly the
+edges with the port's enable set, with the macro assumed to do nothing at an
+edge without its enable, as its model does. The tracker is proved in ten
+parts cut at register outputs that both versions share. Each proof is seen
+to fail on wrong enables (a gate without its close-read or readout term, a
+read that skips a needed word). The sign-off command's own checks prove each
+netlist equal to its RTL, gates included.
+
+In the shift mode test_mode opens every gate, so that scan shift clocks every
+flop through every chain. A mutant in the new lines that the bench cannot
+see, such as a gate enable stuck at 1, costs only power, and the bench at
+the ports cannot tell it from the design.
+
+14.4  What the saving depends on
+--------------------------------
+
+The power at TT is given below for the whole workload run of the bench, for
+its idle window (the clock runs from 100 ns to the first report, 668 cycles,
+while the APB side reads and writes registers, no report is offered and no
+query is open), and for the run with the most slot changes (``reuse``, 8,136
+slot changes on slice 0's lanes in 94,370 cycles). The top's figure is the
+sum of its own cells and its five partitions.
+=========  =============  =========  ==========  ========================
+Level      Workload (mW)  Idle (mW)  Reuse (mW)  Runs
+=========  =============  =========  ==========  ========================
+oqa_slice  38.1           8.02       9.17        signoff-slice-7, power-1
+oqa_merge  5.89           5.89       6.44        signoff-merge-8, power-1
+oqa_top    162.2          40.9       46.1        record-top-2, power-1
+=========  =============  =========  ==========  ========================
+
+A bank's read costs as much as its write, and a report reads its bank only
+where its slot differs from the report before it in the lane or the slot's
+write is not in S3. The saving on the read ports therefore depends on how
+long a pipe stays on one slot: in the workload each pipe sends 2,000 reports
+for a query before the next, and the lanes read in 56 of their 64,032 report
+cycles, while in the reuse run, with a slot change every 11 reports, they
+read in 9,240 of 18,648. A stream that changes slot at every report reads
+in every cycle, and each bank then draws about 3.6 mW on its read port
+alone, the power of release 1.1's read port. The write port is clocked for
+every report that is not skipped, so a bank draws about 3.6 mW at a report
+every cycle, and 3.18 mW in the workload (8,000 writes in 9,546 cycles). The
+registers' gates and the macros' gates are shut while nothing arrives, so the
+idle figure, the clock tree above the gates, the free registers, leakage and
+the merge's assumed 3 mW, is what a raster engine with no work draws.

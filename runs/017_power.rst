@@ -97,3 +97,120 @@ nothing to do. In order of size:
    skid buffers, stations and writers. Each group gets a clock gate where
    its enable covers every change.
 3. The clock tree below those gates, which stops with them.
+
+4  Changes
+==========
+
+The RTL changes are those of the Specification, section 14: a clock gate on
+every macro clock pin, the lane's read enable ``read_word``, and gates on the
+holding register groups of both partitions. Two first choices did not stand.
+Gating a lane's forward value and live bits, and the merge's update and
+forward registers, put a gate's delay into the registers that feed the
+banks' write pins: the lanes spread over 47 ps at the tree step and no bank
+could lead its lane by 0 to 20 ps, so those registers stay on the free clock.
+A gate cell driving a macro pin gave 290 ps of slew, so each port's leg is a
+lead buffer, the gate and a buffer by the pin, sized together
+(``flow/common/cts_post.tcl``). The macro write clock has no output arc, so
+the flow now finds macro clock pins as clock pins, not register clocks, and
+the latency check holds both ports of a bank. A register behind a gate is
+never moved onto a lane branch, and no leg hangs on a gated net.
+
+``make power-proof`` proves every changed unit equal to its release 1.1
+version at its ports in function mode (run proof-2: the slice's 17 cases in
+about 6 minutes at 4 jobs, the merge's 6 cases, and 16 wrong enables that
+each give a counterexample). The accumulator needs ABC's scorr ahead of pdr,
+and the tracker is proved in ten parts cut at shared register outputs; both
+are stated in the proof scripts. The locked bench passes at LANES 8, 4 and
+3, and the mutant proof of slice mutant 97 still holds.
+
+The new netlists moved the partitions' inner-edge pins (route-31), since the
+pin placer works from the netlist, and the top keeps release 1.1's layout.
+Every signal pin is now placed from release 1.1's LEF, and both new LEFs
+equal the old ones line for line (route-32). The top is laid out with release
+1.1's partition views (``flow/oqa_top/views_1_1``), and its base and ECO
+layout equal route-30 and eco-3 file for file (base-2, eco-4).
+
+With most flops behind gates the free tree is small, and the slice's lanes
+came out 11 to 19 ps wide and up to 326 ps late (route-32). Lane leaves of at
+most 24 registers brought every bank to 2.8 to 16.9 ps ahead of its lane and
+the tree to 269.2 to 314.3 ps (route-34); hanging the lane roots three levels
+up instead made timing worse (route-33). The merge's lane leaves take at most
+32 registers, and its store leads its lane by 8.0 to 15.0 ps (route-32).
+
+5  Before and after
+===================
+
+The tables below compare release 1.1 (release-4) with release 1.2 (the runs
+named), in mW at TT.
+
+By kind, the slice's and the merge's power comes from their sign-off runs
+(release-4; signoff-slice-7 and signoff-merge-8) and their idle runs
+(power-1), with the report's own split: macros, clock tree with the gates,
+registers and logic.
+
+=====================  ============  ============  ========
+Slice kind (mW)        1.1 workload  1.2 workload  1.2 idle
+=====================  ============  ============  ========
+Macros                 59.22         25.42         1.03
+Clock tree and gates   7.67          3.87          3.02
+Registers              15.30         5.55          3.91
+Logic                  3.27          3.26          0.07
+Total                  85.46         38.10         8.02
+Leakage, in the above  1.10          1.10          1.11
+=====================  ============  ============  ========
+
+=============================  ============  ============  ========
+Merge kind (mW)                1.1 workload  1.2 workload  1.2 idle
+=============================  ============  ============  ========
+Macros, with the assumed 3 mW  14.16         3.28          3.26
+Clock tree and gates           1.99          1.11          1.11
+Registers                      4.77          1.50          1.52
+Logic                          0.01          0.01          0.01
+Total                          20.94         5.89          5.89
+Leakage, in the above          0.27          0.27          0.27
+=============================  ============  ============  ========
+
+The top's figure is its own cells and its five partitions, each at its own
+figure of the same kind. The top's own cells draw 2.95 mW in the idle window
+(power-1, the top's run less the 158.29 mW at which that run counts the
+partitions' whole runs).
+
+===========  ============  ============  ========
+Top (mW)     1.1 workload  1.2 workload  1.2 idle
+===========  ============  ============  ========
+Four slices  341.83        152.40        32.08
+Merge        20.94         5.89          5.89
+Top cells    3.88          3.88          2.95
+Total        366.64        162.17        40.92
+===========  ============  ============  ========
+
+In the workload each bank draws 3.18 mW of its own, almost all on its write
+port, against 7.40 mW at release 1.1, and the slice's flops draw 5.55 mW
+against 15.30: the tracker's 4,096 row bits, the reuse waits' 1,024 and the
+skid entries are shut in nearly every cycle. The merge's macros draw 0.28
+mW of their own beside the assumed 3 mW. At idle a slice draws 8.02 mW, of
+which 1.03 mW is the banks' leakage, 3.02 mW the clock tree above the gates
+and 3.91 mW the flops on the free clock. The run with the most slot changes,
+``reuse``, draws 9.17 mW in a slice, 6.44 mW in the merge and 46.1 mW at the top: it holds long waits for the reuse of slots, and its 8,136 slot changes make the lanes read in half their report cycles (counts-1).
+
+6  Not checked
+==============
+
+* The top was not laid out again: its layout is release 1.1's, judged with
+  the new partitions' views. The top's own tap check still reads release
+  1.1's views (6.9 and 5.6 ps); flat timing with the new partitions reads
+  8.0 and 5.9 ps (flat-11).
+* The slice's tree reaches 269.2 ps at one error-port flop, 0.8 ps under the
+  partition window's floor; flat insertion and skew hold (flat-11).
+* The sign-off mutants check draws its mutants at random: a gate enable
+  stuck at 1 only costs power, and no bench at the ports can see it. The
+  power proofs do not cover such a mutant either, since they prove the
+  present enables equal in function, not minimal.
+* The merge proof starts both versions from the same all-zero state, and the
+  unit proofs hold test_mode at 0; only the wrappers were proved with
+  test_mode free.
+* Two faults of the interrupt logic that no bench run catches were found while
+  writing the damage check (the synchronizer fed before the request flop, and
+  the request flop without its reset): the pin moves by about one clk cycle,
+  inside the bench's window. They are not in the committed damage list, which
+  must pass.

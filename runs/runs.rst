@@ -87,6 +87,14 @@ route-29  oqa_top    final      +57.9     0          +11.8      0         0     
 route-30  oqa_top    final      +55.7     0          +10.2      0         0      n/r          012_slice_closure
 base-1    oqa_top    final      +55.7     0          +10.2      0         0      1,060        016_eco
 eco-3     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        016_eco
+route-31  oqa_slice  final      -2.3      n/r        -0.9       n/r       0      n/r          017_power
+route-31  oqa_merge  final      +8.6      0          +7.4       n/r       0      n/r          017_power
+route-32  oqa_slice  final      +5.2      n/r        +0.9       n/r       0      n/r          017_power
+route-32  oqa_merge  final      +9.3      0          +12.1      61        0      2,997        017_power
+route-33  oqa_slice  final      -10.1     n/r        -1.7       n/r       0      n/r          017_power
+route-34  oqa_slice  final      -2.9      -2.9       +3.2       530       0      8,442        017_power
+base-2    oqa_top    final      +55.7     0          +10.2      0         0      1,060        017_power
+eco-4     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        017_power
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. The
@@ -120,4 +128,14 @@ netlist, equal to route-30 file for file, and eco-3 the ECO stage of release
 1.1 on it, with its stage check. Runs signoff-top-7, record-top-1, flat-10,
 cells-10 and drop-6 judge eco-3, and release-4 is release 1.1, built from a
 clean checkout; release-2 and release-3 were stopped before their verdicts
-(record 016).
+(record 016). Runs table-1 and counts-1 are the power analysis of release
+1.1 before any change. Route-31 to route-34 lay out the partitions of
+release 1.2: route-31 with the pins that the pin placer chose for the new
+netlists, which moved, route-32 with every pin placed from release 1.1's
+LEF, route-33 and route-34 two changes of the slice's lane branches, of
+which route-34 is kept; the slack of route-31 to route-33 is the flow's own
+last reading, not the stage check's. Base-2 and eco-4 are the top rebuilt
+with release 1.1's partition views, equal to route-30 and eco-3 file for file,
+with the new partitions' GDS in its own. Runs signoff-slice-7,
+signoff-merge-8, record-top-2, flat-11, cells-11, power-1 and proof-2 judge
+them (record 017).

@@ -6,18 +6,18 @@ oqa_merge,bench_lanes,8
 oqa_merge,bench_reports_per_cycle,31.988
 oqa_merge,bench_workload_end_ns,6517.6
 oqa_merge,bench_workload_start_ns,594.1
-oqa_merge,cell_area_um2,2910.9
+oqa_merge,cell_area_um2,2997.39
 oqa_merge,core_area_um2,4721.59
 oqa_merge,die_area_um2,5374.77
 oqa_merge,excepted_endpoints,0
 oqa_merge,exceptions,2
-oqa_merge,hold_slack_ns,0.01077
+oqa_merge,hold_slack_ns,0.011703
 oqa_merge,period_ns,0.7407
-oqa_merge,power_mw,20.9368
-oqa_merge,setup_slack_ns,0.011476
-oqa_merge,synth_cells,17463
-oqa_merge,timed_endpoints,15962
-oqa_merge,wire_length_um,116872
+oqa_merge,power_mw,5.89402
+oqa_merge,setup_slack_ns,0.011693
+oqa_merge,synth_cells,17904
+oqa_merge,timed_endpoints,16024
+oqa_merge,wire_length_um,113680
 oqa_slice,bench_arbiter_wait_cycles,2
 oqa_slice,bench_cycles,9546
 oqa_slice,bench_end_to_write_cycles,20
@@ -25,18 +25,18 @@ oqa_slice,bench_lanes,8
 oqa_slice,bench_reports_per_cycle,31.988
 oqa_slice,bench_workload_end_ns,6517.6
 oqa_slice,bench_workload_start_ns,594.1
-oqa_slice,cell_area_um2,8352.05
+oqa_slice,cell_area_um2,8441.62
 oqa_slice,core_area_um2,16376.3
 oqa_slice,die_area_um2,17516.5
 oqa_slice,excepted_endpoints,0
 oqa_slice,exceptions,2
-oqa_slice,hold_slack_ns,0.003994
+oqa_slice,hold_slack_ns,0.00201
 oqa_slice,period_ns,0.7407
-oqa_slice,power_mw,85.558
-oqa_slice,setup_slack_ns,0.005694
-oqa_slice,synth_cells,52276
-oqa_slice,timed_endpoints,40478
-oqa_slice,wire_length_um,443609
+oqa_slice,power_mw,38.0993
+oqa_slice,setup_slack_ns,0.005057
+oqa_slice,synth_cells,52031
+oqa_slice,timed_endpoints,40554
+oqa_slice,wire_length_um,422996
 oqa_top,bench_arbiter_wait_cycles,2
 oqa_top,bench_cycles,9546
 oqa_top,bench_end_to_write_cycles,20
@@ -53,10 +53,10 @@ oqa_top,die_area_um2,125663
 oqa_top,die_aspect,1.5
 oqa_top,excepted_endpoints,284
 oqa_top,exceptions,8
-oqa_top,hold_slack_ns,0.010484
+oqa_top,hold_slack_ns,0.013639
 oqa_top,max_delays_ns,0.7407
 oqa_top,period_ns,0.7407
-oqa_top,power_mw,367.049
+oqa_top,power_mw,162.172
 oqa_top,setup_slack_ns,0.010454
 oqa_top,synth_cells,3187
 oqa_top,throughput_over_lanes,3.9985
