@@ -77,12 +77,14 @@ mutant-proof:
 
 # Every unit changed by release 1.2's clock gating equals its release 1.1
 # version at its ports in the function mode, and wrong gate enables must
-# give counterexamples. Both run, even where the first fails.
+# give counterexamples. Both run, even where the first fails. One wrong
+# enable of the merge's accumulator took 739 s beside other runs (proof-3),
+# so each merge case has 30 minutes.
 .PHONY: power-proof
 power-proof:
 	status=0; \
 	PROOF_JOBS=4 formal/power_slice/run_proof.sh || status=1; \
-	formal/power_merge/run_proof.sh || status=1; \
+	PROOF_TIMEOUT=1800 formal/power_merge/run_proof.sh || status=1; \
 	exit $$status
 
 # ============================================================================

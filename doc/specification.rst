@@ -1185,8 +1185,9 @@ in the function mode (``make power-proof``), by the method of the mutant
 proof (section 12.4): both versions in one miter, every port compared at
 every edge, proved by induction with test_mode at 0, every flop starting at
 0 and the reset free. The macro wrappers are black boxes in the unit proofs.
-A bank's or the store's write address and data are compared only while the
-port writes, since the macro ignores them otherwise, and a lane's read is
+A bank's write address and data are compared only while the port writes,
+since the macro ignores them otherwise, the store's in every cycle, and a
+lane's read is
 allowed only at an edge where release 1.1 read the same slot, after which
 both lanes get the same word. Each wrapper is proved to pass exactly the
 edges with the port's enable set, with the macro assumed to do nothing at an

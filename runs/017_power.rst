@@ -117,8 +117,12 @@ never moved onto a lane branch, and no leg hangs on a gated net.
 
 ``make power-proof`` proves every changed unit equal to its release 1.1
 version at its ports in function mode (run proof-2: the slice's 17 cases in
-about 6 minutes at 4 jobs, the merge's 6 cases, and 16 wrong enables that
-each give a counterexample). The accumulator needs ABC's scorr ahead of pdr,
+about 6 minutes at 4 jobs, the merge's 7 cases, and 15 wrong enables that
+each give a counterexample). One of the merge's cases first required a
+counterexample where the store's write pins are compared in every cycle;
+once the update and forward registers went back to the free clock the pins
+are equal in every cycle, so that case passed (proof-2 and CI run ci-13),
+and it is now a proof that must pass (proof-3). The accumulator needs ABC's scorr ahead of pdr,
 and the tracker is proved in ten parts cut at shared register outputs; both
 are stated in the proof scripts. The locked bench passes at LANES 8, 4 and
 3, and the mutant proof of slice mutant 97 still holds.
@@ -128,7 +132,11 @@ pin placer works from the netlist, and the top keeps release 1.1's layout.
 Every signal pin is now placed from release 1.1's LEF, and both new LEFs
 equal the old ones line for line (route-32). The top is laid out with release
 1.1's partition views (``flow/oqa_top/views_1_1``), and its base and ECO
-layout equal route-30 and eco-3 file for file (base-2, eco-4).
+layout equal route-30 and eco-3 file for file (base-2, eco-4). ``make
+check-base-views`` laid both partitions of commit e59626f out again and found
+their LEF and timing views equal to the committed ones (run base-views-1,
+about 14 minutes beside other runs), and the same comparison fails on a copy
+with one pin moved.
 
 With most flops behind gates the free tree is small, and the slice's lanes
 came out 11 to 19 ps wide and up to 326 ps late (route-32). Lane leaves of at

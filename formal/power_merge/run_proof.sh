@@ -51,8 +51,9 @@ done
 # ============================================================================
 
 # name # top # expected # edited file # line in the current file # replacement
-# An empty edit proves the current RTL. Each wrong variant changes one line
-# and must give a counterexample.
+# An empty edit proves the current RTL; accumulator_store_pins proves it with
+# the store's write pins compared in every cycle. Each wrong variant changes
+# one line and must give a counterexample.
 accumulator_enable='      .enable    (logic_reset || readout_group || admit_group),'
 inflight_enable='      .enable    (logic_reset || head_group || readout_group),'
 hold_enable='    .enable    (hold_load),'
@@ -69,7 +70,7 @@ merge#oqa_merge#PASS###
 ram_1p_wrapper#oqa_ram_1p_128x64#PASS###
 wrong_accumulator_no_readout#oqa_merge_accumulator#FAIL#oqa_merge_accumulator.sv#$accumulator_enable#      .enable    (logic_reset || admit_group),
 wrong_accumulator_no_admit#oqa_merge_accumulator#FAIL#oqa_merge_accumulator.sv#$accumulator_enable#      .enable    (logic_reset || readout_group),
-wrong_accumulator_store_pins#oqa_merge_accumulator#FAIL###
+accumulator_store_pins#oqa_merge_accumulator#PASS###
 wrong_command_no_readout#oqa_command_unit#FAIL#oqa_command_unit.sv#$inflight_enable#      .enable    (logic_reset || head_group),
 wrong_writer_hold_enable#oqa_axi_writer#FAIL#oqa_axi_writer.sv#$hold_enable#    .enable    (result_valid && hold_valid),
 wrong_merge_test_mode#oqa_merge#FAIL#oqa_merge.sv#$writer_test_mode#    .test_mode      (1'b1),
@@ -186,7 +187,7 @@ run_case() {
   fi
 
   local define=""
-  if [ "$name" = wrong_accumulator_store_pins ]; then
+  if [ "$name" = accumulator_store_pins ]; then
     define="-DSTRICT_PINS"
   fi
 

@@ -11,8 +11,10 @@
 
 // The write address and data are compared only while write_enable is set,
 // because the macro ignores them at an edge without it. Every other pin is
-// compared in every cycle. STRICT_PINS compares them always, which must fail
-// for the accumulator, whose update slot and sum now hold while invalid.
+// compared in every cycle. STRICT_PINS compares them always: the
+// accumulator's update and forward registers stay on the free clock, so its
+// store sees the same write address and data as release 1.1's in every cycle,
+// and that case must pass.
 `ifdef STRICT_PINS
 `define WRITE_SEEN(value) (value)
 `else
