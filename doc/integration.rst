@@ -62,19 +62,20 @@ registers, so a neighbour whose registers are clocked later than that mean
 takes the difference from the block's input budget and gives it to the
 output budget.
 
-The insertion and skew below come from flat timing of the slice's route-29,
-the merge's route-25 and the top's route-30 (run flat-9). The mean register
-clock arrivals were computed on the top's route-30 by the sign-off
-constraints' own mean (mean_clock_arrival), with the partitions' Liberty
-views and the final SPEF, one corner a session.
+The insertion and skew below come from flat timing of the slice's route-34,
+the merge's route-32 and the top's eco-4 (run flat-11). The mean register
+clock arrivals were computed on the top's route-30 with release 1.1's
+partition views by the sign-off constraints' own mean (mean_clock_arrival),
+with the final SPEF, one corner a session, and were not computed again for
+release 1.2.
 
 ======  ============  ============  =========  ====================  ====================
 Corner  Insertion     Insertion     Skew (ps)  Mean register         Mean pclk register
         minimum (ps)  maximum (ps)             arrival, clk (ps)     arrival (ps)
 ======  ============  ============  =========  ====================  ====================
-SS      503.3         544.8         41.4       484.4                 128.7
+SS      493.0         539.7         46.7       484.4                 128.7
 TT      not run       not run       not run    362.6                 92.6
-FF      306.5         343.9         37.4       293.1                 72.2
+FF      299.1         345.7         46.6       293.1                 72.2
 ======  ============  ============  =========  ====================  ====================
 
 The limit is 640 ps of insertion and 120 ps of skew across both levels.
@@ -455,25 +456,28 @@ The TT Liberty views of the partitions are not read by the top's timing,
 which runs at SS and FF. They are checked for equality with the partitions'
 results and for their date only.
 
-On the present results (the slice's route-29, the merge's route-25 and the
-top's ECO stage eco-3 on route-30) the check passes all 76 items; the three
-more than at release 1.0 name each partition's GDS in the merge log of the
-ECO stage as well as in the base's, and the top's own SPEF is now that of
-the ECO stage. The partitions' views equal those of release 1.0 file for
-file, the GDS with its dates masked (``make compare-views``). The partitions' clock-tree
-arcs give the window that the top's tree step read, 242.4 to 308.7 ps at SS
-and 147.0 to 194.2 ps at FF.
+On the present results (the slice's route-34, the merge's route-32 and the
+top's ECO stage eco-4, equal to eco-3) the check passes all 82 items (run
+views-2). Since release 1.2 the top's run reads release 1.1's partition
+views, which ``flow/oqa_top/views_1_1`` holds, so the check holds that every
+stage of the top's run read those views, unpacked unchanged before the run,
+while each hand-off Liberty view is the partition's own. The partitions' LEF
+views equal release 1.1's line for line, and their Liberty views differ from
+them, as the new netlists do. Release 1.1's clock-tree arcs give the window
+that the top's tree step read, 242.4 to 308.7 ps at SS and 147.0 to 194.2 ps
+at FF.
 
 9  Status and open items
 ========================
 
-The slice ends in SIGNOFF PASS (signoff-slice-7, route-34), and so does the
-merge (signoff-merge-8, route-32). The top of release 1.2 is release 1.1's
-ECO layout, eco-4 equal to eco-3, judged with the new partitions' views.
-Its timing, power and drop checks pass with the new views (record-top-2), and its whole sign-off run is the release run's (the Release notes, section 1). Its drop check, a tool item at release 1.1, passes at the
-lower power of release 1.2 (0.934% and 1.085%, record-top-2), and the
-project's own analysis with 3 mW more on every SRAM reads 0.432% VDD and 0.281% VSS (drop-7).
-Release 1.1 and 1.0 and their verdicts are described in the Release notes.
+All three levels are signed off at release 1.2 (run release-5, a clean
+checkout of commit 14e5f27): the slice on route-34, the merge on route-32
+and the top, whose layout is release 1.1's ECO layout (eco-4, equal to
+eco-3), judged with the new partitions' views. The top's drop check, a tool
+item at release 1.1, passes at the lower power of release 1.2 (0.934% and
+1.085%), and the project's own analysis with 3 mW more on every SRAM reads
+0.432% VDD and 0.281% VSS (drop-7). Release 1.1 and 1.0 and their verdicts
+are described in the Release notes.
 
 The following were not checked, or rest on models that limit them.
 

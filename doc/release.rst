@@ -42,11 +42,39 @@ SRAM (``make drop3``), the idle window and the run with the most slot changes
 at every level (``make power-extra``), and ``make check-power`` against the
 targets. Its threads and tools are those of release 1.1.
 
-1.3  Targets
+1.3  Verdicts
+-------------
+
+Release 1.2 was made by ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit 14e5f27 with an empty build folder (run release-5, from
+05:28:48 on 27 December 2026). It rebuilt the layouts of the project's runs
+file for file: the slice's route-34, the merge's route-32, and the top's base
+and ECO stage equal to release 1.1's (route-30 and eco-3). Under the release
+bars nothing may stand open. The verdict of each level, and the time of its
+run, are given below.
+
+=========  ============  ===============================  ===================
+Level      Verdict       Checks                           Run time
+=========  ============  ===============================  ===================
+oqa_slice  SIGNOFF PASS  28 passed, 6 not applicable      1,453 s (05:40:22
+                                                          to 06:04:35)
+oqa_merge  SIGNOFF PASS  28 passed, 6 not applicable      687 s (06:04:42 to
+                                                          06:16:09)
+oqa_top    SIGNOFF PASS  31 passed, 3 not applicable      3,798 s (06:16:13
+                                                          to 07:19:31)
+=========  ============  ===============================  ===================
+
+All three levels are signed off at release 1.2, the top for the first time:
+its drop check, which failed as a tool item at releases 1.0 and 1.1, passes
+at release 1.2's power (0.934% on VDD and 1.085% on VSS against 1.7%), and
+every other check passed, frozen, equiv and rtl among them. The figures of
+the release run equal those of the project's runs below. The project's target scripts ran after it: every one passed but the slice's latency check, which fails on one item alone, its earliest flop at 269.2 ps, 0.8 ps under the partition window's floor (section 1.5); the merge's latency check, the top's taps (6.9 and 5.6 ps on release 1.1's views), flat timing, the cell checks, the floorplan checks, the committed feed points, the drop3 runs, ``make top-drop`` (0.432% and 0.281%) with its self-test failing as it must, the idle and reuse power runs, ``make check-power`` (9 of 9 items) and the self-tests of the project's checks (7 passed) all passed. Make ended at 08:11:36 with exit status 2 for that latency item alone.
+
+1.4  Targets
 ------------
 
 The figures below come from the project's own runs on the layouts named
-(record 017).
+(record 017), which release-5 rebuilt file for file.
 =================================  ==============================  =======================================================================================================================  ======================================================
 Target                             Limit                           Measured                                                                                                                 Run
 =================================  ==============================  =======================================================================================================================  ======================================================
@@ -69,7 +97,7 @@ Mutants                            26 of 30, 14 of 20              slice 30/30 a
 Coverage                           90%                             100% of lines and branches at every level                                                                                same
 =================================  ==============================  =======================================================================================================================  ======================================================
 
-1.4  Open items
+1.5  Open items
 ---------------
 
 Every open item stands in the project's pending list with its figure and

@@ -222,3 +222,13 @@ and 3.91 mW the flops on the free clock. The run with the most slot changes,
   the request flop without its reset): the pin moves by about one clk cycle,
   inside the bench's window. They are not in the committed damage list, which
   must pass.
+
+7  Release run
+==============
+
+Run release-5 made release 1.2 from a clean checkout of commit 14e5f27 with
+``make signoff SIGNOFF_FLAGS=--release``. It rebuilt route-34, route-32 and
+the top's base and ECO layout file for file, and gave SIGNOFF PASS at all
+three levels (slice 1,453 s, merge 687 s, top 3,798 s). Its target scripts
+all passed but the slice's latency check, on its one flop under the window,
+and ``make check-power`` passed 9 of 9 items with the figures of section 5.

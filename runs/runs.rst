@@ -137,5 +137,8 @@ which route-34 is kept; the slack of route-31 to route-33 is the flow's own
 last reading, not the stage check's. Base-2 and eco-4 are the top rebuilt
 with release 1.1's partition views, equal to route-30 and eco-3 file for file,
 with the new partitions' GDS in its own. Runs signoff-slice-7,
-signoff-merge-8, record-top-2, flat-11, cells-11, power-1 and proof-2 judge
-them (record 017).
+signoff-merge-8, record-top-2, flat-11, cells-11, drop3-1, drop-7, power-1,
+views-2, proof-2 and proof-3 judge them, and base-views-1 rebuilt release
+1.1's partition views from their commit. Run release-5 is release 1.2, built
+from a clean checkout of commit 14e5f27; it rebuilt these layouts file for
+file (record 017).
