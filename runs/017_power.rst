@@ -232,3 +232,9 @@ the top's base and ECO layout file for file, and gave SIGNOFF PASS at all
 three levels (slice 1,453 s, merge 687 s, top 3,798 s). Its target scripts
 all passed but the slice's latency check, on its one flop under the window,
 and ``make check-power`` passed 9 of 9 items with the figures of section 5.
+
+CI run ci-14 on commit 1039e24 passed 45 of its 46 steps. The equivalence
+self-test of the ECO top found no trace in its ``open`` case within its
+search and ended undecided, which the self-test counts as a miss, while the
+release run shared the machine; run again alone it found every difference,
+as in ci-12 and ci-13. That case's search depends on the machine's load.
