@@ -35,6 +35,7 @@ module oqa_axi_writer
   output logic [WORD_W-1:0]   axi_wdata,
   input  logic                axi_bvalid,
   output logic                axi_bready,
+  input  logic [AXI_ID_W-1:0] axi_bid,
   input  logic [1:0]          axi_bresp,
 
   output logic                result_sent,
@@ -42,8 +43,6 @@ module oqa_axi_writer
   output logic [SLOT_W-1:0]   response_slot,
   output logic [3:0]          outstanding
 );
-
-  localparam int QUEUE_W = 3;
 
   logic [AXI_ID_W-1:0] config_id;
   logic [3:0]          config_cache;
@@ -65,9 +64,19 @@ module oqa_axi_writer
 
   logic                response_valid;
   logic                response_bad;
-  logic [SLOT_W-1:0]   response_queue [MAX_OUTSTANDING];
-  logic [QUEUE_W-1:0]  queue_write;
-  logic [QUEUE_W-1:0]  queue_read;
+  logic [AXI_ID_W-1:0] response_id;
+
+  logic [MAX_OUTSTANDING-1:0] entry_valid;
+  logic [MAX_OUTSTANDING-1:0] entry_loaded;
+  logic [SLOT_W-1:0]          entry_slot [MAX_OUTSTANDING];
+  logic [AXI_ID_W-1:0]        entry_id   [MAX_OUTSTANDING];
+  logic [MAX_OUTSTANDING-1:0] next_valid;
+  logic [MAX_OUTSTANDING-1:0] next_loaded;
+  logic [SLOT_W-1:0]          next_slot  [MAX_OUTSTANDING];
+  logic [AXI_ID_W-1:0]        next_id    [MAX_OUTSTANDING];
+  logic [$clog2(MAX_OUTSTANDING)-1:0] match_index;
+  logic [$clog2(MAX_OUTSTANDING)-1:0] load_index;
+  logic [$clog2(MAX_OUTSTANDING)-1:0] append_index;
 
   // configuration inputs
   always_ff @(posedge clk) begin
@@ -176,27 +185,84 @@ module oqa_axi_writer
 
   always_ff @(posedge clk) begin
     response_bad <= axi_bresp != 2'b00;
+    response_id  <= axi_bid;
   end
 
-  // slots of the writes awaiting a response
+  // writes awaiting a response, oldest first
+  // An entry is made at launch and takes its ID when its result is loaded
+  // for the address channel. A response belongs to the oldest loaded entry
+  // of its ID, because AXI keeps order only within one ID; a response of an
+  // ID that no entry holds is given to the oldest entry.
+  always_comb begin
+    match_index = '0;
+    load_index  = '0;
+    for (int entry = MAX_OUTSTANDING - 1; entry >= 0; entry--) begin
+      if (entry_valid[entry] && entry_loaded[entry] && entry_id[entry] == response_id) begin
+        match_index = entry[$clog2(MAX_OUTSTANDING)-1:0];
+      end
+      if (entry_valid[entry] && !entry_loaded[entry]) begin
+        load_index = entry[$clog2(MAX_OUTSTANDING)-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    next_valid  = entry_valid;
+    next_loaded = entry_loaded;
+    next_slot   = entry_slot;
+    next_id     = entry_id;
+
+    if (output_load) begin
+      next_loaded[load_index] = 1'b1;
+      next_id[load_index]     = config_id;
+    end
+
+    if (response_valid) begin
+      for (int entry = 0; entry < MAX_OUTSTANDING; entry++) begin
+        if (entry >= int'(match_index)) begin
+          if (entry < MAX_OUTSTANDING - 1) begin
+            next_valid[entry]  = next_valid[entry + 1];
+            next_loaded[entry] = next_loaded[entry + 1];
+            next_slot[entry]   = next_slot[entry + 1];
+            next_id[entry]     = next_id[entry + 1];
+          end else begin
+            next_valid[entry]  = 1'b0;
+            next_loaded[entry] = 1'b0;
+          end
+        end
+      end
+    end
+
+    append_index = '0;
+    for (int entry = MAX_OUTSTANDING - 1; entry >= 0; entry--) begin
+      if (!next_valid[entry]) begin
+        append_index = entry[$clog2(MAX_OUTSTANDING)-1:0];
+      end
+    end
+    if (launch) begin
+      next_valid[append_index]  = 1'b1;
+      next_loaded[append_index] = 1'b0;
+      next_slot[append_index]   = launch_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      queue_write <= '0;
-      queue_read  <= '0;
+      entry_valid  <= '0;
+      entry_loaded <= '0;
     end else begin
-      queue_write <= queue_write + QUEUE_W'(launch);
-      queue_read  <= queue_read + QUEUE_W'(response_valid);
+      entry_valid  <= next_valid;
+      entry_loaded <= next_loaded;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (launch) begin
-      response_queue[queue_write] <= launch_slot;
-    end
+    entry_slot <= next_slot;
+    entry_id   <= next_id;
   end
 
   assign response_error = response_valid && response_bad;
-  assign response_slot  = response_queue[queue_read];
+  assign response_slot  = entry_slot[match_index];
 
   // status
   always_ff @(posedge clk) begin

@@ -246,6 +246,7 @@ module oqa_merge
     .axi_wdata      (axi_wdata),
     .axi_bvalid     (axi_bvalid),
     .axi_bready     (axi_bready),
+    .axi_bid        (axi_bid),
     .axi_bresp      (axi_bresp),
     .result_sent    (sts_result),
     .response_error (response_error),

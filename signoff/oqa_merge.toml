@@ -48,9 +48,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
-
-# Structure
-[[allow]]
-what   = "unread_input"
-names  = ["axi_bid"]
-reason = "every write uses one ID, so responses return in order and the response ID carries nothing to check"

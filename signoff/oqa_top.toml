@@ -88,4 +88,4 @@ names  = ["apb_pwdata[11]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]"
           "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
           "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
           "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "no writable register holds these bits (Interface specification, register map: CONFIG [15:12], [10:0] and ERR_STATUS [7:0] are the only written fields), so writes ignore them and synthesis keeps no flop for them; axi_bid, unread inside the merge, is allowed there"
+reason = "no writable register holds these bits (Interface specification, register map: CONFIG [15:12], [10:0] and ERR_STATUS [7:0] are the only written fields), so writes ignore them and synthesis keeps no flop for them"

@@ -53,7 +53,9 @@ done
 # name # top # expected # edited file # line in the current file # replacement
 # An empty edit proves the current RTL; accumulator_store_pins proves it with
 # the store's write pins compared in every cycle. Each wrong variant changes
-# one line and must give a counterexample.
+# one line and must give a counterexample. The writer pairs responses by ID,
+# which release 1.1 did not, so its reference is the current writer with
+# test_mode at 1, which opens both of its clock gates.
 accumulator_enable='      .enable    (logic_reset || readout_group || admit_group),'
 inflight_enable='      .enable    (logic_reset || head_group || readout_group),'
 hold_enable='    .enable    (hold_load),'
@@ -120,11 +122,15 @@ prepare_unit() {
       echo "expose -evert -sep _ t:register_file_pins t:single_port_pins"
     fi
 
-    # Function mode: test_mode is held at 0 inside each copy that has it.
+    # Function mode: test_mode is held at 0 inside each copy that has it,
+    # but for the open reference of the writer.
     echo "cd $top"
     if [ "$role" = variant ] || [ "$top" = oqa_merge ]; then
       echo "delete -input w:test_mode"
       echo "connect -nomap -set test_mode 1'b0"
+    elif [ "$top" = oqa_axi_writer ]; then
+      echo "delete -input w:test_mode"
+      echo "connect -nomap -set test_mode 1'b1"
     fi
 
     # Release 1.1 units have no test_mode pin, so the release merge gets an
@@ -134,6 +140,10 @@ prepare_unit() {
         echo "add -output ${unit}_test_mode 1"
         echo "connect -set ${unit}_test_mode 1'b0"
       done
+
+      # The current merge also passes axi_bid to the writer.
+      echo "add -output u_writer_axi_bid 4"
+      echo "connect -set u_writer_axi_bid axi_bid"
     fi
     echo "cd .."
     echo "rename $top $role"
@@ -215,7 +225,11 @@ $dir/variant.il
 $here/wrapper_miter.sv
 SBY
   else
-    prepare_unit original "$top" "$out/release" "$dir" "$define" || { echo "ERROR preparation"; return 0; }
+    if [ "$top" = oqa_axi_writer ]; then
+      prepare_unit original "$top" "$out/current" "$dir" "$define -DTEST_MODE_PIN" || { echo "ERROR preparation"; return 0; }
+    else
+      prepare_unit original "$top" "$out/release" "$dir" "$define" || { echo "ERROR preparation"; return 0; }
+    fi
     prepare_unit variant "$top" "$dir/variant_rtl" "$dir" "$define -DTEST_MODE_PIN" || { echo "ERROR preparation"; return 0; }
     cat > "$dir/miter.ys" <<SCRIPT
 read_rtlil $dir/original.il
