@@ -168,7 +168,15 @@ figure partitions [llength $partitions] %d
 # ------------------------------------------------------------------------------
 set ::SIGNOFF_MODE     func
 set ::clock_tree_built 1
-read_sdc [file normalize [file dirname [info script]]/../constraints/$top_level.sdc]
+set constraint_dir [file normalize [file dirname [info script]]/../constraints]
+read_sdc $constraint_dir/$top_level.sdc
+
+# The memories take the derate that the partitions give them.
+set memory_cells [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram7_128x64}]
+if { [llength $memory_cells] != 2 } {
+  give_up "[llength $memory_cells] of the two memory cells found for their derate"
+}
+read_sdc $constraint_dir/oqa_flat.sdc
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -265,6 +273,25 @@ figure hold_wns_ps  $hold_wns
 figure hold_tns_ps  $hold_tns
 check setup_wns_ps $setup_wns 0.0 min
 check hold_wns_ps  $hold_wns  0.0 min
+
+# Paths that start or end at a memory, whose arcs are estimates while the
+# memories' views are typical only
+set macros [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"]
+foreach { name delay } { memory_setup_wns_ps max memory_hold_wns_ps min } {
+  set worst ""
+  foreach direction { -from -to } {
+    foreach path [find_timing_paths $direction $macros -path_delay $delay -group_path_count 1] {
+      set slack [finite [get_property $path slack] "$name slack"]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  if { $worst eq "" } {
+    give_up "no timed path starts or ends at a memory"
+  }
+  figure $name $worst
+}
 
 # ------------------------------------------------------------------------------
 # Insertion delay and skew
