@@ -76,8 +76,8 @@ mutant-proof:
 	formal/mutant_read/run_proof.sh
 
 # Every unit changed by release 1.2's clock gating equals its release 1.1
-# version at its ports in the function mode, and wrong gate enables must
-# give counterexamples. Both run, even where the first fails. One wrong
+# version at its ports in the function mode, the AXI writer its own copy
+# with its gates open, and wrong gate enables must give counterexamples. Both run, even where the first fails. One wrong
 # enable of the merge's accumulator took 739 s beside other runs (proof-3),
 # so each merge case has 30 minutes.
 .PHONY: power-proof

@@ -101,15 +101,23 @@ rst_n    AXI4 interconnect    16 clk cycles and 4 pclk        cmd_ready rises at
                                                               the first cycle after its ready
                                                               rises is accepted. An APB access
                                                               set up in the first pclk cycle
-                                                              after rst_n rises ends with
-                                                              apb_pslverr 1.
+                                                              after rst_n rises alone ends
+                                                              with apb_pslverr 1. With both
+                                                              resets released together, it
+                                                              waits with apb_pready 0 until
+                                                              the bridge runs, and then
+                                                              completes normally at the
+                                                              nominal clocks.
 presetn  alone or with rst_n  4 pclk cycles                   apb_pready stays 0 until the
                                                               pclk side is released, and the
                                                               bridge runs from pclk edge 5.
 =======  ===================  ==============================  ================================
 
-An APB access that overlaps a core reset ends at once with apb_pslverr 1 and
-apb_prdata 0. Accesses complete normally once the window of the Interface
+An APB access that overlaps a core reset ends with apb_pslverr 1 and
+apb_prdata 0. One whose access phase starts while the pclk side sees the core
+in reset ends three pclk cycles after its setup, the setup cycle included, and
+one already waiting has apb_pready high at the third pclk edge after cmd_ready
+falls, or the fourth when the fall lies in the setup window of the first. Accesses complete normally once the window of the Interface
 specification, section 8, has closed, about 21 ns after rst_n rises at the
 nominal clocks.
 
@@ -125,15 +133,21 @@ Rule                            Value
 result address                  ``cmd_addr`` 8-byte aligned. An unaligned
                                 address is accepted, flagged as error kind 1
                                 and written with bits [2:0] cleared.
-write form                      one beat of 8 bytes, INCR, all strobes, one ID
-                                (CONFIG.awid), responses in order
+write form                      one beat of 8 bytes, INCR, all strobes, ID from
+                                CONFIG.awid. Responses of two IDs may return in
+                                any order, and each is paired with the oldest
+                                outstanding write of its BID.
 outstanding writes              at most 8, from AW handshake to B handshake
 write response                  ``axi_bready`` is 1 whenever the block is out of
                                 reset. A response other than OKAY raises error
                                 kind 4 with the slot, and the write is not
                                 repeated.
 write attributes                awcache, awprot, awqos and awid from CONFIG,
-                                changed only while ACTIVITY reads 0
+                                changed only while ACTIVITY reads 0. A command
+                                in the command path, and a result between its
+                                readout and its AW handshake, count in neither
+                                field, so such a result can still be sent with
+                                the CONFIG before the change.
 slots in flight                 at most 128. A BEGIN to a slot in flight waits
                                 at the head of the command path, and
                                 ``cmd_ready`` falls after up to three more
@@ -142,8 +156,10 @@ slots in flight                 at most 128. A BEGIN to a slot in flight waits
 
 The register map is given in the Interface specification, section 7. The
 registers take 12-bit byte offsets, so each instance needs a 4 KB window on
-the APB. An access takes at least two pclk cycles plus the crossing into clk
-and back, and ends within 8 pclk cycles while neither reset is asserted.
+the APB. While neither reset is asserted, an access takes at least two pclk
+cycles plus the crossing into clk and back, and ends within 7 pclk cycles plus
+5 clk cycles, the setup cycle included. At the nominal clocks that is within
+8 pclk cycles, the setup cycle included.
 
 From release 1.1 the block has one level interrupt, ``apb_irq``, for its
 error flags. It is high while an error kind is flagged in ERR_STATUS and

@@ -20,8 +20,10 @@ the Specification.
 2  Clocks and timing budgets
 ============================
 
-The functional clocks clk and pclk are asynchronous to each other. Their
-periods and modes are given in the Specification, section 8.
+The functional clocks clk and pclk are asynchronous to each other, in any
+ratio. The block is specified for clk periods from 0.7407 ns to 10 ns and
+pclk periods from 5 ns to 40 ns. The nominal periods and the modes are given
+in the Specification, section 8.
 
 Each interface has the external delay below in both directions. A budget is
 the part of the cycle used outside the block, measured from the mean clock
@@ -135,7 +137,7 @@ axi_wstrb      out   8      0xFF
 axi_wlast      out   1      1
 axi_bvalid     in    1
 axi_bready     out   1      1 whenever the block is out of reset
-axi_bid        in    4      not checked
+axi_bid        in    4      pairs the response with a write (section 6)
 axi_bresp      in    2      any value but OKAY (0) is flagged
 =============  ====  =====  =================================================
 
@@ -180,8 +182,9 @@ breaks this rule does not hang the block and is reported, as section 9 gives.
 
 The protocol checks below are made per pipe and slot, in the order of that
 pipe's reports. They raise an error of the kind named (section 7.3). Only a
-begin that reuses the slot early and the end of a second early reuse change
-the counting, as section 9 gives. A report without a marker is not checked.
+begin that reuses the slot early, the end of a second early reuse and an end
+without a begin change the counting, as section 9 gives. A report without a
+marker is not checked.
 
 ==========================================  ====================
 Report                                      Error kind
@@ -223,8 +226,9 @@ The commands behave as follows.
 ==========================================  =====================================
 Command                                     Outcome
 ==========================================  =====================================
-op 0 or 1, slot not in flight               accepted, slot in flight until its
-                                            result is read out for writing
+op 0 or 1, slot not in flight               accepted, slot in flight from when
+                                            the command leaves the command path
+                                            until its result is read out
 op 0 or 1, slot in flight                   accepted, waits at the head of the
                                             command path until that slot's
                                             result is read out
@@ -240,9 +244,9 @@ At most 128 slots are in flight. Reports of a use may arrive before or after
 its command. The result is written once the command has reached the head of
 the begin order and all four slices have delivered their counts.
 
-The latency from the cycle in which the last end marker of a query is accepted
-to ``axi_awvalid`` high is at most 26 clk cycles, when no other query is
-closing and the AXI4 port is ready.
+The latency of a query is at most 26 clk cycles, when no other query is
+closing and the AXI4 port is ready. It is counted in clk edges, from the edge
+that accepts the last end marker to the edge at which ``axi_awvalid`` rises.
 
 6  AXI4 write rules
 ===================
@@ -254,8 +258,11 @@ The master follows these rules.
 * ``axi_awvalid`` and ``axi_wvalid`` rise together, and each stays high until
   its own handshake. The next write is raised only after both handshakes of the
   previous one.
-* Writes are sent in result order with one ID, so responses return in that
-  order.
+* Writes are sent in result order, each with CONFIG.awid as it stands when
+  the write is loaded for its AW handshake. Writes of two IDs can be
+  outstanding together, and their responses may return in any order between
+  IDs. A response is paired with the oldest outstanding write whose AWID
+  equals its BID, or with the oldest outstanding write where none does.
 * At most 8 writes are outstanding. A write is outstanding from its AW
   handshake to its B handshake.
 * ``axi_bready`` is 1 whenever the block is out of reset. A response other
@@ -274,10 +281,11 @@ The master follows these rules.
 -----------
 
 The register file is on clk behind the APB bridge. Registers are 32 bits
-wide at 12-bit byte offsets. An access takes at least two pclk cycles plus the
-crossing into clk and back, and ends within 8 pclk cycles of its setup phase
-while neither reset is asserted. An offset with bits [1:0] not 0 is
-unmapped. Reads of unmapped offsets return 0 with ``apb_pslverr`` 0, and
+wide at 12-bit byte offsets. While neither reset is asserted, an access takes
+at least two pclk cycles plus the crossing into clk and back, and ends within
+7 pclk cycles plus 5 clk cycles, the setup cycle included. At the nominal
+clocks that is within 8 pclk cycles, the setup cycle included, and the design
+takes at most 6. An offset with bits [1:0] not 0 is unmapped. Reads of unmapped offsets return 0 with ``apb_pslverr`` 0, and
 writes to them and to read-only registers are ignored.
 
 7.2  Register map
@@ -298,21 +306,28 @@ Offset             Name          Access  Reset          Fields
 0x00C              RESULTS       RO      0x00000000     [31:0] AW handshakes, wraps
                                                         at 2^32
 0x010              ACTIVITY      RO      0x00000000     [7:0] slots in flight,
-                                                        [11:8] writes outstanding
+                                                        from the BEGIN leaving
+                                                        the command path to its
+                                                        readout, [11:8] writes
+                                                        outstanding
 0x014              IRQ_ENABLE    RW      0x00000000     [7:0] enable of error kind
                                                         k at bit k (section 7.4)
 0x040 + 4k         ERR_SLOT_k    RO      0x00000000     [6:0] slot, [12:8] global
                                                         pipe, [31] flag k
 =================  ============  ======  =============  ===========================
 
-Bits not listed read 0 and ignore writes. CONFIG is quasi-static and should
-be changed only while ACTIVITY reads 0. A change made with writes in flight
-takes effect from a later write, and which write is the first is free.
+Bits not listed read 0 and ignore writes. A command in the command path, and
+a result between its readout and its AW handshake, count in neither field of
+ACTIVITY. CONFIG is quasi-static and should be changed only while ACTIVITY
+reads 0. A change made with writes in flight takes effect from a later write,
+at the latest from the write of the first BEGIN accepted after the CONFIG
+write ends.
 
 ERR_SLOT_k (k = 0 to 7) records the first error of kind k that arrives while
 flag k is clear or is being cleared in that cycle. Its pipe field is the
 global pipe (8s + local pipe of slice s) for kinds 5 to 7 and 0 for the
-others. Bit 31 reads flag k.
+others. Bit 31 reads flag k. A W1C clears only the flag, and the slot and pipe
+fields hold until the next error of the kind is recorded.
 
 7.3  Error kinds
 ----------------
@@ -339,7 +354,9 @@ Kind  Name                       Source        Slot recorded
 A marker error changes the results of the recorded slot alone, and only as
 section 9 gives. A kind 7 raised by the end of a second early reuse marks
 every later result of that slot as short by its pipe's count, until
-``rst_n``.
+``rst_n``. A kind 6 has the same lasting effect, since the stray end is kept
+as the pipe's end in its slice, so every later use of the slot there is an
+early reuse by the pipe (kind 5) and lacks its count, until ``rst_n``.
 
 7.4  Error interrupt
 --------------------
@@ -396,8 +413,9 @@ axi_awvalid, axi_wvalid         0 from the assertion latency until the first
                                 result after release
 other AXI4 and data outputs     undefined while their valid is 0
 apb_pready during presetn       0 until the pclk side is released
-apb_pready, apb_pslverr,        an access that overlaps a core reset ends at
-apb_prdata during rst_n only    once with pslverr 1 and prdata 0
+apb_pready, apb_pslverr,        an access that overlaps a core reset ends
+apb_prdata during rst_n only    with pslverr 1 and prdata 0, within the
+                                bounds given below
 registers after rst_n           reset values of section 7.2
 apb_irq during presetn          0 from pclk edge 3 until the pclk side is
                                 released; from pclk edge 5 it follows the
@@ -414,14 +432,23 @@ An access during a reset of one domain alone ends as follows.
 
 * ``rst_n`` alone. An APB access that starts while the core is in reset, or
   that is in flight when the core enters reset, ends with ``apb_pslverr`` 1
-  and ``apb_prdata`` 0. A write ended so may or may not have taken effect
+  and ``apb_prdata`` 0. One whose access phase starts while the pclk side
+  sees the core in reset has ``apb_pready`` high in its second access cycle,
+  three pclk cycles counting setup. One already waiting ends once the
+  core-armed synchronizer (two pclk flops) and the ``apb_pready`` flop have
+  seen ``cmd_ready`` fall, so ``apb_pready`` rises at the third pclk edge
+  after ``cmd_ready`` falls, or at the fourth when the fall lies in the setup
+  window of the first. A write ended so may or may not have taken effect
   before the reset, which then clears it. No access is performed twice.
 * ``presetn`` alone. The core keeps running and keeps its registers. An
   access in flight is abandoned on the APB side. The core finishes any access
   it has started exactly once, and the pclk side accepts a new access only
   after it has seen the core side idle. An access offered in the first pclk
   cycle after release waits with ``apb_pready`` 0 and then completes normally.
-* Both. As ``rst_n`` and ``presetn`` each alone.
+* Both. As ``rst_n`` and ``presetn`` each alone while they overlap. With
+  both released together, an access offered in the first pclk cycle after
+  release waits with ``apb_pready`` 0 until the bridge runs, and then
+  completes normally at the nominal clocks.
 
 The pclk side learns of the core's reset through a two-flop synchronizer on
 the core side's armed flop, which falls and rises in the same clk cycles as
@@ -430,7 +457,7 @@ pclk edges after ``cmd_ready`` falls may end either way, and so may one
 sampled by one of the first 3 pclk edges after ``cmd_ready`` rises. Because
 ``cmd_ready`` rises at the 7th clk edge after ``rst_n`` rises (the
 Specification, section 11.2), an access set up in the first pclk cycle after
-``rst_n`` rises always ends with ``apb_pslverr`` 1. An access whose access
+``rst_n`` rises alone always ends with ``apb_pslverr`` 1. An access whose access
 phase is sampled later than that window completes normally. At the nominal
 clocks the window closes within 8 clk and 3 pclk cycles of ``rst_n`` rising,
 about 21 ns, which is the first four pclk cycles.
@@ -509,6 +536,10 @@ the order is free, the testbench must accept either order.
        result of the slot lacks that pipe's count. Nothing waits for the
        pipe, so the block does not hang, two uses never mix, and no other
        slot or pipe is affected.
+   * - An end without a begin (kind 6)
+     - Kept as the pipe's end in its slice, so every later use of the slot
+       there is an early reuse by the pipe (kind 5) and lacks its count, until
+       ``rst_n``.
    * - A report without a marker after its pipe's end and before a new begin
      - Outside the protocol, and raises no error. It is never held, so the
        block does not hang. Its count is added once, to the same slot and to

@@ -201,7 +201,8 @@ halves (low three bits with the marker, upper four alone) as the report enters
 S2, so the tracker's end and row fill selects start at flops.
 
 A skipped begin raises a double begin (err_valid[0]) whatever its open bit.
-The end marker of a skipped run sets the pipe's ahead bit for the slot while
+A skipped run's begin sets open and its end clears it, as for any use. The
+end marker of a skipped run sets the pipe's ahead bit for the slot while
 the pipe's ended bit is still set, that is while the previous use has not
 closed, and raises no error. If the slot has closed meanwhile, the end sets
 the ended bit as any end marker does, row fill and pending included.
@@ -307,9 +308,10 @@ waits one cycle.
 ----------------------
 
 The master registers every AXI4 output in the merge, counts writes
-outstanding up to its limit and tracks the slot of each outstanding write for
-the error report. Its rules are given in the Interface specification,
-section 6.
+outstanding up to its limit and keeps the slot and AWID of each outstanding
+write, oldest first. A response is paired with the oldest write of its BID,
+whose slot goes to the error report. Its rules are given in the Interface
+specification, section 6.
 
 4.5  Register file and APB bridge
 ---------------------------------
@@ -317,8 +319,11 @@ section 6.
 The register file is in the clk domain at the top. The APB bridge passes each
 access into it by a request and acknowledge handshake through oqa_sync, and
 apb_pready stays low until the core side has answered. A synchronized copy of
-the core's reset state in the pclk domain ends an access at once with
-apb_pslverr while the core is in reset. The read data register has no reset,
+the core's reset state in the pclk domain ends an access with apb_pslverr
+while the core is in reset. An access whose access phase starts while the
+pclk side sees the core in reset has apb_pready high in its second access
+cycle, three pclk cycles counting setup, and one already waiting ends once
+the two flops of that copy and the apb_pready flop have seen cmd_ready fall. The read data register has no reset,
 and each side of the handshake re-arms only after it has seen the other side
 idle following its own reset. The registers are given in the Interface
 specification, section 7.
@@ -345,14 +350,16 @@ links run from the pins to the slice skid buffers directly.
 5  Latency and throughput
 =========================
 
-The latency runs from the cycle in which the last end marker is accepted to
-axi_awvalid high, with no other query closing and the AXI4 port ready. The
-limit is 26 cycles, and the pipeline takes 21, as derived below.
+The latency is counted in clk edges, from the edge that accepts the last end
+marker to the edge at which axi_awvalid rises, with no other query closing
+and the AXI4 port ready. The limit is 26 cycles. The pipeline takes 20 when
+the four slices close the slot together, as derived below, and 17 when one
+slice closes it last alone.
 
 =============================================  ======
 Step                                           Cycles
 =============================================  ======
-lane S0 to S3                                  4
+lane S0 to S3                                  3
 tracker update and pending pick                1
 close read and capture                         2
 adder tree and part port register              4
@@ -360,7 +367,7 @@ top station                                    1
 merge arbiter, store read, add, mask update    3
 three further slices of the same slot          3
 queue head, address read, AXI output register  3
-total                                          21
+total                                          20
 =============================================  ======
 
 Throughput is one report per lane per cycle, 4 x LANES over the four slices
@@ -633,6 +640,10 @@ clk      0.7407 ns    10 ns         all logic but the APB bridge's pclk
 pclk     5.0 ns       10 ns         pclk side of the APB bridge
 =======  ===========  ============  ====================================
 
+The block is specified for clk periods from 0.7407 ns to 10 ns and pclk
+periods from 5 ns to 40 ns, in any ratio. Sign-off times the shortest func
+periods, which are the nominal ones above.
+
 Setup uncertainty is 22 ps and hold uncertainty 8 ps. The only paths
 between clk and pclk are the bridge's request and acknowledge, which pass
 oqa_sync, the data that the handshake holds stable, and the core-reset state.
@@ -898,8 +909,8 @@ and of the pipes, as the Interface specification, section 6 requires.
 
 rst_n alone clears every clk-domain flop: queues, masks, slot state, the
 register file and the AXI4 master. An AXI4 transfer in flight is abandoned.
-An APB access during the core reset ends at once with apb_pslverr 1 and
-apb_prdata 0, and a write that ended so may or may not have taken effect
+An APB access during the core reset ends with apb_pslverr 1 and apb_prdata 0,
+within the pclk cycles of section 4.5, and a write that ended so may or may not have taken effect
 before the reset cleared it. Afterwards every register holds its reset value.
 
 presetn alone clears the pclk side of the bridge. The core keeps running and
@@ -907,7 +918,10 @@ keeps its registers. The APB side abandons an access in flight, the core side
 finishes any access it has started exactly once, and the pclk side re-arms
 only after it has seen the core side idle.
 
-Both together act as each alone.
+Both together act as each alone while they overlap. Released together, the
+bridge runs from pclk edge 5, by which time the core side is armed at the
+nominal clocks, so an access offered in the first pclk cycle after release
+waits and then completes normally.
 
 12  Verification
 ================
@@ -1181,10 +1195,13 @@ clock, as a lane's forward value does.
 --------------------------
 
 Every changed unit is proved equal to its release 1.1 version at its ports
-in the function mode (``make power-proof``), by the method of the mutant
-proof (section 12.4): both versions in one miter, every port compared at
-every edge, proved by induction with test_mode at 0, every flop starting at
-0 and the reset free. The macro wrappers are black boxes in the unit proofs.
+in the function mode (``make power-proof``). The AXI4 write master pairs
+responses by ID (section 4.4), which release 1.1 did not, so it is proved
+equal to its own copy with test_mode at 1, where both of its gates stay open.
+The proofs use the method of the mutant proof (section 12.4): both versions
+in one miter, every port compared at every edge, proved by induction with
+test_mode at 0 in the gated version, every flop starting at 0 and the reset
+free. The macro wrappers are black boxes in the unit proofs.
 A bank's write address and data are compared only while the port writes,
 since the macro ignores them otherwise, the store's in every cycle, and a
 lane's read is

@@ -58,7 +58,7 @@ and the run that gave it (`runs/runs.rst` lists the runs).
 | Power at TT, sustained workload | slice 60 mW, merge 12 mW, top 260 mW | slice 38.1 mW, merge 5.89 mW, top 162.2 mW | signoff-slice-7, signoff-merge-8, record-top-2 |
 | Power at TT, idle | slice 20 mW, merge 8 mW, top 100 mW | slice 8.02 mW, merge 5.89 mW, top 40.9 mW | power-1 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
-| Last end marker to `axi_awvalid` | 26 cycles | 20 cycles | bench run `latency` |
+| Last end marker to `axi_awvalid`, in clk edges from the accepting edge to the rising edge | 26 cycles | 20 with the four slices closing together, 17 with one slice last | bench run `latency` |
 | Cells | about 260,000 as placed | 62,231 a slice, 20,845 merge, 9,460 top (279,229 in all) | cells-11 |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
 | Outline | 3:2 at 62% | 434.160 x 289.440 um (1.5000), 62.4% | place-25 |
@@ -104,7 +104,7 @@ is never committed.
 | `make top-drop` | the top's own drop analysis, with each partition strap cut into 4 um pieces so that its current enters next to the via stacks (`top-drop-selftest` feeds it too few bumps) |
 | `make top-drop-probe` | the same analysis with each strap as one piece, with some layers' resistance cut, to show where that model's drop lies (outside CI) |
 | `make mutant-proof` | the proof that a lane reading its bank in every cycle (release 1.1's surviving mutant 97) changes no lane port in function mode |
-| `make power-proof` | the proofs that every unit changed by release 1.2's clock gating equals release 1.1's at its ports in function mode, with wrong gate enables that must fail |
+| `make power-proof` | the proofs that every unit changed by release 1.2's clock gating equals release 1.1's at its ports in function mode (the AXI writer its own copy with its gates open), with wrong gate enables that must fail |
 | `make irq-damage` | eleven damaged copies of the error interrupt's RTL, each of which must fail the bench (`irq-damage-selftest` on bad damages) |
 | `make drop3` | each partition's power and drop with 3 mW more on every SRAM, the partition powers that `make top-drop` uses |
 | `make power-extra` | power of the idle window and of the run with the most slot changes at every level; `check-power` holds every figure to the targets in `signoff/power_targets.toml` (`check-power-selftest` on damaged reports) |
