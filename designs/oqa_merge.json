@@ -70,7 +70,8 @@
       "+test=axi",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=axi_ids"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,7 +75,8 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=irq"
+      "+test=irq",
+      "+test=axi_ids"
     ],
     "timescale": "1ns/1ps"
   },

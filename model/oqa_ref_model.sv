@@ -35,6 +35,16 @@ package oqa_ref_model_pkg;
     bit [47:0]   addr;
   } command_t;
 
+  typedef struct {
+    int          slot;
+    bit [3:0]    id;
+  } sent_t;
+
+  typedef struct {
+    bit [15:0]   value;
+    longint      limit;
+  } attributes_t;
+
   // ==========================================================================
   // Model
   // ==========================================================================
@@ -66,10 +76,16 @@ package oqa_ref_model_pkg;
     command_t        path[$];
     int              path_peak;
 
-    // predicted writes, by channel
+    // predicted writes, by channel, and writes awaiting their response
     write_t      expect_aw[$];
     write_t      expect_w[$];
-    int          expect_b[$];
+    sent_t       expect_b[$];
+    longint      aw_serial;
+    longint      begins_accepted;
+
+    // CONFIG attributes that the next AW may carry, oldest first, each up
+    // to a count of writes (limit, -1 while unbounded)
+    attributes_t attributes[$];
 
     // register file
     bit [31:0]   config_reg;
@@ -121,7 +137,10 @@ package oqa_ref_model_pkg;
       expect_aw.delete();
       expect_w.delete();
       expect_b.delete();
+      aw_serial   = 0;
+      begins_accepted = 0;
       config_reg  = 32'h0000_0030;
+      config_history_reset();
       err_flags   = '0;
       foreach (err_slot[k]) begin
         err_slot[k] = '0;
@@ -265,6 +284,7 @@ package oqa_ref_model_pkg;
       c.slot = slot;
       c.addr = addr;
       path.push_back(c);
+      if (op <= OP_BEGIN_PREDICATE) begins_accepted++;
       if (path.size() > path_peak) path_peak = path.size();
       settle();
     endfunction
@@ -342,7 +362,6 @@ package oqa_ref_model_pkg;
       w.data = q.predicate ? 64'(value != 0) : 64'(value);
       expect_aw.push_back(w);
       expect_w.push_back(w);
-      expect_b.push_back(q.slot);
 
       early_loaded[q.slot] = (early[q.slot] != '0) && !failed_done[q.slot];
       slice_mask[q.slot]   = early[q.slot];
@@ -356,9 +375,14 @@ package oqa_ref_model_pkg;
     // AXI write port
     // ========================================================================
 
-    function bit take_aw(output write_t w);
+    function bit take_aw(bit [3:0] id, output write_t w);
+      sent_t s;
       if (expect_aw.size() == 0) return 1'b0;
       w = expect_aw.pop_front();
+      s.slot = w.slot;
+      s.id   = id;
+      expect_b.push_back(s);
+      aw_serial++;
       results++;
       outstanding++;
       return 1'b1;
@@ -370,9 +394,17 @@ package oqa_ref_model_pkg;
       return 1'b1;
     endfunction
 
-    function bit take_b(bit [1:0] resp, output int slot);
+    // AXI4 keeps the order of responses only within one ID, so a response
+    // belongs to the oldest outstanding write of its ID. A response whose ID
+    // no outstanding write carries is given to the oldest write.
+    function bit take_b(bit [1:0] resp, bit [3:0] id, output int slot);
+      int index = 0;
       if (expect_b.size() == 0) return 1'b0;
-      slot = expect_b.pop_front();
+      for (int i = expect_b.size() - 1; i >= 0; i--) begin
+        if (expect_b[i].id == id) index = i;
+      end
+      slot = expect_b[index].slot;
+      expect_b.delete(index);
       outstanding--;
       if (resp != 2'b00) flag(ERR_AXI_RESPONSE, slot);
       return 1'b1;
@@ -421,7 +453,10 @@ package oqa_ref_model_pkg;
 
     function void reg_write(bit [11:0] addr, bit [31:0] data);
       case (addr)
-        12'h004: config_reg = data & 32'h0000_F7FF;
+        12'h004: begin
+          config_change(data & 32'h0000_F7FF);
+          config_reg = data & 32'h0000_F7FF;
+        end
         12'h008: err_flags  = err_flags & ~data[7:0];
         12'h014: irq_enable = data[7:0];
         default: ;
@@ -433,6 +468,52 @@ package oqa_ref_model_pkg;
     // cycles, so the bench compares the pin with it at quiet times.
     function bit irq_condition();
       return |(err_flags & irq_enable);
+    endfunction
+
+    // ========================================================================
+    // Write attributes across a CONFIG change
+    // ========================================================================
+
+    function void config_history_reset();
+      attributes_t entry;
+      entry.value = config_reg[15:0];
+      entry.limit = -1;
+      attributes.delete();
+      attributes.push_back(entry);
+    endfunction
+
+    // A write carries CONFIG as it stands when it is loaded for its AW
+    // handshake, never before its readout, so a change made with no write
+    // outstanding reaches every write read out after it. With writes
+    // outstanding it reaches the write of the first BEGIN accepted after
+    // the CONFIG write at the latest. Both bounds count writes, one for
+    // each accepted BEGIN in their order.
+    function void config_change(bit [31:0] value);
+      attributes_t entry;
+      longint      bound;
+      if (value[15:0] == config_reg[15:0]) return;
+      bound = (outstanding == 0) ? aw_serial + expect_aw.size() : begins_accepted;
+      foreach (attributes[i]) begin
+        if (attributes[i].limit < 0 || attributes[i].limit > bound) attributes[i].limit = bound;
+      end
+      entry.value = value[15:0];
+      entry.limit = -1;
+      attributes.push_back(entry);
+    endfunction
+
+    // Whether the next AW may carry these attributes, packed as in CONFIG.
+    // The values older than the one it carries are dropped.
+    function bit attributes_allowed(bit [15:0] value);
+      for (int i = attributes.size() - 2; i >= 0; i--) begin
+        if (attributes[i].limit >= 0 && aw_serial >= attributes[i].limit) attributes.delete(i);
+      end
+      for (int i = 0; i < attributes.size(); i++) begin
+        if (attributes[i].value == value) begin
+          repeat (i) void'(attributes.pop_front());
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit [3:0] awid();

@@ -685,6 +685,16 @@ module oqa_tb;
   longint latency_aw_cycle = -1;
   realtime error_response_time = 0;
 
+  // AW handshakes, kept while a run follows them
+  typedef struct {
+    int        index;
+    int        slot;
+    bit [3:0]  id;
+  } aw_record_t;
+
+  bit         aw_log_on = 1'b0;
+  aw_record_t aw_log[$];
+
   oqa_tb_axi axi (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -713,20 +723,34 @@ module oqa_tb;
   );
 
   always @(posedge clk) begin
-    write_t w;
-    int     slot;
+    write_t      w;
+    int          slot;
+    logic [15:0] attributes;
+    bit          attributes_ok;
+    aw_record_t  record;
+
+    // While config_stable is clear the attributes go unchecked, and their
+    // history starts again from CONFIG as it stands.
+    if (model != null && !config_stable) model.config_history_reset();
 
     if (rst_n && model != null) begin
       if (axi_awvalid && axi_awready) begin
-        if (!model.take_aw(w)) begin
+        attributes    = {axi_awqos, 1'b0, axi_awprot, axi_awcache, axi_awid};
+        attributes_ok = !$isunknown(attributes) && model.attributes_allowed(attributes);
+        if (!model.take_aw(axi_awid, w)) begin
           fail($sformatf("AW to %h with no result due", axi_awaddr));
         end else begin
           if (axi_awaddr !== w.addr)
             fail($sformatf("result of slot %0d written to %h, expected %h", w.slot, axi_awaddr, w.addr));
-          if (config_stable && {axi_awid, axi_awcache, axi_awprot, axi_awqos} !==
-                               {model.awid(), model.awcache(), model.awprot(), model.awqos()})
+          if (config_stable && !attributes_ok)
             fail($sformatf("AW attributes id %h cache %h prot %h qos %h against CONFIG %h",
                            axi_awid, axi_awcache, axi_awprot, axi_awqos, model.config_reg));
+          if (aw_log_on) begin
+            record.index = axi.aw_count;
+            record.slot  = w.slot;
+            record.id    = axi_awid;
+            aw_log.push_back(record);
+          end
         end
       end
 
@@ -744,7 +768,7 @@ module oqa_tb;
       // the GPU may begin the next use of a slot once the write has its response
       if (axi_bvalid && axi_bready && axi_bresp != 2'b00) error_response_time = $realtime;
       if (axi_bvalid && axi_bready) begin
-        if (!model.take_b(axi_bresp, slot)) fail("write response with no write outstanding");
+        if (!model.take_b(axi_bresp, axi_bid, slot)) fail("write response with no write outstanding");
         else traffic.slot_busy[slot] = 1'b0;
       end
     end
@@ -2337,6 +2361,160 @@ module oqa_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // axi_ids
+  // --------------------------------------------------------------------------
+
+  function automatic bit [47:0] ids_address(int slot);
+    return 48'h1_0000_0000 + 48'(slot) * 48'h1000;
+  endfunction
+
+  // one BEGIN_COUNT per slot, and one report with begin and end from every pipe
+  function automatic void ids_queries(int slots[$]);
+    foreach (slots[i]) begin
+      traffic.push_command(OP_BEGIN_COUNT, slots[i], ids_address(slots[i]));
+      traffic.push_all_one(slots[i]);
+    end
+  endfunction
+
+  // both halves of every write in, each waiting for its response
+  task automatic ids_wait_outstanding(int count, string what);
+    int waited = 0;
+    while (model.outstanding != count || axi.outstanding != count || axi.responses.size() != count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: %0d writes outstanding after %0d cycles, expected %0d", what, axi.outstanding, waited, count));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
+  // slots and IDs of the run's writes, in AW order
+  function automatic bit ids_sent_as(int slots[$], bit [3:0] ids[$]);
+    if (aw_log.size() != slots.size()) return 1'b0;
+    foreach (aw_log[i]) if (aw_log[i].slot != slots[i] || aw_log[i].id != ids[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The responses named by order go out, each the oldest of its ID, while
+  // b_hold keeps the others. The write at position error_at of the run
+  // answers SLVERR, and ERR_SLOT_4 must then name error_slot.
+  task automatic ids_release(bit [3:0] order[$], int error_at, int error_slot, string what);
+    int taken  = axi.b_count;
+    int waited = 0;
+
+    if (error_at >= 0) axi.set_response(aw_log[error_at].index, 2'b10);
+    axi.response_order = order;
+    while (axi.b_count != taken + order.size()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s: %0d of %0d responses sent", what, axi.b_count - taken, order.size()));
+        dump_state();
+        axi.response_order.delete();
+        axi.b_hold = 1'b0;
+        return;
+      end
+    end
+
+    // the error path settles before the registers are read
+    wait_cycles(40);
+    if (error_at >= 0) expect_flag(ERR_AXI_RESPONSE, error_slot);
+    else expect_no_flags();
+    check_error_registers(8'h10);
+    if (error_at >= 0) clear_errors();
+  endtask
+
+  task automatic ids_check_results(int slots[$]);
+    foreach (slots[i]) expect_written(slots[i], traffic.pushed_total(slots[i]), 1);
+    check_registers();
+  endtask
+
+  task automatic test_axi_ids();
+    int        first_slots[$]  = '{51, 120, 108};
+    int        second_slots[$] = '{8, 27, 115};
+    int        held_slots[$]   = '{44};
+    int        late_slots[$]   = '{106, 40};
+    int        waited;
+    bit [31:0] data;
+
+    // Writes of awid 1 and awid 9 outstanding together
+    reg_write(REG_CONFIG, 32'h0000_0031);
+    aw_log.delete();
+    aw_log_on  = 1'b1;
+    axi.b_hold = 1'b1;
+    ids_queries(first_slots);
+    ids_wait_outstanding(3, "queries under awid 1");
+
+    reg_write(REG_CONFIG, 32'h0000_0039);
+    if (axi.outstanding != 3) fail($sformatf("CONFIG changed with %0d writes outstanding, expected 3", axi.outstanding));
+    ids_queries(second_slots);
+    ids_wait_outstanding(6, "queries under awid 9");
+
+    // Responses of awid 9 pass older writes of awid 1, and the reverse.
+    // Each error names the oldest outstanding write of its ID.
+    if (!ids_sent_as('{51, 120, 108, 8, 27, 115}, '{1, 1, 1, 9, 9, 9})) begin
+      fail($sformatf("writes of slots 51, 120, 108, 8, 27 and 115 not sent with awid 1, 1, 1, 9, 9 and 9 (%0d writes)", aw_log.size()));
+      axi.b_hold = 1'b0;
+    end else begin
+      ids_release('{9}, 3, 8, "awid 9 ahead of three writes of awid 1");
+      ids_release('{1}, 0, 51, "awid 1 after the first of awid 9");
+      ids_release('{9}, 4, 27, "second write of awid 9 ahead of two of awid 1");
+      ids_release('{1, 1, 9}, -1, 0, "remaining writes");
+      axi.b_hold = 1'b0;
+    end
+    wait_quiet();
+    ids_check_results('{51, 120, 108, 8, 27, 115});
+
+    // CONFIG changed while ACTIVITY reads 0
+    // The write of slot 44 is read out and held by awready low, so ACTIVITY
+    // shows neither the slot nor the write. It must leave with awid 2, and
+    // the writes read out after the change carry awid 10.
+    reg_write(REG_CONFIG, 32'h0000_0032);
+    aw_log.delete();
+    axi.b_hold           = 1'b1;
+    axi.aw_ready_percent = 0;
+    ids_queries(held_slots);
+    waited = 0;
+    while (axi_awvalid !== 1'b1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (axi_awvalid !== 1'b1) fail("no write of slot 44 waiting for awready");
+    if ({axi_awqos, 1'b0, axi_awprot, axi_awcache, axi_awid} !== 16'h0032)
+      fail($sformatf("write of slot 44 waits with id %h cache %h prot %h qos %h, CONFIG 0032",
+                     axi_awid, axi_awcache, axi_awprot, axi_awqos));
+    reg_read(REG_ACTIVITY, data);
+    if (data !== 32'h0) fail($sformatf("ACTIVITY reads %h with the write of slot 44 waiting for awready, expected 0", data));
+    if (model.reg_read(REG_ACTIVITY) != 32'h0)
+      fail($sformatf("reference model: ACTIVITY %h with the write of slot 44 read out", model.reg_read(REG_ACTIVITY)));
+
+    reg_write(REG_CONFIG, 32'h0000_003A);
+    if (axi_awvalid !== 1'b1 || aw_log.size() != 0) fail("the write of slot 44 left without awready");
+    axi.aw_ready_percent = 100;
+    ids_wait_outstanding(1, "slot 44 under awid 2");
+    ids_queries(late_slots);
+    ids_wait_outstanding(3, "queries under awid 10");
+
+    if (!ids_sent_as('{44, 106, 40}, '{2, 10, 10})) begin
+      fail($sformatf("writes of slots 44, 106 and 40 not sent with awid 2, 10 and 10 (%0d writes)", aw_log.size()));
+      axi.b_hold = 1'b0;
+    end else begin
+      ids_release('{10}, 1, 106, "awid 10 ahead of the write of awid 2");
+      ids_release('{2, 10}, 2, 40, "remaining writes");
+      axi.b_hold = 1'b0;
+    end
+    wait_quiet();
+    ids_check_results('{44, 106, 40});
+
+    aw_log_on = 1'b0;
+    reg_write(REG_CONFIG, 32'h0000_0030);
+    expect_no_flags();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // directed
   // --------------------------------------------------------------------------
 
@@ -3279,6 +3457,7 @@ module oqa_tb;
       "reuse":      test_reuse();
       "markers":    test_markers();
       "axi":        test_axi();
+      "axi_ids":    test_axi_ids();
       "directed":   test_directed();
       "random":     test_random();
       "irq":        test_irq();

@@ -40,6 +40,7 @@ module oqa_tb_axi (
   bit              b_hold           = 1'b0;
   int              error_percent    = 0;
   bit [1:0]        forced_resp [int];
+  bit [3:0]        response_order[$];
   longint unsigned random_state     = 64'h2545_F491_4F6C_DD1D;
 
   // ==========================================================================
@@ -47,6 +48,7 @@ module oqa_tb_axi (
   // ==========================================================================
 
   typedef struct {
+    int       index;
     bit [3:0] id;
     bit [1:0] resp;
     longint   due;
@@ -56,6 +58,9 @@ module oqa_tb_axi (
   int         aw_count        = 0;
   int         w_count         = 0;
   int         b_count         = 0;
+  int         created         = 0;
+  int         b_position      = 0;
+  bit         b_ordered       = 1'b0;
   int         outstanding     = 0;
   int         aw_presented    = 0;
   int         w_presented     = 0;
@@ -108,6 +113,22 @@ module oqa_tb_axi (
     return 2'b00;
   endfunction
 
+  // response of write number index, counted in AW order from reset, also
+  // when the response is already queued
+  function automatic void set_response(int index, bit [1:0] resp);
+    forced_resp[index] = resp;
+    foreach (responses[i]) if (responses[i].index == index) responses[i].resp = resp;
+  endfunction
+
+  // Responses leave in write order. While response_order holds IDs, the
+  // next response is the oldest one of the ID at its head, even under
+  // b_hold, and it may pass older responses of other IDs.
+  function automatic int next_response();
+    if (response_order.size() == 0) return (responses.size() > 0) ? 0 : -1;
+    foreach (responses[i]) if (responses[i].id == response_order[0]) return i;
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Handshakes and responses
   // ==========================================================================
@@ -124,9 +145,12 @@ module oqa_tb_axi (
       aw_count    <= 0;
       w_count     <= 0;
       b_count     <= 0;
+      created     <= 0;
       outstanding <= 0;
       aw_ids.delete();
       responses.delete();
+      response_order.delete();
+      b_ordered   = 1'b0;
       aw_waiting  <= 1'b0;
       w_waiting   <= 1'b0;
       awvalid_d   <= 1'b0;
@@ -139,7 +163,8 @@ module oqa_tb_axi (
       int        aw_next;
       int        w_next;
       int        out_next;
-      int        index;
+      int        created_next;
+      int        pick;
       response_t r;
 
       aw_next  = aw_count;
@@ -155,17 +180,20 @@ module oqa_tb_axi (
       if (w_take) w_next = w_count + 1;
 
       // a write is answered once both of its halves are in
-      while (b_count + responses.size() < aw_next && b_count + responses.size() < w_next) begin
-        index  = b_count + responses.size();
-        r.id   = aw_ids[index - b_count];
-        r.resp = response_for(index);
-        r.due  = cycle + b_delay_min + ((b_delay_max > b_delay_min) ? (next_random() % (b_delay_max - b_delay_min + 1)) : 0);
+      created_next = created;
+      while (created_next < aw_next && created_next < w_next) begin
+        r.index = created_next;
+        r.id    = aw_ids.pop_front();
+        r.resp  = response_for(created_next);
+        r.due   = cycle + b_delay_min + ((b_delay_max > b_delay_min) ? (next_random() % (b_delay_max - b_delay_min + 1)) : 0);
         responses.push_back(r);
+        created_next++;
       end
+      created <= created_next;
 
       if (b_take) begin
-        void'(responses.pop_front());
-        void'(aw_ids.pop_front());
+        responses.delete(b_position);
+        if (b_ordered) void'(response_order.pop_front());
         b_count  <= b_count + 1;
         out_next = out_next - 1;
       end
@@ -175,12 +203,15 @@ module oqa_tb_axi (
       outstanding <= out_next;
       if (check_enable && out_next > 8) error($sformatf("%0d writes outstanding", out_next));
 
-      // response channel, the head already popped if it was taken
+      // response channel, the one taken already removed
       if (!bvalid_q || b_take) begin
-        if (responses.size() > 0 && !b_hold && responses[0].due <= cycle) begin
-          bvalid_q <= 1'b1;
-          bid_q    <= responses[0].id;
-          bresp_q  <= responses[0].resp;
+        pick = next_response();
+        if (pick >= 0 && (!b_hold || response_order.size() > 0) && responses[pick].due <= cycle) begin
+          bvalid_q   <= 1'b1;
+          bid_q      <= responses[pick].id;
+          bresp_q    <= responses[pick].resp;
+          b_position = pick;
+          b_ordered  = response_order.size() > 0;
         end else begin
           bvalid_q <= 1'b0;
         end
