@@ -3,7 +3,7 @@
 # poppy_bench.sh : four-state testbench runs in Poppy
 # ============================================================================
 #
-# usage: tools/poppy_bench.sh [-l LANES] ["+test=NAME +seed=N" ...]
+# usage: tools/poppy_bench.sh [-l LANES] [-b BUILD] ["+test=NAME +seed=N" ...]
 #
 # Each run goes twice, once from unknown state and once from a random
 # two-state start of oqa_top.
@@ -11,10 +11,12 @@
 set -euo pipefail
 
 lanes=8
-while getopts "l:" option; do
+build_root=build/tb
+while getopts "l:b:" option; do
   case "${option}" in
     l) lanes="${OPTARG}" ;;
-    *) echo "usage: $0 [-l LANES] [RUN ...]" >&2; exit 2 ;;
+    b) build_root="${OPTARG}" ;;
+    *) echo "usage: $0 [-l LANES] [-b BUILD] [RUN ...]" >&2; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -24,7 +26,8 @@ cd "${root}"
 
 runs=("$@")
 if [ "${#runs[@]}" -eq 0 ]; then
-  runs=("+test=directed" "+test=reset_core" "+test=reset_both" "+test=reuse" "+test=latency")
+  runs=("+test=directed" "+test=reset_core" "+test=reset_both" "+test=reuse" "+test=latency"
+        "+test=axi_ids")
 fi
 
 kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -33,7 +36,7 @@ if [ ! -f "${kit_cells}" ]; then
   exit 1
 fi
 
-logs="build/tb/poppy/lanes${lanes}"
+logs="${build_root}/poppy/lanes${lanes}"
 mkdir -p "${logs}"
 
 failed=0
