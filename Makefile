@@ -94,7 +94,7 @@ power-proof:
 # Partitions first: the top reads their abstracts.
 .PHONY: layout layout-place $(addprefix place-,$(LEVELS)) $(addprefix layout-,$(LEVELS))
 
-# A partition's pins stand where release 1.1's LEF has them, since the top
+# A partition's outline and pins are those of release 1.1's LEF, since the top
 # keeps that release's layout.
 place-oqa_slice place-oqa_merge: place-%: synth-%
 	$(MAKE) pnr-netlist-$*

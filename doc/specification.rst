@@ -968,6 +968,12 @@ markers                end then begin at gaps of 0 to 3 cycles, double begin,
                        end without begin, double end
 axi                    back-pressure on AW, W and B, error responses, 8 writes
                        outstanding, readout against admission
+axi_ids                CONFIG.awid changed with writes outstanding, and again
+                       with a result waiting on AW while ACTIVITY reads 0;
+                       responses of one ID ahead of older writes of another,
+                       in order within each ID, with error responses on
+                       writes that are not the oldest, and ERR_SLOT_4 checked
+                       after each
 directed               shared lanes, two slots completing in one cycle, reserved
                        op, unaligned address, BEGIN against readout on the
                        address table, counterexamples of the protocol models
@@ -985,9 +991,10 @@ model's condition, within the latency of the Interface specification,
 section 7.4, and reads IRQ_ENABLE back in the register checks.
 
 Reset runs apply rst_n together with the resets of the AXI4 subordinate and
-the pipe drivers, as section 11.2 requires. The LANES test (make test-lanes)
-builds the whole design at LANES = 4 and at LANES = 3 and runs directed,
-markers (including the shared-lane reuse wait) and random on a short subset.
+the pipe drivers, as section 11.2 requires. After the runs at LANES = 8,
+make test builds the whole design at LANES = 4 and at LANES = 3 and runs directed,
+markers (including the shared-lane reuse wait), random and axi_ids on a short
+subset.
 
 12.3  Protocol models
 ---------------------
@@ -1094,8 +1101,8 @@ stage with the partitions' LEF and timing views of release 1.1, which
 ``scripts/base_views.sh`` writes from a build of that release into
 ``flow/oqa_top/views_1_1``, so that its base equals route-30 and its ECO
 layout eco-3. Each partition is laid out again from its new netlist on the
-same floorplan and straps, with every signal pin placed where release 1.1's
-LEF has it. The top's GDS takes the new partitions' GDS, and the top is
+same floorplan and straps, with its outline and every signal pin taken from
+release 1.1's LEF, so that its LEF equals that release's. The top's GDS takes the new partitions' GDS, and the top is
 judged with the new partitions' views: its sign-off, flat timing and drop
 analysis read them.
 

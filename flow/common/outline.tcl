@@ -4,8 +4,8 @@
 
 # initialize_floorplan -utilization leaves macros out of the area, which puts
 # a partition with eight banks near 93% once they are placed. The outline is
-# sized here instead, on cells, memories and partitions alike, and handed to
-# the floorplan step as DIE_AREA and CORE_AREA.
+# sized here instead, on cells, memories and partitions alike, or taken from
+# PINS_LEF, and handed to the floorplan step as DIE_AREA and CORE_AREA.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -43,6 +43,17 @@ set height    [expr { ($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio) 
 
 set height [expr { round($height / 2.16) * 2.16 }]
 set width  [expr { round($ratio * $height / 0.432) * 0.432 }]
+
+# Under the kept top, a partition keeps the outline of the LEF that its pins
+# come from, since the top was laid out around that outline.
+if { [info exists ::env(PINS_LEF)] && $::env(PINS_LEF) ne "" } {
+  set lef [open $::env(PINS_LEF)]
+  set text [read $lef]
+  close $lef
+  if { ![regexp "MACRO $::env(DESIGN_NAME)\\s.*?SIZE (\\S+) BY (\\S+) ;" $text -> width height] } {
+    utl::error FLW 832 "No SIZE of $::env(DESIGN_NAME) in $::env(PINS_LEF)."
+  }
+}
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -88,10 +88,10 @@ is never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the testbench at LANES = 8 (twelve runs), then at LANES = 4 and 3 |
+| `make test` | the test command: the testbench at LANES = 8 (thirteen runs), then at LANES = 4 and 3 (four runs each) |
 | `make model` | the Murphi models of the slot protocol and the lane pipeline (outside CI; installs the model checker) |
 | `make synth` | synthesis of every level at full size |
-| `make layout` | every level to its final stage: partitions side by side with their pins from release 1.1's LEF, their abstracts, then the top's base from release 1.0's netlist with release 1.1's partition views, and its ECO stage |
+| `make layout` | every level to its final stage: partitions side by side with their outlines and pins from release 1.1's LEF, their abstracts, then the top's base from release 1.0's netlist with release 1.1's partition views, and its ECO stage |
 | `make eco-oqa_top` | the top's ECO stage alone, after checking that the committed patch matches its generator (`eco-patch` writes it again); `check-frozen-except` checks the frozen check's list of changes |
 | `make check-base-netlist` | synthesizes the top of release 1.0 again from its commit and compares it with the committed base netlist |
 | `make equiv-eco-oqa_top` | equivalence of the ECO top with release 1.0's routed top, all but `apb_irq` and the read of 0x014 (`equiv-eco-selftest` on bad copies) |
