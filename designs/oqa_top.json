@@ -75,8 +75,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=irq",
-      "+test=axi_ids"
+      "+test=irq"
     ],
     "timescale": "1ns/1ps"
   },

@@ -325,3 +325,23 @@ while { [llength $pending] > 0 } {
   }
 }
 utl::info FLW 815 "scan_en tree: $tree_nets nets, $added buffers added, at most $tree_fanout loads a net."
+
+# ------------------------------------------------------------------------------
+# test_mode pin buffer
+# ------------------------------------------------------------------------------
+# The top keeps release 1.1's driver on each partition's test_mode pin, which
+# was sized for a pin of a few fF. Where TEST_MODE_PIN_BUFFER names a cell,
+# one buffer at the pin takes every load of the port, so that clock gates
+# spread over the partition do not load the top's wire.
+if { [info exists ::env(TEST_MODE_PIN_BUFFER)] && $::env(TEST_MODE_PIN_BUFFER) ne "" } {
+  set test_mode_pin [$block findBTerm test_mode]
+  set test_mode_box [$test_mode_pin getBBox]
+  set x [expr { ([$test_mode_box xMin] + [$test_mode_box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$test_mode_box yMin] + [$test_mode_box yMax]) / 2.0 / $dbu }]
+  set loads [llength [net_loads [$test_mode_pin getNet]]]
+  insert_buffer -net [[$test_mode_pin getNet] getName] -buffer_cell $::env(TEST_MODE_PIN_BUFFER) \
+    -location [list $x $y] -buffer_name test_mode_pin -net_name test_mode_pin
+  global_connect
+  utl::info FLW 816 [format "test_mode: one %s at its pin (%.3f, %.3f) takes its %d loads." \
+    $::env(TEST_MODE_PIN_BUFFER) $x $y $loads]
+}

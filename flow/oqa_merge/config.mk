@@ -45,9 +45,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
 
 # ------------------------------------------------------------------------------
-# Scan
+# Scan and test
 # ------------------------------------------------------------------------------
 export SCAN_CHAINS = 0:clk 1:clk 2:clk 3:clk
+
+# The merge's 32 clock gates on test_mode gave its pin 49.8 fF at SS, and the
+# top's driver, sized for release 1.1's 6.8 fF, then reached it at 333 ps of
+# slew against the 199 ps limit (signoff-top-9), so the pin takes one buffer.
+export TEST_MODE_PIN_BUFFER = BUFx4f_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Placement
