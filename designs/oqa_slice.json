@@ -70,8 +70,7 @@
       "+test=axi",
       "+test=directed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=axi_ids"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -694,6 +694,7 @@ module oqa_tb;
 
   bit         aw_log_on = 1'b0;
   aw_record_t aw_log[$];
+  int         ids_written_before[int];
 
   oqa_tb_axi axi (
     .clk          (clk),
@@ -2427,7 +2428,7 @@ module oqa_tb;
   endtask
 
   task automatic ids_check_results(int slots[$]);
-    foreach (slots[i]) expect_written(slots[i], traffic.pushed_total(slots[i]), 1);
+    foreach (slots[i]) expect_written(slots[i], traffic.pushed_total(slots[i]), ids_written_before[slots[i]] + 1);
     check_registers();
   endtask
 
@@ -2438,6 +2439,15 @@ module oqa_tb;
     int        late_slots[$]   = '{106, 40};
     int        waited;
     bit [31:0] data;
+
+    // Each slot is used once here, whatever ran before.
+    foreach (first_slots[i])  ids_written_before[first_slots[i]]  = written_count[first_slots[i]];
+    foreach (second_slots[i]) ids_written_before[second_slots[i]] = written_count[second_slots[i]];
+    foreach (held_slots[i])   ids_written_before[held_slots[i]]   = written_count[held_slots[i]];
+    foreach (late_slots[i])   ids_written_before[late_slots[i]]   = written_count[late_slots[i]];
+    foreach (ids_written_before[slot]) begin
+      for (int s = 0; s < SLICES; s++) traffic.pushed_count[slot][s] = 0;
+    end
 
     // Writes of awid 1 and awid 9 outstanding together
     reg_write(REG_CONFIG, 32'h0000_0031);
@@ -3448,6 +3458,8 @@ module oqa_tb;
       reg_write(REG_IRQ_ENABLE, irq_default);
     end
 
+    // The axi run also takes the ID cases, since the sign-off command takes
+    // twelve runs at most and the top's list holds twelve.
     case (test_name)
       "workload":   test_workload();
       "latency":    test_latency();
@@ -3456,7 +3468,7 @@ module oqa_tb;
       "reset_both": test_reset_both();
       "reuse":      test_reuse();
       "markers":    test_markers();
-      "axi":        test_axi();
+      "axi":        begin test_axi(); test_axi_ids(); end
       "axi_ids":    test_axi_ids();
       "directed":   test_directed();
       "random":     test_random();

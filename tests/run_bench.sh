@@ -32,8 +32,7 @@ if [ "${#runs[@]}" -eq 0 ]; then
   if [ "${lanes}" -eq 8 ]; then
     runs=("+test=workload" "+test=latency" "+test=reset_core" "+test=reset_apb"
           "+test=reset_both" "+test=reuse" "+test=markers" "+test=axi"
-          "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=irq"
-          "+test=axi_ids")
+          "+test=directed" "+test=random +seed=1" "+test=random +seed=2" "+test=irq")
   else
     runs=("+test=directed" "+test=markers" "+test=random +seed=1" "+test=axi_ids")
   fi
