@@ -63,7 +63,7 @@ takes the difference from the block's input budget and gives it to the
 output budget.
 
 The insertion and skew below come from flat timing of the slice's route-34,
-the merge's route-32 and the top's eco-4 (run flat-11). The mean register
+the merge's route-37 and the top's eco-5 (run flat-12). The mean register
 clock arrivals were computed on the top's route-30 with release 1.1's
 partition views by the sign-off constraints' own mean (mean_clock_arrival),
 with the final SPEF, one corner a session, and were not computed again for
@@ -75,7 +75,7 @@ Corner  Insertion     Insertion     Skew (ps)  Mean register         Mean pclk r
 ======  ============  ============  =========  ====================  ====================
 SS      493.0         539.7         46.7       484.4                 128.7
 TT      not run       not run       not run    362.6                 92.6
-FF      299.1         345.7         46.6       293.1                 72.2
+FF      300.8         345.7         44.9       293.1                 72.2
 ======  ============  ============  =========  ====================  ====================
 
 The limit is 640 ps of insertion and 120 ps of skew across both levels.
@@ -296,17 +296,17 @@ largest offset of a port register from the mean are given below.
 Partition  Latency at SS           Port register offset   Run
 =========  ======================  =====================  =====================
 oqa_slice  269.2 to 314.3 ps       15.0 ps                route-34
-oqa_merge  278.2 to 305.7 ps       11.8 ps                route-32
+oqa_merge  285.0 to 306.0 ps       9.7 ps                 route-37
 =========  ======================  =====================  =====================
 
 The slice's earliest sink, one flop of its error port, lies 0.8 ps under the
 window's floor (section 9). Each bank's clock pins lead the S2 and S3 flops
-of its lane by 2.8 to 16.9 ps in the slice (route-34) and by 8.0 to 15.0 ps
-in the merge (route-32) at SS, within the 0 to 20 ps of the Specification,
+of its lane by 2.8 to 16.9 ps in the slice (route-34) and by 8.9 to 16.8 ps
+in the merge (route-37) at SS, within the 0 to 20 ps of the Specification,
 section 8.2. Since release 1.2 each port of a bank has a clock leg of its own
 behind its clock gate (the Specification, section 14.1), and both ports are
-held to the window. At TT they lead by 3.2 to 20.5 ps in the slice and 7.5 to
-14.6 ps in the merge; the window is held at SS, and the slice's banks 2 and 3
+held to the window. At TT they lead by 3.2 to 20.5 ps in the slice and 9.2 to
+16.0 ps in the merge; the window is held at SS, and the slice's banks 2 and 3
 reach 20.4 and 20.5 ps at TT.
 
 The top reads the window from the clock-tree arcs of both partitions'
@@ -472,13 +472,13 @@ The TT Liberty views of the partitions are not read by the top's timing,
 which runs at SS and FF. They are checked for equality with the partitions'
 results and for their date only.
 
-On the present results (the slice's route-34, the merge's route-32 and the
-top's ECO stage eco-4, equal to eco-3) the check passes all 82 items (run
-views-2). Since release 1.2 the top's run reads release 1.1's partition
+On the present results (the slice's route-34, the merge's route-37 and the
+top's ECO stage eco-5) the check passes all 82 items (run views-3). Since release 1.2 the top's run reads release 1.1's partition
 views, which ``flow/oqa_top/views_1_1`` holds, so the check holds that every
 stage of the top's run read those views, unpacked unchanged before the run,
 while each hand-off Liberty view is the partition's own. The partitions' LEF
-views equal release 1.1's line for line, and their Liberty views differ from
+views equal release 1.1's line for line but for the first, a comment that
+names their writer, and their Liberty views differ from
 them, as the new netlists do. Release 1.1's clock-tree arcs give the window
 that the top's tree step read, 242.4 to 308.7 ps at SS and 147.0 to 194.2 ps
 at FF.

@@ -120,6 +120,26 @@ surviving mutant 97 of release 1.1 is no longer drawn. The items of release
 * A gate enable stuck at 1 costs only power, so neither the bench nor the
   power proofs can see it.
 
+1.6  Known problems
+-------------------
+
+Two faults of release 1.2 are mended after it, with the figures of the
+mended build in the README and in run record 018.
+
+* The AXI4 write master pairs every write response with the oldest
+  outstanding write and does not read ``axi_bid``. Where CONFIG.awid changes
+  with writes in flight and the subordinate returns the responses of two IDs
+  out of order, error kind 4 can record the slot of another write. Result
+  words, addresses and order are not affected. Mended from commit 6d91b4f,
+  which pairs each response with the oldest outstanding write of its BID and
+  lays the merge out again with release 1.1's outline and pins (route-35).
+* Flat timing gives the memories the top's 5% derate in place of the
+  partitions' 10%, so its figures on paths through a memory carry up to
+  10.9 ps less pessimism at SS setup and FF hold. On the mended build, whose
+  slice and top layouts are those of release 1.2, the derate moves none of
+  the whole-design figures, since their worst paths touch no memory. Mended
+  from commit 48ba895.
+
 2  Release 1.1
 ==============
 

@@ -95,6 +95,11 @@ route-33  oqa_slice  final      -10.1     n/r        -1.7       n/r       0     
 route-34  oqa_slice  final      -2.9      -2.9       +3.2       530       0      8,442        017_power
 base-2    oqa_top    final      +55.7     0          +10.2      0         0      1,060        017_power
 eco-4     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        017_power
+route-35  oqa_merge  final      +5.2      0          +13.2      75        0      3,042        018_write_responses
+route-36  oqa_merge  final      +11.9     0          +11.2      154       0      3,055        018_write_responses
+route-37  oqa_merge  final      +11.7     0          +2.7       146       0      3,039        018_write_responses
+base-3    oqa_top    final      +55.7     0          +10.2      0         0      1,060        018_write_responses
+eco-5     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        018_write_responses
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. The
@@ -141,4 +146,13 @@ signoff-merge-8, record-top-2, flat-11, cells-11, drop3-1, drop-7, power-1,
 views-2, proof-2 and proof-3 judge them, and base-views-1 rebuilt release
 1.1's partition views from their commit. Run release-5 is release 1.2, built
 from a clean checkout of commit 14e5f27; it rebuilt these layouts file for
-file (record 017).
+file (record 017). Route-35 to route-37 lay out the merge whose AXI writer
+pairs responses by ID: route-35 with an outline sized from its cells, which
+grew past release 1.1's, route-36 with release 1.1's outline, and route-37,
+which is kept, with one buffer at its test_mode pin. Base-3 and eco-5 are the
+top rebuilt from the same inputs as base-2 and eco-4, with the same stage
+checks. Runs signoff-merge-9 and signoff-merge-10 judge route-35 and
+route-36, and signoff-top-8 and signoff-top-9 the top on them, both stopped
+once they failed. Runs signoff-slice-8, signoff-merge-11, record-top-3,
+flat-12, cells-12, drop3-2, drop-8, power-2, views-3 and proof-4 judge
+route-34, route-37 and eco-5 (record 018).

@@ -6,18 +6,18 @@ oqa_merge,bench_lanes,8
 oqa_merge,bench_reports_per_cycle,31.988
 oqa_merge,bench_workload_end_ns,6517.6
 oqa_merge,bench_workload_start_ns,594.1
-oqa_merge,cell_area_um2,2997.39
+oqa_merge,cell_area_um2,3038.98
 oqa_merge,core_area_um2,4721.59
 oqa_merge,die_area_um2,5374.77
 oqa_merge,excepted_endpoints,0
 oqa_merge,exceptions,2
-oqa_merge,hold_slack_ns,0.011703
+oqa_merge,hold_slack_ns,0.002604
 oqa_merge,period_ns,0.7407
-oqa_merge,power_mw,5.89402
-oqa_merge,setup_slack_ns,0.011693
-oqa_merge,synth_cells,17904
-oqa_merge,timed_endpoints,16024
-oqa_merge,wire_length_um,113680
+oqa_merge,power_mw,5.89583
+oqa_merge,setup_slack_ns,0.014667
+oqa_merge,synth_cells,18165
+oqa_merge,timed_endpoints,16208
+oqa_merge,wire_length_um,125781
 oqa_slice,bench_arbiter_wait_cycles,2
 oqa_slice,bench_cycles,9546
 oqa_slice,bench_end_to_write_cycles,20
@@ -56,9 +56,9 @@ oqa_top,exceptions,8
 oqa_top,hold_slack_ns,0.013639
 oqa_top,max_delays_ns,0.7407
 oqa_top,period_ns,0.7407
-oqa_top,power_mw,162.172
+oqa_top,power_mw,162.174
 oqa_top,setup_slack_ns,0.010454
 oqa_top,synth_cells,3187
 oqa_top,throughput_over_lanes,3.9985
-oqa_top,timed_endpoints,10234
+oqa_top,timed_endpoints,10242
 oqa_top,wire_length_um,150930
