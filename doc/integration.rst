@@ -202,10 +202,10 @@ in the workload, and the drop3 runs and ``make top-drop`` take every SRAM at
 =========  =====  ===========================================================================================================  ========================
 Level      Share  Measured                                                                                                     Run
 =========  =====  ===========================================================================================================  ========================
-oqa_top    1.7%   0.934% VDD, 1.085% VSS by the sign-off check                                                                 record-top-2
-oqa_top    1.7%   0.432% VDD, 0.281% VSS with the partition straps in 4 um pieces and 3 mW more on every SRAM (make top-drop)  drop-7
-oqa_slice  0.3%   0.162% VDD, 0.157% VSS, the same with 3 mW more on every bank                                                signoff-slice-7, drop3-1
-oqa_merge  0.3%   0.140% VDD, 0.163% VSS, the same with 3 mW more on the store                                                 signoff-merge-8, drop3-1
+oqa_top    1.7%   0.934% VDD, 1.085% VSS by the sign-off check                                                                 record-top-4
+oqa_top    1.7%   0.432% VDD, 0.281% VSS with the partition straps in 4 um pieces and 3 mW more on every SRAM (make top-drop)  drop-8
+oqa_slice  0.3%   0.162% VDD, 0.157% VSS, the same with 3 mW more on every bank                                                signoff-slice-9, drop3-2
+oqa_merge  0.3%   0.161% VDD, 0.157% VSS, the same with 3 mW more on the store                                                 signoff-merge-12, drop3-2
 =========  =====  ===========================================================================================================  ========================
 
 The sign-off check of the top feeds each partition strap at one node at its
@@ -348,9 +348,9 @@ the same kind.
 =========  =============  ===========  ============  =========  ==========  ========================
 Level      Workload (mW)  Macros (mW)  Leakage (mW)  Idle (mW)  Reuse (mW)  Runs
 =========  =============  ===========  ============  =========  ==========  ========================
-oqa_slice  38.1           25.4         1.10          8.02       9.17        signoff-slice-7, power-1
-oqa_merge  5.89           3.28         0.27          5.89       6.44        signoff-merge-8, power-1
-oqa_top    162.2          158.3        0.01          40.9       46.1        record-top-2, power-1
+oqa_slice  38.1           25.4         1.10          8.02       9.17        signoff-slice-9, power-2
+oqa_merge  5.90           3.27         0.27          5.89       6.46        signoff-merge-12, power-2
+oqa_top    162.2          158.3        0.01          40.9       46.1        record-top-4, power-2
 =========  =============  ===========  ============  =========  ==========  ========================
 
 Release 1.1 drew 85.6, 20.9 and 367 mW in the workload. Every macro clock pin
@@ -489,7 +489,13 @@ at FF.
 All three levels are signed off at release 1.2 (run release-5, a clean
 checkout of commit 14e5f27): the slice on route-34, the merge on route-32
 and the top, whose layout is release 1.1's ECO layout (eco-4, equal to
-eco-3), judged with the new partitions' views. The top's drop check, a tool
+eco-3), judged with the new partitions' views. Since then the AXI4 write
+master pairs each write response with the oldest outstanding write of its
+BID (the Interface specification, section 6), and the merge is laid out
+again with release 1.1's outline and pins (route-37). On that build every
+level passes sign-off again (signoff-slice-9, signoff-merge-12 and
+record-top-4), and flat timing gives the memories the partitions' derate
+(flat-12). The top's drop check, a tool
 item at release 1.1, passes at the lower power of release 1.2 (0.934% and
 1.085%), and the project's own analysis with 3 mW more on every SRAM reads
 0.432% VDD and 0.281% VSS (drop-7). Release 1.1 and 1.0 and their verdicts
@@ -499,7 +505,7 @@ The following were not checked, or rest on models that limit them.
 
 * The SRAM macros have a typical Liberty view only. Every timing figure
   through an SRAM at SS or FF rests on that view with a 10% derate each way,
-  and is an estimate.
+  in the partitions and in flat timing alike, and is an estimate.
 * The SRAM macros have no layout, so their cells in every GDS are empty and
   the chip must add the real macros. SRAM power comes from the same typical
   view.
@@ -511,13 +517,15 @@ The following were not checked, or rest on models that limit them.
   set of RC rules.
 * The views were not read into a chip-level flow, and the top's LEF and
   Liberty were not timed against the flat reference.
-* The items of the project's pending list stay open: the merge's surviving
-  mutants, the placement estimates of slack and the slice's stage check of
-  setup, which sign-off reads as met.
+* The items of the project's pending list stay open: the surviving mutants
+  of the merge and of the top's draw, the placement estimates of slack and
+  the slice's stage check of setup, which sign-off reads as met.
+* A response whose BID matches no outstanding write is paired with the
+  oldest outstanding write, and no bench run drives one.
 * The slice's tree reaches one error-port flop at 269.2 ps, 0.8 ps under the
   partition window's floor (route-34). The top's local trees were padded to
   release 1.1's window, and flat timing holds insertion, skew and every
-  cross-partition path with the new partitions (flat-11).
+  cross-partition path with the new partitions (flat-12).
 * A clock gate's enable stuck at 1 costs only power; neither the bench nor
   the power proofs can see it.
 * The flow reads the synthesis constraints, which hold scan_en at 0, so its

@@ -130,9 +130,10 @@ mended build in the README and in run record 018.
   outstanding write and does not read ``axi_bid``. Where CONFIG.awid changes
   with writes in flight and the subordinate returns the responses of two IDs
   out of order, error kind 4 can record the slot of another write. Result
-  words, addresses and order are not affected. Mended from commit 6d91b4f,
-  which pairs each response with the oldest outstanding write of its BID and
-  lays the merge out again with release 1.1's outline and pins (route-35).
+  words, addresses and order are not affected. Commit 6d91b4f pairs each
+  response with the oldest outstanding write of its BID, and from commit
+  9201408 the merge is laid out again with release 1.1's outline and pins
+  and one buffer at its test_mode pin (route-37).
 * Flat timing gives the memories the top's 5% derate in place of the
   partitions' 10%, so its figures on paths through a memory carry up to
   10.9 ps less pessimism at SS setup and FF hold. On the mended build, whose

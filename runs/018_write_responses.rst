@@ -49,10 +49,17 @@ the run on the writer of commit dc86359 and on the mended writer are:
              BENCH FAIL
    mended    test=axi_ids  pass  0.2 s
 
-The run fails in the same four places at LANES = 3. With the mended writer
-every bench run passes at LANES = 8 (13 runs), 4 and 3 (4 runs each), every
-earlier run prints what it printed before, and the simulator's four-state
-list passes with ``axi_ids`` from both start states.
+The run fails in the same four places at LANES = 3. The sign-off command
+takes twelve bench runs at most, and the top's list already held twelve, so
+its first sign-off on this build (record-top-3) ran without the ID cases and
+its mutant 14, the writer's loaded flag of entry 2 inverted, survived; on the
+mutant's own bench ``+test=axi_ids`` fails on ERR_SLOT_4. The ``axi`` run
+therefore ends with the ID cases, which first take a snapshot of the write
+counts of their slots, and every level's list keeps its twelve runs. With the
+mended writer every bench run passes at LANES = 8 (12 runs), 4 and 3 (4 runs
+each, ``axi_ids`` among them), and the simulator's four-state list passes
+with ``axi_ids`` from both start states. On the writer of dc86359 the ``axi``
+run fails with the same four ERR_SLOT_4 errors.
 
 The merge's power proof compared the writer with release 1.1's, which paired
 responses otherwise. Its writer case now compares the gated writer with its
@@ -101,7 +108,7 @@ drop, VDD and VSS           0.140%, 0.163%     0.161%, 0.157%
 mutants, all and control    27/30, 17/20       27/30, 17/20
 ==========================  =================  ==================
 
-The sign-off figures are from signoff-merge-8 and signoff-merge-11, the
+The sign-off figures are from signoff-merge-8 and signoff-merge-12, the
 utilization is cell and macro area over the core, and the rest comes from
 the stage checks and the router's log. The worst setup path at sign-off runs
 from the cmd_addr[14] input to its buffer, and the worst hold path at FF from
@@ -113,7 +120,7 @@ mutants change, so no port can see them. The others are the survivors of
 release 1.2, with their causes in the pending list.
 
 The slice's stage checks and sign-off give exactly the figures of route-34
-(signoff-slice-8: setup +5.1 ps at SS, hold +2.0 ps at FF, 38.1 mW). The
+(signoff-slice-9: setup +5.1 ps at SS, hold +2.0 ps at FF, 38.1 mW). The
 top was laid out again from the same inputs, and its base and ECO stage give
 exactly the stage-check figures of route-30 and eco-3, and the frozen check's
 list of ECO changes equals the committed one.
@@ -130,23 +137,24 @@ found both memory cells. A copy of the script that looked for a cell the
 design does not use stopped with ``FLAT slow FAIL cannot compute: 1 of the
 two memory cells found for their derate``. Flat timing also prints the worst
 setup and hold slack of the paths that start or end at a memory. On the
-layouts of this round, before and after:
+layouts of this round (the slice's route-34, the merge's route-37 and the
+top's eco-5), without the memory derate and with it (flat-12):
 
 =============================  ===========  ===========
 Figure                         no derate    derate
 =============================  ===========  ===========
 setup, whole design, SS        +6.7 ps      +6.7 ps
-hold, whole design, FF         +9.7 ps      +9.7 ps
-cross-partition hold, FF       +16.7 ps     +16.7 ps
-memory setup, SS               +36.5 ps     +25.6 ps
-memory read hold, FF           +165.5 ps    +154.6 ps
+hold, whole design, FF         +8.0 ps      +8.0 ps
+cross-partition hold, FF       +17.0 ps     +17.0 ps
+memory setup, SS               +41.9 ps     +31.0 ps
 memory hold, FF                +18.1 ps     +18.1 ps
 =============================  ===========  ===========
 
-The worst memory setup path runs from the merge's store read to its write,
-with the read arc at 239.8 ps. The worst memory hold is a write's hold check
-into a memory, which the cell derate does not move. The design's worst paths
-touch no memory, so the whole-design figures do not move. They stay
+The worst memory hold is a write's hold check into a memory, which the cell
+derate does not move. On route-35 the worst memory setup path ran from the
+merge's store read to its write, with the read arc at 239.8 ps, and the
+reads' worst hold at FF went from +165.5 to +154.6 ps. The design's worst
+paths touch no memory, so the whole-design figures do not move. They stay
 estimates while the memory views are typical only.
 
 4  Stage gate
@@ -180,6 +188,6 @@ are now written in the test, and that case is checked by the key it names.
   latency is given for the error path.
 * The top keeps release 1.1's layout, laid out again from the same inputs,
   and only its sign-off, flat timing and drop analysis read the new merge.
-* The sign-off command takes at most twelve bench runs, and the top's list
-  already holds twelve, so the top's sign-off runs leave out ``axi_ids``,
-  which ``make test`` runs on the whole block.
+* The top's sign-off draws mutants over every level's RTL. Its survivors 21
+  and 101, in unchanged reuse-wait logic of the slice, were not analysed,
+  and no better test was written for them.

@@ -153,6 +153,8 @@ which is kept, with one buffer at its test_mode pin. Base-3 and eco-5 are the
 top rebuilt from the same inputs as base-2 and eco-4, with the same stage
 checks. Runs signoff-merge-9 and signoff-merge-10 judge route-35 and
 route-36, and signoff-top-8 and signoff-top-9 the top on them, both stopped
-once they failed. Runs signoff-slice-8, signoff-merge-11, record-top-3,
-flat-12, cells-12, drop3-2, drop-8, power-2, views-3 and proof-4 judge
-route-34, route-37 and eco-5 (record 018).
+once they failed. Runs signoff-slice-8, signoff-merge-11 and record-top-3
+judge route-34, route-37 and eco-5 with the bench before its axi run took the
+ID cases, and signoff-slice-9, signoff-merge-12, record-top-4, flat-12,
+cells-12, drop3-2, drop-8, power-2, views-3 and proof-4 with the bench as it
+stands (record 018).

@@ -29,7 +29,19 @@ partitions' views. At TT in the bench's sustained workload the slice draws
 162.2 mW (367); with the clock running and no work, 8.02, 5.89 and 40.9 mW
 (`runs/017_power.rst`).
 
-All three levels are **signed off**. Release 1.2 was cut from a clean
+Since release 1.2 the AXI4 write master pairs each write response with the
+oldest outstanding write of its BID, so that error kind 4 names the right
+write when CONFIG.awid changes with writes in flight and the responses of two
+IDs return out of order (`doc/release.rst`, section 1.6). The merge is laid
+out again with release 1.1's outline and pins and one buffer at its
+test_mode pin (route-37), and the slice and the top are rebuilt from the same
+inputs as before. Flat timing gives the memories the partitions' 10% derate,
+and the stage gate holds each listed miss to the figure of its row
+(`runs/018_write_responses.rst`). On that build every level passes sign-off
+(signoff-slice-9, signoff-merge-12, record-top-4), and the figures below are
+those of this build.
+
+All three levels are **signed off** at release 1.2. Release 1.2 was cut from a clean
 checkout of commit 14e5f27 with `make signoff SIGNOFF_FLAGS=--release` (run
 release-5, `doc/release.rst`), which rebuilt every layout file for file and
 gave SIGNOFF PASS for the slice (route-34), the merge (route-32) and the top,
@@ -52,30 +64,30 @@ and the run that gave it (`runs/runs.rst` lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement | within 37 ps (5%) | slice -29.2 ps (open, own gate), merge +37.9 ps, top +1.3 ps | route-34, route-32, place-25 |
-| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +5.1 ps, merge +11.7 ps, top +10.5 ps | signoff-slice-7, signoff-merge-8, record-top-2 |
-| Hold at SS and FF, 8 ps uncertainty | met | slice +2.0 ps, merge +11.7 ps, top +13.6 ps, all at FF | signoff-slice-7, signoff-merge-8, record-top-2 |
-| Power at TT, sustained workload | slice 60 mW, merge 12 mW, top 260 mW | slice 38.1 mW, merge 5.89 mW, top 162.2 mW | signoff-slice-7, signoff-merge-8, record-top-2 |
-| Power at TT, idle | slice 20 mW, merge 8 mW, top 100 mW | slice 8.02 mW, merge 5.89 mW, top 40.9 mW | power-1 |
+| Setup at SS after placement | within 37 ps (5%) | slice -29.2 ps (open, own gate), merge +18.6 ps, top +1.3 ps | route-34, route-37, place-25 |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +5.1 ps, merge +14.7 ps, top +10.5 ps | signoff-slice-9, signoff-merge-12, record-top-4 |
+| Hold at SS and FF, 8 ps uncertainty | met | slice +2.0 ps, merge +2.6 ps, top +13.6 ps, all at FF | signoff-slice-9, signoff-merge-12, record-top-4 |
+| Power at TT, sustained workload | slice 60 mW, merge 12 mW, top 260 mW | slice 38.1 mW, merge 5.90 mW, top 162.2 mW | signoff-slice-9, signoff-merge-12, record-top-4 |
+| Power at TT, idle | slice 20 mW, merge 8 mW, top 100 mW | slice 8.02 mW, merge 5.89 mW, top 40.9 mW | power-2 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid`, in clk edges from the accepting edge to the rising edge | 26 cycles | 20 with the four slices closing together, 17 with one slice last | bench run `latency` |
-| Cells | about 260,000 as placed | 62,231 a slice, 20,845 merge, 9,460 top (279,229 in all) | cells-11 |
+| Cells | about 260,000 as placed | 62,231 a slice, 20,913 merge, 9,460 top (279,297 in all) | cells-12 |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
 | Outline | 3:2 at 62% | 434.160 x 289.440 um (1.5000), 62.4% | place-25 |
 | Channels between partitions | at most 12 um | 2.16 um | floorplan check |
 | Routing layers | partitions M1 to M5, top M1 to M7 | held by every level's flow | floorplan check |
-| Insertion delay across both levels | 640 ps | 493.0 to 539.7 ps at SS | flat-11 |
-| Skew across both levels | 120 ps | 46.7 ps at SS, 46.6 ps at FF | flat-11 |
-| H-tree tap spread | 15 ps at SS and FF | 8.0 ps at SS, 5.9 ps at FF | flat-11 |
-| Hold on cross-partition paths | met | met, +17.1 ps at FF (flat) | flat-11 |
-| Setup and hold across all levels | met | setup +6.7 ps at SS, hold +9.7 ps at FF | flat-11 |
-| Partition latency window | 270 to 320 ps at SS | slice 269.2 to 314.3 ps (0.8 ps under at one flop), merge 278.2 to 305.7 ps | route-34, route-32 |
-| Port registers to their mean | 25 ps | slice 15.0 ps, merge 11.8 ps | route-34, route-32 |
-| Bank clock 0 to 20 ps ahead of its lane | met | slice 2.8 to 16.9 ps, merge 8.0 to 15.0 ps at SS, both ports of each bank | route-34, route-32 |
-| Hold buffers | under 7% of cell area | slice 4.42%, merge 3.18%, top 5.97% | cells-11 |
-| SLVT share | at most 28% of cells | slice 7.11%, merge 0.83%, top 6.40% | cells-11 |
-| Static IR drop | 1.7% top, 0.3% partition | slice 0.162% VDD and 0.157% VSS, merge 0.140% and 0.163%, top 0.934% and 1.085% by the sign-off check; with 3 mW more on every SRAM, the same in each partition and 0.432% and 0.281% at the top with the partition straps in 4 um pieces | signoff-slice-7, signoff-merge-8, record-top-2, drop3-1, drop-7 |
-| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 20/20, merge 27/30 and 17/20 (survivors listed in `signoff/pending`), top 30/30 and 20/20 | signoff-slice-7, signoff-merge-8, signoff-top-7 |
+| Insertion delay across both levels | 640 ps | 493.0 to 539.7 ps at SS | flat-12 |
+| Skew across both levels | 120 ps | 46.7 ps at SS, 44.9 ps at FF | flat-12 |
+| H-tree tap spread | 15 ps at SS and FF | 8.0 ps at SS, 5.9 ps at FF | flat-12 |
+| Hold on cross-partition paths | met | met, +17.0 ps at FF (flat; an estimate while the memory views are typical only) | flat-12 |
+| Setup and hold across all levels | met | setup +6.7 ps at SS, hold +8.0 ps at FF; paths through a memory +31.0 ps and +18.1 ps (estimates while the memory views are typical only) | flat-12 |
+| Partition latency window | 270 to 320 ps at SS | slice 269.2 to 314.3 ps (0.8 ps under at one flop), merge 285.0 to 306.0 ps | route-34, route-37 |
+| Port registers to their mean | 25 ps | slice 15.0 ps, merge 9.7 ps | route-34, route-37 |
+| Bank clock 0 to 20 ps ahead of its lane | met | slice 2.8 to 16.9 ps, merge 8.9 to 16.8 ps at SS, both ports of each bank | route-34, route-37 |
+| Hold buffers | under 7% of cell area | slice 4.42%, merge 3.00%, top 5.97% | cells-12 |
+| SLVT share | at most 28% of cells | slice 7.11%, merge 2.76%, top 6.40% | cells-12 |
+| Static IR drop | 1.7% top, 0.3% partition | slice 0.162% VDD and 0.157% VSS, merge 0.161% and 0.157%, top 0.934% and 1.085% by the sign-off check; with 3 mW more on every SRAM, the same in each partition and 0.432% and 0.281% at the top with the partition straps in 4 um pieces | signoff-slice-9, signoff-merge-12, record-top-4, drop3-2, drop-8 |
+| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 20/20, merge 27/30 and 17/20, top 27/30 and 19/20 (survivors listed in `signoff/pending`) | signoff-slice-9, signoff-merge-12, record-top-4 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
