@@ -157,4 +157,5 @@ once they failed. Runs signoff-slice-8, signoff-merge-11 and record-top-3
 judge route-34, route-37 and eco-5 with the bench before its axi run took the
 ID cases, and signoff-slice-9, signoff-merge-12, record-top-4, flat-12,
 cells-12, drop3-2, drop-8, power-2, views-3 and proof-4 with the bench as it
-stands (record 018).
+stands, and ci-15 is the landing script on a clean checkout of that build
+(record 018).
