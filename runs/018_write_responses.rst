@@ -177,7 +177,7 @@ are now written in the test, and that case is checked by the key it names.
 
 The landing script ran on a clean checkout of commit 531d7d0 (run ci-15):
 46 of 46 steps passed in 4,271 s, with the sign-off runs of this round
-beside it for its first twenty minutes.
+beside it for its first 24 minutes.
 
 5  Not checked
 ==============
