@@ -158,8 +158,8 @@ The register map is given in the Interface specification, section 7. The
 registers take 12-bit byte offsets, so each instance needs a 4 KB window on
 the APB. While neither reset is asserted, an access takes at least two pclk
 cycles plus the crossing into clk and back, and ends within 7 pclk cycles plus
-5 clk cycles, the setup cycle included. At the nominal clocks that is within
-8 pclk cycles, the setup cycle included.
+7 clk cycles, the setup cycle included. At the nominal clocks that is within
+8 pclk cycles, the setup cycle included, and the design takes at most 7.
 
 From release 1.1 the block has one level interrupt, ``apb_irq``, for its
 error flags. It is high while an error kind is flagged in ERR_STATUS and

@@ -283,9 +283,9 @@ The master follows these rules.
 The register file is on clk behind the APB bridge. Registers are 32 bits
 wide at 12-bit byte offsets. While neither reset is asserted, an access takes
 at least two pclk cycles plus the crossing into clk and back, and ends within
-7 pclk cycles plus 5 clk cycles, the setup cycle included. At the nominal
+7 pclk cycles plus 7 clk cycles, the setup cycle included. At the nominal
 clocks that is within 8 pclk cycles, the setup cycle included, and the design
-takes at most 6. An offset with bits [1:0] not 0 is unmapped. Reads of unmapped offsets return 0 with ``apb_pslverr`` 0, and
+takes at most 7. An offset with bits [1:0] not 0 is unmapped. Reads of unmapped offsets return 0 with ``apb_pslverr`` 0, and
 writes to them and to read-only registers are ignored.
 
 7.2  Register map
