@@ -255,6 +255,85 @@ puts [format "eco_clock: leaves sized to %.1f ps, tree %.1f to %.1f ps" \
   [expr { $tree_mean - $port_arrival }] $earliest $latest]
 
 # ------------------------------------------------------------------------------
+# Leaves outside the window
+# ------------------------------------------------------------------------------
+# Where the tree's own leaves are not sized toward the middle, a leaf whose
+# registers reach past either edge of the window is still sized, to the size
+# that brings them inside with the least change of their mean arrival. The
+# other leaves keep the tree builder's sizes, and with them the port budgets'
+# reference register. The slice's tree came out at 269.2 ps on the one leaf of
+# two error-port flops and four lane flops (route-34).
+foreach leaf [$block getInsts] {
+  if { $::env(ECO_CLOCK_TREE_LEAVES) || ![string match clkbuf_leaf_* [$leaf getName]] } {
+    continue
+  }
+  set clock_pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if { [$iterm getInst] eq $leaf } {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin ne "" && [get_property $pin is_register_clock] } {
+      lappend clock_pins $pin
+    }
+  }
+  if { [llength $clock_pins] == 0 } {
+    continue
+  }
+  set outside 0.0
+  set first_sum 0.0
+  foreach pin $clock_pins {
+    set arrival [expr { [get_property $pin arrival_max_rise] - $port_arrival }]
+    set outside [expr { $outside + max(0.0, $window_low - $arrival) + max(0.0, $arrival - $window_high) }]
+    set first_sum [expr { $first_sum + $arrival }]
+  }
+  if { $outside == 0.0 } {
+    continue
+  }
+  set first_mean [expr { $first_sum / [llength $clock_pins] }]
+  set first_size [[$leaf getMaster] getName]
+  set best $first_size
+  set best_error 1e9
+  foreach size $::env(CTS_LANE_BUFFERS) {
+    $leaf swapMaster [[ord::get_db] findMaster $size]
+    set outside 0.0
+    set sum 0.0
+    set slew 0.0
+    foreach pin $clock_pins {
+      set arrival [expr { [get_property $pin arrival_max_rise] - $port_arrival }]
+      set outside [expr { $outside + max(0.0, $window_low - $arrival) + max(0.0, $arrival - $window_high) }]
+      set sum [expr { $sum + $arrival }]
+      set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+    }
+    set error [expr { 1000.0 * $outside + abs($sum / [llength $clock_pins] - $first_mean) }]
+    if { $slew > $bank_slew } {
+      set error [expr { $error + 1e6 }]
+    }
+    if { $error < $best_error } {
+      set best $size
+      set best_error $error
+    }
+  }
+  $leaf swapMaster [[ord::get_db] findMaster $best]
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] - $port_arrival }]
+  }
+  puts [format "eco_clock: leaf %s of %d registers by %s (was %s), mean %.1f to %.1f ps" \
+    [$leaf getName] [llength $clock_pins] $best $first_size $first_mean [expr { $sum / [llength $clock_pins] }]]
+  if { $best ne $first_size } {
+    lappend moved [$leaf getName]
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+lassign [latency_range $sinks $port_arrival] earliest latest
+puts [format "eco_clock: leaves outside the window sized, tree %.1f to %.1f ps" $earliest $latest]
+
+# ------------------------------------------------------------------------------
 # Macro clock buffers
 # ------------------------------------------------------------------------------
 # Only the size changes, so the extracted wires still hold for each trial.
