@@ -25,18 +25,18 @@ oqa_slice,bench_lanes,8
 oqa_slice,bench_reports_per_cycle,31.988
 oqa_slice,bench_workload_end_ns,6517.6
 oqa_slice,bench_workload_start_ns,594.1
-oqa_slice,cell_area_um2,8441.62
+oqa_slice,cell_area_um2,8441.38
 oqa_slice,core_area_um2,16376.3
 oqa_slice,die_area_um2,17516.5
 oqa_slice,excepted_endpoints,0
 oqa_slice,exceptions,2
-oqa_slice,hold_slack_ns,0.00201
+oqa_slice,hold_slack_ns,0.002695
 oqa_slice,period_ns,0.7407
-oqa_slice,power_mw,38.0993
-oqa_slice,setup_slack_ns,0.005057
+oqa_slice,power_mw,38.087
+oqa_slice,setup_slack_ns,0.005719
 oqa_slice,synth_cells,52031
 oqa_slice,timed_endpoints,40554
-oqa_slice,wire_length_um,422996
+oqa_slice,wire_length_um,422990
 oqa_top,bench_arbiter_wait_cycles,2
 oqa_top,bench_cycles,9546
 oqa_top,bench_end_to_write_cycles,20
@@ -56,7 +56,7 @@ oqa_top,exceptions,8
 oqa_top,hold_slack_ns,0.013639
 oqa_top,max_delays_ns,0.7407
 oqa_top,period_ns,0.7407
-oqa_top,power_mw,162.174
+oqa_top,power_mw,162.125
 oqa_top,setup_slack_ns,0.010454
 oqa_top,synth_cells,3187
 oqa_top,throughput_over_lanes,3.9985
