@@ -62,8 +62,8 @@ registers, so a neighbour whose registers are clocked later than that mean
 takes the difference from the block's input budget and gives it to the
 output budget.
 
-The insertion and skew below come from flat timing of the slice's route-34,
-the merge's route-37 and the top's eco-5 (run flat-12). The mean register
+The insertion and skew below come from flat timing of the slice's route-38,
+the merge's route-37 and the top's eco-5 (run flat-13). The mean register
 clock arrivals were computed on the top's route-30 with release 1.1's
 partition views by the sign-off constraints' own mean (mean_clock_arrival),
 with the final SPEF, one corner a session, and were not computed again for
@@ -73,9 +73,9 @@ release 1.2.
 Corner  Insertion     Insertion     Skew (ps)  Mean register         Mean pclk register
         minimum (ps)  maximum (ps)             arrival, clk (ps)     arrival (ps)
 ======  ============  ============  =========  ====================  ====================
-SS      493.0         539.7         46.7       484.4                 128.7
+SS      495.2         539.5         44.3       484.4                 128.7
 TT      not run       not run       not run    362.6                 92.6
-FF      300.8         345.7         44.9       293.1                 72.2
+FF      300.8         345.6         44.8       293.1                 72.2
 ======  ============  ============  =========  ====================  ====================
 
 The limit is 640 ps of insertion and 120 ps of skew across both levels.
@@ -202,9 +202,9 @@ in the workload, and the drop3 runs and ``make top-drop`` take every SRAM at
 =========  =====  ===========================================================================================================  ========================
 Level      Share  Measured                                                                                                     Run
 =========  =====  ===========================================================================================================  ========================
-oqa_top    1.7%   0.934% VDD, 1.085% VSS by the sign-off check                                                                 record-top-4
-oqa_top    1.7%   0.432% VDD, 0.281% VSS with the partition straps in 4 um pieces and 3 mW more on every SRAM (make top-drop)  drop-8
-oqa_slice  0.3%   0.162% VDD, 0.157% VSS, the same with 3 mW more on every bank                                                signoff-slice-9, drop3-2
+oqa_top    1.7%   0.934% VDD, 1.085% VSS by the sign-off check                                                                 record-top-5
+oqa_top    1.7%   0.432% VDD, 0.281% VSS with the partition straps in 4 um pieces and 3 mW more on every SRAM (make top-drop)  drop-9
+oqa_slice  0.3%   0.162% VDD, 0.156% VSS, the same with 3 mW more on every bank                                                signoff-slice-10, drop3-3
 oqa_merge  0.3%   0.161% VDD, 0.157% VSS, the same with 3 mW more on the store                                                 signoff-merge-12, drop3-2
 =========  =====  ===========================================================================================================  ========================
 
@@ -295,19 +295,17 @@ largest offset of a port register from the mean are given below.
 =========  ======================  =====================  =====================
 Partition  Latency at SS           Port register offset   Run
 =========  ======================  =====================  =====================
-oqa_slice  269.2 to 314.3 ps       15.0 ps                route-34
+oqa_slice  271.4 to 314.1 ps       12.8 ps                route-38
 oqa_merge  285.0 to 306.0 ps       9.7 ps                 route-37
 =========  ======================  =====================  =====================
 
-The slice's earliest sink, one flop of its error port, lies 0.8 ps under the
-window's floor (section 9). Each bank's clock pins lead the S2 and S3 flops
-of its lane by 2.8 to 16.9 ps in the slice (route-34) and by 8.9 to 16.8 ps
-in the merge (route-37) at SS, within the 0 to 20 ps of the Specification,
-section 8.2. Since release 1.2 each port of a bank has a clock leg of its own
+Each bank's clock pins lead the S2 and S3 flops of its lane by 2.7 to
+16.7 ps in the slice (route-38) and by 8.9 to 16.8 ps in the merge
+(route-37) at SS, within the 0 to 20 ps of the Specification, section 8.2. Since release 1.2 each port of a bank has a clock leg of its own
 behind its clock gate (the Specification, section 14.1), and both ports are
-held to the window. At TT they lead by 3.2 to 20.5 ps in the slice and 9.2 to
+held to the window. At TT they lead by 3.1 to 21.6 ps in the slice and 9.2 to
 16.0 ps in the merge; the window is held at SS, and the slice's banks 2 and 3
-reach 20.4 and 20.5 ps at TT.
+reach 20.3 and 21.6 ps at TT.
 
 The top reads the window from the clock-tree arcs of both partitions'
 Liberty views, 242.4 to 308.7 ps at SS and 147.0 to 194.2 ps at FF, and pads
@@ -348,9 +346,9 @@ the same kind.
 =========  =============  ===========  ============  =========  ==========  ========================
 Level      Workload (mW)  Macros (mW)  Leakage (mW)  Idle (mW)  Reuse (mW)  Runs
 =========  =============  ===========  ============  =========  ==========  ========================
-oqa_slice  38.1           25.4         1.10          8.02       9.17        signoff-slice-9, power-2
-oqa_merge  5.90           3.27         0.27          5.89       6.46        signoff-merge-12, power-2
-oqa_top    162.2          158.3        0.01          40.9       46.1        record-top-4, power-2
+oqa_slice  38.1           25.4         1.10          8.01       9.16        signoff-slice-10, power-3
+oqa_merge  5.90           3.27         0.27          5.89       6.46        signoff-merge-12, power-3
+oqa_top    162.1          158.2        0.01          40.9       46.1        record-top-5, power-3
 =========  =============  ===========  ============  =========  ==========  ========================
 
 Release 1.1 drew 85.6, 20.9 and 367 mW in the workload. Every macro clock pin
@@ -472,8 +470,8 @@ The TT Liberty views of the partitions are not read by the top's timing,
 which runs at SS and FF. They are checked for equality with the partitions'
 results and for their date only.
 
-On the present results (the slice's route-34, the merge's route-37 and the
-top's ECO stage eco-5) the check passes all 82 items (run views-3). Since release 1.2 the top's run reads release 1.1's partition
+On the present results (the slice's route-38, the merge's route-37 and the
+top's ECO stage eco-5) the check passes all 82 items (run views-4). Since release 1.2 the top's run reads release 1.1's partition
 views, which ``flow/oqa_top/views_1_1`` holds, so the check holds that every
 stage of the top's run read those views, unpacked unchanged before the run,
 while each hand-off Liberty view is the partition's own. The partitions' LEF
@@ -495,10 +493,13 @@ BID (the Interface specification, section 6), and the merge is laid out
 again with release 1.1's outline and pins (route-37). On that build every
 level passes sign-off again (signoff-slice-9, signoff-merge-12 and
 record-top-4), and flat timing gives the memories the partitions' derate
-(flat-12). The top's drop check, a tool
+(flat-12). The clock ECO then sized the slice's two earliest tree leaves, so
+that its tree lies inside the partition window (route-38), and the slice and
+the top pass sign-off again on that build (signoff-slice-10 and
+record-top-5; flat-13). The top's drop check, a tool
 item at release 1.1, passes at the lower power of release 1.2 (0.934% and
 1.085%), and the project's own analysis with 3 mW more on every SRAM reads
-0.432% VDD and 0.281% VSS (drop-7). Release 1.1 and 1.0 and their verdicts
+0.432% VDD and 0.281% VSS (drop-9). Release 1.1 and 1.0 and their verdicts
 are described in the Release notes.
 
 The following were not checked, or rest on models that limit them.
@@ -522,10 +523,9 @@ The following were not checked, or rest on models that limit them.
   the slice's stage check of setup, which sign-off reads as met.
 * A response whose BID matches no outstanding write is paired with the
   oldest outstanding write, and no bench run drives one.
-* The slice's tree reaches one error-port flop at 269.2 ps, 0.8 ps under the
-  partition window's floor (route-34). The top's local trees were padded to
-  release 1.1's window, and flat timing holds insertion, skew and every
-  cross-partition path with the new partitions (flat-12).
+* The top's local trees were padded to release 1.1's window, and flat
+  timing holds insertion, skew and every cross-partition path with the new
+  partitions (flat-13).
 * A clock gate's enable stuck at 1 costs only power; neither the bench nor
   the power proofs can see it.
 * The flow reads the synthesis constraints, which hold scan_en at 0, so its

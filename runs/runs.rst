@@ -100,6 +100,9 @@ route-36  oqa_merge  final      +11.9     0          +11.2      154       0     
 route-37  oqa_merge  final      +11.7     0          +2.7       146       0      3,039        018_write_responses
 base-3    oqa_top    final      +55.7     0          +10.2      0         0      1,060        018_write_responses
 eco-5     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        018_write_responses
+route-38  oqa_slice  final      -3.0      -3.0       +3.2       530       0      8,441        019_slice_window
+base-4    oqa_top    final      +55.7     0          +10.2      0         0      1,060        019_slice_window
+eco-6     oqa_top    ECO        +6.7      0          +10.2      n/r       0      1,073        019_slice_window
 ========  =========  =========  ========  =========  =========  ========  =====  ===========  ================================
 
 In the table, n/r means that the figure was not read for that run. The
@@ -158,4 +161,9 @@ judge route-34, route-37 and eco-5 with the bench before its axi run took the
 ID cases, and signoff-slice-9, signoff-merge-12, record-top-4, flat-12,
 cells-12, drop3-2, drop-8, power-2, views-3 and proof-4 with the bench as it
 stands, and ci-15 is the landing script on a clean checkout of that build
-(record 018).
+(record 018). Route-38 is the slice laid out again with its two earliest
+tree leaves resized by the clock ECO, which brings its tree inside the
+partition window, and base-4 and eco-6 are the top rebuilt from the same
+inputs as base-3 and eco-5, with the same stage checks, and the slice of
+route-38 in its GDS. Runs signoff-slice-10, record-top-5, flat-13, cells-13,
+drop3-3, drop-9, power-3 and views-4 judge them (record 019).

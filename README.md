@@ -38,8 +38,12 @@ test_mode pin (route-37), and the slice and the top are rebuilt from the same
 inputs as before. Flat timing gives the memories the partitions' 10% derate,
 and the stage gate holds each listed miss to the figure of its row
 (`runs/018_write_responses.rst`). On that build every level passes sign-off
-(signoff-slice-9, signoff-merge-12, record-top-4), and the figures below are
-those of this build.
+(signoff-slice-9, signoff-merge-12, record-top-4). The clock ECO then sizes
+each tree leaf whose registers lie outside the partition latency window,
+which brings the slice's tree inside it (route-38,
+`runs/019_slice_window.rst`). The slice and the top pass sign-off again on
+that build (signoff-slice-10, record-top-5), and the figures below are those
+of this build.
 
 All three levels are **signed off** at release 1.2. Release 1.2 was cut from a clean
 checkout of commit 14e5f27 with `make signoff SIGNOFF_FLAGS=--release` (run
@@ -49,7 +53,7 @@ whose layout is release 1.1's (eco-4, equal to eco-3). The top's drop check,
 a tool item at releases 1.0 and 1.1, passes at release 1.2's power (0.934%
 and 1.085% against 1.7%). Flat timing of all three levels meets setup at SS
 and hold at FF, every cross-partition path included (flat-11), and every
-bank leads its lane by 0 to 20 ps at SS. Every power target is met (`make check-power`, 9 of 9 items in release-5), and every target script of the release run passed but the slice's latency check, whose earliest flop lies 0.8 ps under the partition window's floor. Every open item
+bank leads its lane by 0 to 20 ps at SS. Every power target is met (`make check-power`, 9 of 9 items in release-5), and every target script of the release run passed but the slice's latency check, whose earliest flop lay 0.8 ps under the partition window's floor; on the present build that check passes too (route-38). Every open item
 stands in `signoff/pending` with its figure and cause.
 
 Release 1.1 (commit e59626f, run release-4) added the error interrupt
@@ -64,30 +68,30 @@ and the run that gave it (`runs/runs.rst` lists the runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement | within 37 ps (5%) | slice -29.2 ps (open, own gate), merge +18.6 ps, top +1.3 ps | route-34, route-37, place-25 |
-| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +5.1 ps, merge +14.7 ps, top +10.5 ps | signoff-slice-9, signoff-merge-12, record-top-4 |
-| Hold at SS and FF, 8 ps uncertainty | met | slice +2.0 ps, merge +2.6 ps, top +13.6 ps, all at FF | signoff-slice-9, signoff-merge-12, record-top-4 |
-| Power at TT, sustained workload | slice 60 mW, merge 12 mW, top 260 mW | slice 38.1 mW, merge 5.90 mW, top 162.2 mW | signoff-slice-9, signoff-merge-12, record-top-4 |
-| Power at TT, idle | slice 20 mW, merge 8 mW, top 100 mW | slice 8.02 mW, merge 5.89 mW, top 40.9 mW | power-2 |
+| Setup at SS after placement | within 37 ps (5%) | slice -29.2 ps (open, own gate), merge +18.6 ps, top +1.3 ps | route-38, route-37, place-25 |
+| Setup at SS, 5% OCV, 22 ps uncertainty, 740.7 ps | met | slice +5.7 ps, merge +14.7 ps, top +10.5 ps | signoff-slice-10, signoff-merge-12, record-top-5 |
+| Hold at SS and FF, 8 ps uncertainty | met | slice +2.7 ps, merge +2.6 ps, top +13.6 ps, all at FF | signoff-slice-10, signoff-merge-12, record-top-5 |
+| Power at TT, sustained workload | slice 60 mW, merge 12 mW, top 260 mW | slice 38.1 mW, merge 5.90 mW, top 162.1 mW | signoff-slice-10, signoff-merge-12, record-top-5 |
+| Power at TT, idle | slice 20 mW, merge 8 mW, top 100 mW | slice 8.01 mW, merge 5.89 mW, top 40.9 mW | power-3 |
 | Throughput | 4 x LANES a cycle, at least 3.96 a lane | 31.988 reports a cycle at LANES = 8 (3.999 a lane) | bench run `workload` |
 | Last end marker to `axi_awvalid`, in clk edges from the accepting edge to the rising edge | 26 cycles | 20 with the four slices closing together, 17 with one slice last | bench run `latency` |
-| Cells | about 260,000 as placed | 62,231 a slice, 20,913 merge, 9,460 top (279,297 in all) | cells-12 |
+| Cells | about 260,000 as placed | 62,233 a slice, 20,913 merge, 9,460 top (279,305 in all) | cells-13 |
 | SRAM macros | 34 | 34 (8 a slice, 2 in the merge) | synthesis |
 | Outline | 3:2 at 62% | 434.160 x 289.440 um (1.5000), 62.4% | place-25 |
 | Channels between partitions | at most 12 um | 2.16 um | floorplan check |
 | Routing layers | partitions M1 to M5, top M1 to M7 | held by every level's flow | floorplan check |
-| Insertion delay across both levels | 640 ps | 493.0 to 539.7 ps at SS | flat-12 |
-| Skew across both levels | 120 ps | 46.7 ps at SS, 44.9 ps at FF | flat-12 |
-| H-tree tap spread | 15 ps at SS and FF | 8.0 ps at SS, 5.9 ps at FF | flat-12 |
-| Hold on cross-partition paths | met | met, +17.0 ps at FF (flat; an estimate while the memory views are typical only) | flat-12 |
-| Setup and hold across all levels | met | setup +6.7 ps at SS, hold +8.0 ps at FF; paths through a memory +31.0 ps and +18.1 ps (estimates while the memory views are typical only) | flat-12 |
-| Partition latency window | 270 to 320 ps at SS | slice 269.2 to 314.3 ps (0.8 ps under at one flop), merge 285.0 to 306.0 ps | route-34, route-37 |
-| Port registers to their mean | 25 ps | slice 15.0 ps, merge 9.7 ps | route-34, route-37 |
-| Bank clock 0 to 20 ps ahead of its lane | met | slice 2.8 to 16.9 ps, merge 8.9 to 16.8 ps at SS, both ports of each bank | route-34, route-37 |
-| Hold buffers | under 7% of cell area | slice 4.42%, merge 3.00%, top 5.97% | cells-12 |
-| SLVT share | at most 28% of cells | slice 7.11%, merge 2.76%, top 6.40% | cells-12 |
-| Static IR drop | 1.7% top, 0.3% partition | slice 0.162% VDD and 0.157% VSS, merge 0.161% and 0.157%, top 0.934% and 1.085% by the sign-off check; with 3 mW more on every SRAM, the same in each partition and 0.432% and 0.281% at the top with the partition straps in 4 um pieces | signoff-slice-9, signoff-merge-12, record-top-4, drop3-2, drop-8 |
-| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 20/20, merge 27/30 and 17/20, top 27/30 and 19/20 (survivors listed in `signoff/pending`) | signoff-slice-9, signoff-merge-12, record-top-4 |
+| Insertion delay across both levels | 640 ps | 495.2 to 539.5 ps at SS | flat-13 |
+| Skew across both levels | 120 ps | 44.3 ps at SS, 44.8 ps at FF | flat-13 |
+| H-tree tap spread | 15 ps at SS and FF | 8.0 ps at SS, 5.9 ps at FF | flat-13 |
+| Hold on cross-partition paths | met | met, +17.2 ps at FF (flat; an estimate while the memory views are typical only) | flat-13 |
+| Setup and hold across all levels | met | setup +6.7 ps at SS, hold +8.0 ps at FF; paths through a memory +31.0 ps and +18.1 ps (estimates while the memory views are typical only) | flat-13 |
+| Partition latency window | 270 to 320 ps at SS | slice 271.4 to 314.1 ps, merge 285.0 to 306.0 ps | route-38, route-37 |
+| Port registers to their mean | 25 ps | slice 12.8 ps, merge 9.7 ps | route-38, route-37 |
+| Bank clock 0 to 20 ps ahead of its lane | met | slice 2.7 to 16.7 ps, merge 8.9 to 16.8 ps at SS, both ports of each bank | route-38, route-37 |
+| Hold buffers | under 7% of cell area | slice 4.42%, merge 3.00%, top 5.97% | cells-13 |
+| SLVT share | at most 28% of cells | slice 7.11%, merge 2.76%, top 6.40% | cells-13 |
+| Static IR drop | 1.7% top, 0.3% partition | slice 0.162% VDD and 0.156% VSS, merge 0.161% and 0.157%, top 0.934% and 1.085% by the sign-off check; with 3 mW more on every SRAM, the same in each partition and 0.432% and 0.281% at the top with the partition straps in 4 um pieces | signoff-slice-10, signoff-merge-12, record-top-5, drop3-3, drop-9 |
+| Mutants | 26 of 30, 14 of 20 | slice 30/30 and 20/20, merge 27/30 and 17/20, top 27/30 and 19/20 (survivors listed in `signoff/pending`) | signoff-slice-10, signoff-merge-12, record-top-5 |
 | Coverage | 90% of lines and branches | 100% of both at every level | sign-off coverage check |
 
 ## Building and testing
