@@ -113,12 +113,19 @@ and 0.281%), the idle and reuse power runs (power-3: slice 8.01 and
 (9 of 9 items), the cell checks (cells-13) and the hand-off views (views-4,
 82 of 82 items).
 
+The landing script ran on a clean checkout of commit 2b4ab1b (run ci-16):
+46 of 46 steps passed in 4,097 s. It laid out the slice again with the
+same two leaves resized and the same stage checks as route-38 (-3.0 ps of
+setup at SS, +3.2 ps of hold at FF), and the merge with those of route-37
+(+11.7 ps and +2.7 ps).
+
 4  Not checked
 ==============
 
-* The merge was not laid out again: the new step skips a level that sizes
-  its tree's leaves, and the merge's results of route-37 were kept. The
-  landing script lays it out again from its netlist.
+* The merge was not laid out again for the sign-off runs above: the new
+  step skips a level that sizes its tree's leaves, and the merge's results
+  of route-37 were kept. The landing script laid it out again from its
+  netlist (below), and its stage checks equal route-37's.
 * The top's mutants are drawn over every level's RTL, which did not change;
   their survivors are analysed in the pending list, and the bench, which is
   locked, has no better test for them.

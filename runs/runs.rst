@@ -166,4 +166,5 @@ tree leaves resized by the clock ECO, which brings its tree inside the
 partition window, and base-4 and eco-6 are the top rebuilt from the same
 inputs as base-3 and eco-5, with the same stage checks, and the slice of
 route-38 in its GDS. Runs signoff-slice-10, record-top-5, flat-13, cells-13,
-drop3-3, drop-9, power-3 and views-4 judge them (record 019).
+drop3-3, drop-9, power-3 and views-4 judge them, and ci-16 is the landing
+script on a clean checkout of that build (record 019).
